@@ -1,0 +1,56 @@
+package mrx_pkg;
+
+  // sizing
+  parameter int TRACKER_DEPTH = 192;
+  parameter int ENTRY_BITS = 8;
+  parameter int CREDITS = 16;
+  parameter int CPLQ_DEPTH = 16;
+  parameter int CMDQ_DEPTH = 8;
+  parameter int PULL_DEPTH = 8;
+  parameter int PORTS = 4;
+  parameter int BANKS = 8;
+  parameter int LINES_PER_BANK = 256;
+  parameter int PENDING_DEPTH = 4;
+  parameter int SEEN_ENTRIES = 1024;
+
+  // widths
+  parameter int KEY_BITS = 20;
+  parameter int TAG_BITS = 16;
+  parameter int LDID_BITS = 4;
+  parameter int ADDR_BITS = 40;
+  parameter int SEQ_BITS = 12;
+  parameter int HANDLE_BITS = 11;
+  parameter int LINE_BITS = 512;
+  parameter int MASK_BITS = 64;
+  parameter int META_BITS = 128;
+  parameter int BEAT_BITS = 256;
+  parameter int CMD_BITS = 96;
+  parameter int CPL_BITS = 128;
+  parameter int INDEX_BITS = 10;
+  parameter int CACHE_DATA_BITS = 57;
+  parameter int CACHE_WORD_BITS = 64;
+
+  // rx_hdr opcodes
+  parameter logic [3:0] OP_MEM_RD = 4'h1;
+  parameter logic [3:0] OP_MEM_WR = 4'h2;
+  parameter logic [3:0] OP_MEM_WR_PTL = 4'h3;
+
+  // cpl_data kinds
+  parameter logic [3:0] CPL_CMP = 4'h1;
+  parameter logic [3:0] CPL_REPLAYED = 4'h2;
+  parameter logic [3:0] CPL_ERR = 4'h3;
+
+  // cpl_data error codes
+  parameter logic [3:0] ERR_NONE = 4'h0;
+  parameter logic [3:0] ERR_OPCODE = 4'h1;
+  parameter logic [3:0] ERR_LDID = 4'h2;
+  parameter logic [3:0] ERR_POISON = 4'h3;
+  parameter logic [3:0] ERR_RANGE = 4'h4;
+  parameter logic [3:0] ERR_REPLAY = 4'h5;
+
+  // rx_sb fields
+  parameter int SB_REPLAY = 0;
+  parameter int SB_POISON = 1;
+  parameter int SB_SEQ_LSB = 16;
+
+endpackage
