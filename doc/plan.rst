@@ -1,6 +1,588 @@
 Plan of mrx_rx
 ==============
 
+``mrx_rx`` is the whole receive side of the memory expander's x16 CXL.mem
+port. In every cycle it can take one request header and one 64-byte write
+line from the link layer. It checks each request, tracks it by LD-ID and
+tag, buffers write lines in eight SRAM banks and hands commands and lines to
+four media controllers. Completions of new writes, completions replayed from
+a completion cache and error completions leave on one stream to the transmit
+path. A write that transaction-layer retry sends again is never written to
+media a second time. The block is one flat level on ASAP7, closed at 1.2 GHz
+at the SS corner (0.63 V, 100 C), with about 80,000 standard cells and 44
+SRAM macros.
+
+Ports, fields, registers and the outcome of every case in which requests
+meet are specified in the interface specification (doc/interface.rst). This
+plan describes how the block meets that specification and derives its
+floorplan, clocking and budgets.
+
+Units
+-----
+
+================================ ===========================================================================
+module                           function
+================================ ===========================================================================
+``mrx_rx``                       top level, the units below and their wiring
+``mrx_ingress``                  port registers at the west edge, opcode, LD-ID, poison and range checks,
+                                 key fold, received sequence numbers, ingress queue, credit return
+``mrx_tracker``                  D entries keyed by {LD-ID, tag}, one-cycle match and allocation,
+                                 classification, read entries held until their acknowledge
+``mrx_cpl_cache``                1,024-entry completion cache on four 256x64 macros, fold, SEC-DED,
+                                 pending buffer, clear after reset
+``mrx_cpl_queue``                completion queue and the ``cpl_`` stream
+``mrx_wbuf_alloc``               free-line bitmaps of 2,048 lines, bank choice by write slot phase, free
+                                 counts per phase, line release
+``mrx_wbuf_bank`` (8)            five 256x128 macros, slot control, write and read ports, output and hold
+                                 registers
+``mrx_xbar``                     pull routing to the banks, bank scheduling, the four eastbound read buses
+``mrx_media_port`` (4)           command queue, pull intake, beat output, acknowledge intake
+``mrx_csr``                      AXI4-Lite slave on ``ctl_clk``, registers and counters on ``clk``
+``mrx_sram_256x128``             SRAM wrapper of a 256x128 macro, with the macro's own clock gate
+``mrx_sram_256x64``              SRAM wrapper of a 256x64 macro, with the macro's own clock gate
+``mrx_clock_gate``               clock gate wrapper
+``mrx_sync``                     two-stage synchronizer wrapper, used for the resets
+================================ ===========================================================================
+
+The sizes are parameters in ``mrx_pkg``. Only the tracker depth is open.
+
+================= ============================================ ==================================================
+parameter         value                                        use
+================= ============================================ ==================================================
+``TRACKER_DEPTH`` 192 until the first full synthesis           tracker entries D; 32 to 224 accepted
+``CREDITS``       16                                           credit pool and ingress queue entries
+``CPLQ_DEPTH``    16                                           completion queue entries
+``CMDQ_DEPTH``    8                                            command queue entries of each media port
+``PULL_DEPTH``    8                                            pull intake entries of each media port
+``PENDING_DEPTH`` 4                                            pending buffer entries of the completion cache
+``SEEN_ENTRIES``  1,024                                        entries of the received sequence-number table
+================= ============================================ ==================================================
+
+``TRACKER_DEPTH`` moves the cell count more than any other size, because
+every entry adds a 20-bit comparator to the one-cycle match. It is set after
+the first full synthesis to the value in the accepted range that brings the
+synthesized count nearest 80,000.
+
+Request flow
+------------
+
+A request is a header on ``rx_hdr`` with ``rx_valid``. A write carries its
+line on ``rx_data`` in the same cycle. The link layer sends only against
+credits (see Credits). A write's line is written into its bank as soon as it
+arrives, whether or not its header has to wait. The header enters the
+ingress queue, which is bypassed when it is empty, and leaves it in order
+when a tracker entry, a completion queue slot and a slot in its media port's
+command queue are all free. A replay header waits for one more condition,
+given under Completion cache. Nothing after the ingress queue stalls, so no
+command or completion can be lost once a header has left the queue.
+
+The tracker matches the header's key, {LD-ID, tag}, against every entry and
+allocates an entry in the same cycle. A write with ``replay`` set also looks
+up the completion cache. The header is then classified, and its outcome
+decides whether a media command, a completion or both are sent and whether
+its line is kept or released.
+
+A new write sends a write command on its media port and a completion, which
+is also written into the completion cache. Its tracker entry is freed as soon
+as the completion is in the cache, either in the array or in the pending
+buffer. Its line stays in the buffer until the controller has pulled it and
+acknowledged the write. A read sends a read command and holds its entry
+until the controller acknowledges it, about 160 cycles later. The controller
+returns the read data to the transmit path itself.
+
+Pipeline
+~~~~~~~~
+
+The table follows a header that meets an empty ingress queue. Cycle 0 is the
+cycle in which ``rx_valid`` is sampled at the pins.
+
+===== ============== ================================================================= ================================================
+cycle unit           header                                                            line of a write
+===== ============== ================================================================= ================================================
+0     ingress        header and sideband sampled into the west-edge registers          line sampled into the west-edge registers
+1     ingress        checks, key fold, sequence number looked up in and entered into   line reserved in a bank whose write slot
+                     the received table, header into the ingress queue                 matches its arrival, launched on the write bus
+2     tracker        key matched against all D entries and an entry allocated, and     carried along the spine, one register on the way
+                     for a replay the cache lookup launched and the pending buffer
+                     searched
+3     cache          cache word read                                                   written into its bank in the bank's write slot
+4     cache, tracker word corrected and compared with key, address and pending hit,
+                     header classified, command pushed to its port's queue
+5     cpl queue      completion registered at the north edge, and a new write's
+                     completion inserted into the cache or the pending buffer, which
+                     frees its tracker entry
+6                    ``cpl_valid`` at the pins
+===== ============== ================================================================= ================================================
+
+An entry allocated in cycle 2 is matched by the next header in that header's
+own cycle 2, so back-to-back headers with one key are caught. A write command
+is pushed only after its line is written, so a pull never finds an empty
+line. The completion of a new write leaves after its line is buffered, in the
+order in which headers left the ingress queue.
+
+Classification
+--------------
+
+Each header is classified once, in the order in which headers leave the
+ingress queue, by the table in the interface specification (section
+Classification). The rules rest on three decisions.
+
+A read changes nothing in memory, so a duplicate read re-executes.
+
+A write with ``replay`` set is answered from the completion cache only when
+the cache holds a completion for its key and address. When the cache cannot
+tell, because the entry at its index belongs to another key or its word is
+uncorrectable, the replay is refused with an error completion rather than
+executed. Executing it could write media a second time, after a later write
+to the same address.
+
+A replay whose sequence number was never received repeats a header that was
+lost on the link before it reached the block. It is executed as a new
+write, whatever the cache holds at its index (see Received sequence
+numbers).
+
+The protocol models of these rules, and what they found, are described in
+the section Replay protocol at the end of this plan.
+
+Credits
+-------
+
+The pool is 16 credits, one for each ingress queue entry. A credit covers
+one header and, for a write, one buffer line. It is returned when its header
+leaves the ingress queue, by the rule and timing given in the interface
+specification (section Link ingress).
+
+That rule counts free lines by write slot phase. A line can be written only
+into a bank whose write slot falls on the cycle in which the line reaches
+it, so a free line in a bank of the wrong phase is of no use to the next
+write. The allocator therefore keeps one count of free, unreserved lines for
+banks 0, 2, 4 and 6 and another for banks 1, 3, 5 and 7, and credits stop
+while either count could be exhausted by the credits that the link layer
+holds.
+
+Write buffer
+------------
+
+Each of the eight banks holds 256 lines in four 256x128 data macros, with a
+fifth 256x128 macro for the line's metadata: address, tag, LD-ID, state and
+the 64-bit byte mask. The buffer holds 2,048 lines, 128 KB of data. The
+macros are single-ported. Banks 0, 2, 4 and 6 write in even cycles and read
+in odd cycles, and banks 1, 3, 5 and 7 do the reverse, so every bank has one
+write slot and one read slot in each pair of cycles. A line is reserved in a
+bank whose write slot falls on the cycle in which the line reaches it, so a
+write never waits.
+
+A line handle is {bank, index}, 11 bits. A line is released by its write
+acknowledge, or as soon as its write is dropped, replayed or refused.
+
+Pulls
+-----
+
+A controller pulls the line of each write command once, after it has taken
+the command. Every uncontended pull has the same latency, for the farthest
+bank too.
+
+===== =================== ==========================================================
+cycle place               work
+===== =================== ==========================================================
+0     media port (east)   pull sampled at the pins, registered
+1     spine               handle carried west, registered at its bank
+2, 3  bank                macro inputs latched in the bank's next read slot
+3, 4  bank                line and mask read, registered at the bank
+5     spine               first half carried east on the port's read bus, registered
+                          at the port
+6, 7  media port          first and second beat at the pins
+===== =================== ==========================================================
+
+A bank whose read slot comes early holds the line for one cycle, so that the
+first beat always leaves in cycle 6. Each bank has a hold register for the
+second half, which keeps its next read slot free. Each media port has its own
+288-bit read bus (256 data and 32 byte-enable bits) running east along the
+spine, and every bank drives it through an AND-OR merge under a one-hot
+grant.
+
+A port pulls at most once per two cycles, so at most two lines per cycle
+leave the four ports. One line per cycle therefore needs writes spread over
+at least two ports. Pulls from several ports that meet at one bank are served
+at that bank's successive read slots, two cycles apart, in order of arrival
+and then of port number. That is contention, outside the latency bound. A
+port's beats always leave in the order of its pulls, so a later pull of that
+port to a free bank waits behind a delayed one.
+
+The limit of eight outstanding pulls per port (interface specification,
+section Media ports) sizes each port's pull intake at eight entries. The
+intake then cannot overflow, even when all four ports pull one bank, which
+serves one pull every two cycles while up to two arrive in each cycle.
+Without the limit that case overflowed the intake and lost a pull.
+
+Commands and acknowledges
+-------------------------
+
+Commands are spread over the four media ports by the low bits of the line
+address (interface specification, section Media ports), so all commands to
+one address use one port. They leave that port in queue order, and the
+controller keeps the order of commands to one address. A read after a write
+to the same address therefore returns the write's data without an address
+match in this block, even while the line is still buffered. An acknowledge
+carries a kind bit. A write acknowledge releases the line, and a read
+acknowledge frees the read's tracker entry.
+
+Completion cache
+----------------
+
+The cache has 1,024 entries on four 256x64 macros, and each entry holds the
+last completion whose key folds to its index. The key is folded to a 10-bit index, the low two index bits
+choose the macro and the upper eight its row (interface specification,
+section Classification). Choosing the macro by the low bits spreads
+consecutive tags of one LD-ID over all four macros.
+
+Each entry is a 64-bit word, 57 data bits (valid, key and a 36-bit address
+check) protected by a (64,57) extended Hamming code. Six Hamming check bits
+correct any single-bit error and an overall parity bit tells a double-bit
+error from it. A corrected word is used and counted in CORRECTED. An
+uncorrectable word refuses the replay that reads it.
+
+Only a write with ``replay`` set reads the cache, and its lookup has priority
+over an insert to the same macro. An insert that loses waits in a four-entry
+pending buffer and moves to the array in a later cycle in which its macro is
+free. Every lookup searches the pending buffer when it is launched, and the
+hit is carried with the lookup to the compare. A completion that moves from
+the pending buffer to the array between launch and compare is thus found in
+one of the two, never in neither. Without that, a replay could miss both
+and write media a second time.
+
+A replay header leaves the ingress queue only while the free pending entries
+outnumber the writes past the queue that may still insert. Each such write
+then finds room, and the buffer cannot overflow. Stopping replays only once
+the buffer was full was not enough, because writes already past the queue
+could still need entries.
+
+After each core reset the cache is cleared. All 1,024 entries are written
+invalid, the four macros in parallel, over 256 cycles. No credit is returned
+before that ends, so no lookup can see a word left from before the reset or
+from scan shift.
+
+Received sequence numbers
+-------------------------
+
+Every header carries a 12-bit sequence number in ``rx_sb``, and a retry
+repeats the number of the header that it repeats (interface specification,
+section Link ingress). The block keeps a table of 1,024 entries, indexed by the low ten bits of the number,
+that records which numbers arrived. It is looked up and written in cycle 1,
+in arrival order, and the result travels with the header through the ingress
+queue. Each entry keeps enough of the number to tell the number that last
+arrived at its index from older ones with the same low bits.
+
+A replay whose number is not found was lost before it reached the block, so
+its first copy never executed. It executes as a new write and is counted in
+UNSEEN. Without the table such a replay could be completed falsely from an
+old completion of a reused key and address, or refused because another key
+held its index. The table covers the last 1,024 numbers, which bounds the
+link layer's retry window (see the integration notes). The core reset clears
+it.
+
+Control and registers
+---------------------
+
+The AXI4-Lite slave runs on ``ctl_clk`` and the registers and counters on
+``clk``. The slave serves one access at a time, passes it to the core domain
+and carries the answer back. The two clocks are
+synchronous (see Clocks), so the crossing needs no synchronizer, only the
+hold rule given there.
+
+A core reset that begins while the slave holds an accepted access cuts that
+access off. The slave sees the core reset, answers the access with SLVERR
+and raises no ready until the core reset ends. Without this, a core reset
+alone could leave an accepted access without a response and stall the
+fabric.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each
+is synchronised in its own domain by ``mrx_sync``. Every flip-flop resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. What a
+reset of each domain alone does, and what each port does in the first cycle
+after each reset ends, is specified in the interface specification (section
+Resets).
+
+Inside the block a core reset also clears the received table and starts the
+cache clear, and the credit pool is returned only after the clear. The
+integration notes require that the link layer's credit count and the
+controllers' outstanding commands, pulls and acknowledges are reset with the
+core domain. Otherwise a stale pull could read another write's line, and a
+stale acknowledge could free a line in use. The control domain's answer to a
+core reset is described under Control and registers.
+
+Clocks and modes
+----------------
+
+============= ============= =========== ===========================================================
+clock         port          period      relation
+============= ============= =========== ===========================================================
+``clk``       ``clk``       833.3 ps    core
+``ctl_clk``   ``ctl_clk``   1,666.7 ps  divided by two from ``clk`` in the chip's clock unit, rising
+                                        edges aligned at the pins
+============= ============= =========== ===========================================================
+
+``ctl_clk`` is a generated clock of ``clk`` in every SDC, so paths between
+the domains are timed as synchronous, over one core period. A core-domain
+signal that the control domain samples is held for two core cycles, because
+the core domain does not know which of its edges is also a ``ctl_clk`` edge.
+The chip delivers both clocks with matched arrival at the pins.
+
+The modes are ``func`` and ``shift``. In ``func`` the clocks run as in the
+table and ``scan_en`` is 0. In ``shift`` both clock ports run at 100 MHz in
+phase, ``ctl_clk`` is a generated clock of ``clk`` divided by one, and
+``scan_en`` is 1. Each mode has its own SDC.
+
+Clock gating
+------------
+
+Every macro's clock is gated by ``mrx_clock_gate`` inside its wrapper and
+runs only in cycles in which the macro is read or written. The macro's
+Liberty charges energy on every clock edge whether the macro is enabled or
+not, so an ungated macro costs full power at idle (see Macro power). At least
+90% of the flops sit behind a clock gate, either an ``mrx_clock_gate``
+instance or one that synthesis infers from a register's enable. The gate in
+a macro's clock path delays the macro clock, and that delay adds to the hold
+margin that the macro inputs need.
+
+Scan
+----
+
+There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps
+every flop to a plain flop that has a scan twin, and the flow swaps them for
+SDFH scan flops after the floorplan and stitches the chains by location
+after a first global placement. No chain mixes the two clock domains. The
+control domain's few flops form one chain of their own, and the core
+domain's flops are spread evenly over the other fifteen. No chain ends on the first stage of a
+synchronizer. SDFH has only the inverted output QN, so every stage inverts
+the bit that it passes on.
+
+Floorplan
+---------
+
+The core is a rectangle of about 1.5:1, wider than high. It is sized at RTL
+freeze so that standard cells and macros fill 62% of it, and it never grows
+after that. Until then the trial floorplan uses a 450 x 300 um core.
+Utilization is (standard-cell area + macro area) / core area, measured by the
+project's own script.
+
+================================ ===========================================================================
+region                           contents
+================================ ===========================================================================
+north row                        banks 0 to 3, west to east, 20 macros
+south row                        banks 4 to 7, west to east, 20 macros
+spine, west end                  ingress, tracker, completion cache with its four macros, completion queue
+spine, middle                    write bus, bank logic beside each bank, read buses
+spine, east end                  media port logic
+north-west gap                   ``cpl_`` pins and their nets down to the spine
+south-west gap                   CSR block, AXI, scan, clock and reset pins
+west and east gaps               pin escape for the ``rx_`` and ``mpN_`` nets beside the rows
+================================ ===========================================================================
+
+The macro rows lie along the north and south edges of the core, and the
+spine runs east and west between them, following the data. Lines enter at
+the west, are written into the banks and leave to the media ports at the
+east. Banks 0 and 4, at the west end, are the farthest from the media ports
+and set the pull path.
+
+The macros' pins all lie on one side edge, on M4. Macros are placed R0 or MY
+in facing pairs, whose pin edges face one pin channel, and pairs abut back
+to back. Because a bank has five macros, one pair in each half row holds
+macros of two banks. The channels hold the hold buffers of the macro inputs.
+M5 and M7 over each macro carry its own pin escape and its supply straps.
+
+Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the
+north and south edges.
+
+============== ============================================ =======
+edge           pins                                         count
+============== ============================================ =======
+west           ``rx_``                                      689
+north, west    ``cpl_``                                     130
+east           ``mp0_`` to ``mp3_``, port 0 at the north    1,648
+south, west    ``s_axi_``, ``scan_``, clocks and resets     143
+============== ============================================ =======
+
+The media-side pin order is a committed file (flow/pins/media_east.txt)
+that the floorplan script reads, and it is handed to the controller team.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry power only. The spine's buses run on
+M4 and M6 inside the spine. The grid has M1 and M2 rails, a fine mesh on M5
+to M7 that also joins the macros' M4 supply straps, and a coarse mesh on M8
+and M9. Each rail is fed at points on M9 that stand for the chip's bump
+array, 50 um apart.
+
+Sizes and margins
+-----------------
+
+Figures that rest on the SRAM model are estimates, because the macros have
+only a typical view (0.7 V, 25 C). The standard-cell figures are estimates
+until the first synthesis replaces them.
+
+Throughput
+~~~~~~~~~~
+
+One 64-byte line per cycle at 1.2 GHz is 76.8 GB/s. An x16 link at 32 GT/s
+carries 16 x 32 Gb/s = 64 GB/s in each direction before encoding, so the
+block has 20% in hand. Throughput holds while a tracker entry is free. A
+write holds its entry from cycle 2 to cycle 5, so one write per cycle keeps
+about four entries busy. A read holds its entry for the 160-cycle media round
+trip, so D entries cap reads at D/160 per cycle.
+
+====== ======================
+D      reads per cycle at most
+====== ======================
+32     0.2
+160    1.0
+192    1.2
+224    1.4
+====== ======================
+
+At D = 192, reads at one per cycle are limited by the request rate rather
+than the tracker. The buffer holds 2,048 lines, 1,024 in each write phase,
+against about 160 lines waiting for their acknowledges at one line per cycle.
+
+Macro area and core size
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF outlines are 16.72 x 84 um for the 256x128 macro and 16.72 x 42 um
+for the 256x64 macro, or 1,404.5 and 702.2 um2. The macros take
+40 x 1,404.5 + 4 x 702.2 = 58,988 um2. The Liberty files give smaller areas
+(1,375.9 and 688.0 um2), which are not the placed outline, and utilization
+uses the LEF.
+
+================================= ========================
+item                              figure
+================================= ========================
+macro area                        58,988 um2
+standard-cell area after repair   about 16,000 to 20,000 um2 (estimate)
+core area at 62%                  121,000 to 127,400 um2, about 125,000
+core at 1.5:1                     about 435 x 290 um
+macro share of that core          47%
+trial core, 450 x 300 um          135,000 um2, 57% at 18,000 um2 of cells
+================================= ========================
+
+A row is 20 x 16.72 = 334.4 um of macros plus ten pin channels. With
+channels of 5 to 6.5 um a row is 385 to 400 um long, which leaves gaps of 18
+to 25 um at each end of a 435 um core and 25 to 32 um on the trial core. The
+channel width is the room that the hold buffers of 276 macro inputs need,
+and the gaps take what is left. The two rows take 2 x 84 = 168 um of height,
+which leaves a spine about 120 um high in a 290 um core.
+
+The long buses in the middle of the spine are the write bus (652 nets with
+handle and valid), the four read buses (4 x 288) and the four pulls
+(4 x 12), about 1,850 nets. A 120 um spine has about 2,500 M4 tracks at
+48 nm pitch and 1,875 M6 tracks at 64 nm, so the buses take about 42% of
+those tracks before the power straps. The 1,648 east pins would fit in the
+part of the edge beside the spine at about 38% of its M4 and M6 tracks. Pins
+placed beside the rows turn into the gaps, which offer about 36 vertical
+tracks per um on M5 and M7 together, 650 to 900 in a gap.
+
+Timing budget
+~~~~~~~~~~~~~
+
+=========================================== ===============================================
+item                                        figure
+=========================================== ===============================================
+core period                                 833.3 ps
+setup uncertainty                           25 ps, leaving 808.3 ps
+late derate                                 5% on cells and nets, about 770 ps of delay before
+                                            derating for clock-to-output, logic, wire and setup
+hold uncertainty                            8 ps, checked at SS and FF
+SRAM clock-to-output                        218 ps in the typical view, 240 ps with 10% derate
+                                            (estimate)
+SRAM setup and hold                         50 ps, 55 ps with 10% derate (estimate)
+macro output to a register at its bank      568 ps left for wire, merge and setup (estimate)
+register to a macro input                   753 ps less the launching clock-to-output (estimate)
+=========================================== ===============================================
+
+The pull path crosses the macro field twice, in cycle 1 westward and in
+cycle 5 eastward, and each crossing has a cycle of its own. The farthest
+crossing, from the east end of the spine to the logic of banks 0 and 4, is
+about 400 um. By the ASAP7 flow's layer values (M6 about 12 ohm and
+0.18 fF per um), 400 um of M6 has about 4.7 kohm and 70 fF, an Elmore delay
+of about 170 ps without repeaters, well inside one cycle. The 6-cycle bound
+is therefore set by the cycle count, which is the same for every bank, and
+the wire takes a fraction of the two crossing cycles.
+
+A replayed completion is on ``cpl_valid`` in cycle 6, one cycle inside the
+7-cycle bound. Its path stays at the west end of the spine and runs up
+through the north-west gap.
+
+The tag match fans the 20-bit key out to 192 entries and reduces it to a hit
+vector and a free entry in one cycle. It is estimated at about 866 ps at SS
+in LVT, against about 808 ps available. The cone is about 3,840 two-input
+comparisons with their reduction, fan-out and allocation logic, some 6,000
+cells or about 8% of the block. It is mapped to SLVT, well within the cap of
+25% of cells. The RTL keeps the match to one register-to-register stage with
+the key registered near the entries.
+
+Macro power
+~~~~~~~~~~~
+
+The macro Liberty charges 1.345 pJ on each clock edge, 2.69 pJ per clocked
+cycle, whether the macro is enabled or not, and 0.13 mW of leakage per
+macro. Sign-off adds 1.1 mW per 256x128 and 0.6 mW per 256x64 macro for IR
+drop, 46.4 mW in all. All these figures are estimates.
+
+========================================== ============== ==========================
+case                                       clock energy   with leakage and the
+                                                          added 46.4 mW
+========================================== ============== ==========================
+one macro clocked every cycle              3.23 mW
+all 44 macros clocked every cycle          142 mW         194 mW
+full load, gated, about 11 macros clocked  35.5 mW        88 mW
+in each cycle
+idle, gated                                0              52 mW
+========================================== ============== ==========================
+
+At full load each cycle writes one line (five macros), pulls one line (five
+macros) and inserts one completion (one 256x64 macro). Ungated, the macros
+alone would put about 1.54 W/mm2 on a 435 x 290 um core, more than a 3% drop
+allows. Gated, they put about 0.7 W/mm2 at full load.
+
+Idle power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Idle standard-cell power, with the link up and no requests, clock tree
+included, must be at most 15% of full load. With the macro clocks stopped and
+at least 90% of flops gated, idle power is the clock tree up to the gates,
+the ungated flops and leakage. Both figures come from the workload run.
+
+Static IR drop is at most 3% per rail, 18.9 mV at 0.63 V, fed from the
+bump points on M9.
+
+Sign-off and measured figures
+-----------------------------
+
+There is one level, ``mrx_rx``, signed off by ``signoff`` with
+``signoff/mrx_rx.toml``, which includes the locked
+``signoff/mrx_rx.limits.toml``. Timing is checked in both modes at SS and FF
+with 5% OCV. The project's own scripts measure utilization, the SLVT share,
+the clock-gated share, idle and full-load power, clock skew and insertion
+delay, and run the scan shift simulation through every chain and the
+four-state reset check.
+
+========================== =============================================================
+figure                     printed by
+========================== =============================================================
+``requests_per_kcycle``    workload run, over its sustained window
+``lines_per_kcycle``       workload run, over its sustained window
+``pull_latency_cycles``    latency run, largest uncontended pull latency over every
+                           bank and port
+``replay_latency_cycles``  latency run, largest uncontended replay latency
+========================== =============================================================
+
+The workload run must reach 1,000 requests and 1,000 lines per 1,000 cycles,
+and the latency figures are held to the bounds in the interface
+specification (section Classification).
+
 Signals between units
 ---------------------
 
