@@ -1,0 +1,77 @@
+# synthesis and equivalence rules, included by the root Makefile
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+              $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+              $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+              $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
+              $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+# layout adds taps, fill and decaps from the RVT libraries
+EQ_LIBS := $(SYNTH_LIBS) $(filter-out $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib, \
+                             $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)))
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/mrx_rx.v
+SYNTH_SDC := $(SYNTH_DIR)/mrx_rx.sdc
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) mrx_rx $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# trial counts by unit: the same build with each module kept, optimised across its borders
+synth-units: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)/units
+	SYNTH_KEEP_UNITS=1 gatesyn tools/synth.tcl $(SYNTH_DIR)/units mrx_rx $(FUNC_SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/units/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/units/units.txt
+
+# equivalence
+# The checker refuses paths through a link and inputs in its working folder, so each job runs in the real folder
+# with its inputs in in/. The scan outputs are taken off both sides, and scan_en is held at 0.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_NAME ?= synth
+EQ_DIR = $(realpath $(BUILD))/eq/$(EQ_NAME)
+EQ_HINTS ?= $(SYNTH_DIR)/hints
+
+$(STAMPS)/eq_$(EQ_NAME).sha: $(EQ_NETLIST) FORCE
+	$(call content_stamp,$(RTL_FILES) $(EQ_NETLIST) tools/remove_ports.py tools/tools.mk)
+
+$(BUILD)/eq/$(EQ_NAME)/passed: $(STAMPS)/eq_$(EQ_NAME).sha
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top mrx_rx $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { cat $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/remove_ports.py mrx_rx $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'mrx_rx'"; \
+	  echo "verilog_design2_top: 'mrx_rx'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ctl_clk']"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $(EQ_NETLIST): exit $$status, not proved"; exit 1; fi
+	touch $@
+
+eqcheck: $(BUILD)/eq/$(EQ_NAME)/passed
+	@echo "equivalence of $(EQ_NETLIST) to the RTL proved"
+
+.PHONY: synth-units eqcheck
