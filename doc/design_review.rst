@@ -1,0 +1,212 @@
+Design review of mrx_rx
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan and took no part in writing it. They worked
+concrete cases through it, recomputed its budgets and reported only the
+faults that they could show with a failing case. Those are R1 to R11 below,
+and the plan was fixed for each before design work began. The fixed plan
+was reviewed again in the same way, which gave S1 to S5.
+
+Each row names the testbench run (``test=NAME``), the protocol model run by
+``make model``, or the layout run that covers the fix. The status column
+records whether that run has been made and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The completion cache macros are single-ported, and every header read
+       the cache while every new write inserted a completion. At one write
+       per cycle a lookup and an insert met on one macro in one cycle of
+       four with random keys, and in every cycle with sequential tags of one
+       LD-ID. Throughput fell to 0.5 to 0.8 lines per cycle, or the tracker
+       filled with writes waiting to insert.
+     - high
+     - Only a write with ``replay`` set reads the cache, and its lookup wins
+       over an insert. A losing insert waits in a four-entry pending buffer
+       that lookups also search, and the tracker entry is freed once the
+       completion is there. The low index bits choose the macro.
+     - ``test=workload`` with sequential tags of one LD-ID at one request
+       per cycle (1,000 lines per 1,000 cycles); ``test=duplicates`` with a
+       duplicate arriving in the cycle its original inserts
+     - not yet run
+   * - R2
+     - A pull waited 0 or 1 cycle for its bank's read slot. Two pulls of
+       one port two cycles apart, to banks of opposite phase, drove the
+       port's read bus in the same cycle, and the controller received the
+       OR of two beats. Two pulls to one bank could not be served one cycle
+       apart, because the next cycle is the bank's write slot.
+     - high
+     - Every uncontended pull has one latency, with its first beat in cycle
+       6. A bank holds an early read and has a hold register for the second
+       half. A port pulls at most once per two cycles and its beats leave
+       in pull order. Pulls that meet at one bank are served two cycles
+       apart in port order.
+     - ``test=pulls`` (one port pulling every two cycles across both
+       phases, two ports pulling one bank in one cycle and then another
+       bank); ``test=latency`` over every bank and port
+     - not yet run
+   * - R3
+     - Credits counted only free lines. With ``mp0_cmd_ready`` low for 160
+       cycles, or ``cpl_ready`` low for 20, the command or completion queue
+       overflowed. Nothing after classification can stall, so a write whose
+       completion had already been sent was lost.
+     - high
+     - A header leaves the ingress queue only when a tracker entry, a
+       completion queue slot and a command queue slot of its port are all
+       free. Credits stand for ingress queue entries.
+     - ``test=backpressure`` with ``cmd_ready`` low on one port for 200
+       cycles and with ``cpl_ready`` low for 200 cycles under full write
+       load, checking that nothing is lost and that credits stop
+     - not yet run
+   * - R4
+     - A replay whose cache entry had been overwritten by another key of
+       the same index (tags 0x0001 and 0x0400 of one LD-ID fold to one
+       index), or whose word had a double-bit error, was executed as a new
+       write and wrote media a second time.
+     - high
+     - Such a replay is never executed. It gets an error completion and is
+       counted. A replay executes as new only when its index entry is
+       invalid.
+     - ``test=replay_refused`` with a colliding key pair whose first
+       completion is lost and then replayed, and with a double-bit error
+       injected
+     - not yet run
+   * - R5
+     - A core reset alone dropped queued headers and their credits, and
+       cleared the free-line bitmaps while controllers still held handles.
+       A stale pull then read another write's line, and a stale acknowledge
+       freed a line in use.
+     - high
+     - The core reset is also the reset of the link layer's credit count
+       and of the controllers' outstanding commands, pulls and
+       acknowledges, which the integration notes require. The block returns
+       its whole credit pool after the reset.
+     - ``test=reset_core``, a core reset alone in mid-traffic with the link
+       and controller models reset with it, then an access on every port in
+       the first cycle after it ends
+     - not yet run
+   * - R6
+     - The completion cache was never cleared. After a core reset a replay
+       could match an entry from before the reset and skip its media write.
+       After scan shift the macros held random words, about half of which
+       decode as valid or correctable, and the four-state check read X on
+       ``cpl_valid``.
+     - high
+     - After each core reset all 1,024 entries are written invalid over 256
+       cycles, and no credit is returned before that ends.
+     - ``test=reset_core`` with a replay whose key was cached before the
+       reset; the four-state reset check
+     - not yet run
+   * - R7
+     - Credits counted free lines in all banks, but a line can land only in
+       a bank whose write slot matches its arrival cycle. With the free
+       lines left in one phase, a credited write found no line and was
+       lost.
+     - high
+     - Credits are returned only while each write slot phase has a free
+       line for every credit that the link layer holds.
+     - ``test=backpressure`` with acknowledges withheld until the buffer is
+       nearly full and its free lines lie in one phase
+     - not yet run
+   * - R8
+     - The SRAM Liberty charges 1.345 pJ on each clock edge whether the
+       macro is enabled or not, and sign-off adds 1.1 or 0.6 mW per macro.
+       With every macro clocked in every cycle, macro power was about
+       194 mW, 1.54 W/mm2, more than a 3% drop allows.
+     - high
+     - Each macro's clock is gated by access in its wrapper. Each rail is
+       fed at points 50 um apart on M9.
+     - signoff power and ir at the first full pass, with the workload's
+       macro clock activity read from the power report
+     - not yet run
+   * - R9
+     - With the completion cache macros in the north row and the spine's
+       buses over the macros, the rows were too wide, and the pin channels
+       could not escape the 534 macro pins that each of them serves.
+     - medium
+     - The cache macros move into the spine. M5 and M7 over each macro
+       carry its own pin escape, the buses stay on M4 and M6 in the spine,
+       and the rows leave gaps of about 25 um at each end.
+     - global route of the trial floorplan, with the congestion map read;
+       the floorplan check in CI
+     - not yet run
+   * - R10
+     - A cache lookup launched before the ingress queue read stale state
+       when a duplicate waited in the queue behind its original. The
+       original completed after the lookup, so the duplicate missed both
+       the tracker and the cache.
+     - high
+     - The lookup is launched at the tracker stage, after the ingress
+       queue, in order with the match.
+     - ``test=duplicates`` with ``cpl_ready`` low so that the ingress queue
+       backs up, and an original and its duplicate queued together
+     - not yet run
+   * - R11
+     - The one-cycle match of a 20-bit key against 192 entries, with the
+       allocation, came to about 866 ps at SS in LVT against about 808 ps
+       available.
+     - medium
+     - The match cone is mapped to SLVT, about 8% of cells, within the cap
+       of 25%. The RTL keeps the match in one register-to-register stage
+       with the key registered near the entries.
+     - placement at the trial floorplan with the trial netlist, with the
+       placed timing at SS and the SLVT share measured
+     - not yet run
+   * - S1
+     - A write sent again by retry whose first copy never reached the block
+       was completed falsely when an old cached completion of a reused key
+       and address matched it, and refused when another key held its
+       index. Either way the write never reached media.
+     - high
+     - Every header carries its 12-bit sequence number in ``rx_sb``, and a
+       1,024-entry table records the numbers received. A replay whose
+       number never arrived executes as a new write.
+     - ``test=replay_refused``; ``make model`` (model/replay_messages.m)
+     - not yet run
+   * - S2
+     - A lookup could miss a completion that moved from the pending buffer
+       to the array between the lookup's launch and its compare. The replay
+       then found neither and gave a second media write.
+     - high
+     - The pending buffer is searched when the lookup is launched and the
+       hit is carried to the compare, with the moves in between taken into
+       account, so the completion is found in one place or the other.
+     - ``test=duplicates``; ``make model`` (model/replay_pipeline.m)
+     - not yet run
+   * - S3
+     - Media pulls had no limit on the number outstanding. With several
+       ports pulling one bank, which serves one pull per two cycles, the
+       pull intake could overflow and lose a pull.
+     - high
+     - At most eight pulls are outstanding on one port, the intake holds
+       eight, and pulls beyond that are ignored.
+     - ``test=pulls`` with four ports pulling one bank at eight outstanding
+       each
+     - not yet run
+   * - S4
+     - The four-entry pending buffer could overflow, because replay headers
+       stopped only once it was full, while writes already past the ingress
+       queue could still insert.
+     - high
+     - A replay header leaves the ingress queue only while the free pending
+       entries outnumber the writes past the queue that may still insert.
+     - ``test=backpressure``; ``make model`` (model/replay_pipeline.m)
+     - not yet run
+   * - S5
+     - A core reset alone could leave an AXI access that had been accepted
+       without a response, and the fabric waited for it forever.
+     - medium
+     - The control-domain slave answers every accepted access that a core
+       reset cuts off with SLVERR.
+     - ``test=reset_core`` with a core reset at each stage of a read and of
+       a write
+     - not yet run
