@@ -54,7 +54,7 @@ Link layer
 The link layer sends a header only against a credit (interface
 specification, section Link ingress). After each core reset it holds no
 credit, and the block returns the whole pool of 16 once its completion cache
-has been cleared, 256 cycles after the reset ends.
+has been cleared, about 256 cycles after the reset ends.
 
 Every header carries a 12-bit sequence number in ``rx_sb``. New headers are
 numbered consecutively, and transaction-layer retry sets ``replay`` and
@@ -89,9 +89,9 @@ Transmit path and control
 -------------------------
 
 The transmit path takes completions on ``cpl_`` with valid and ready, and
-may hold ``cpl_ready`` low for as long as it needs. The block then stops
-taking headers from its ingress queue and stops returning credits, and no
-completion is lost.
+may hold ``cpl_ready`` low for as long as it needs. Once the completion
+queue is full, the block stops taking headers from its ingress queue and
+stops returning credits, and no completion is lost.
 
 The control fabric reaches the registers through the AXI4-Lite slave on
 ``ctl_clk``. An access that a core reset cuts off is answered with SLVERR. A
