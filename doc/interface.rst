@@ -23,7 +23,7 @@ port            dir   width function
 ``ctl_rst_n``   in    1     control reset, active low, asserted asynchronously
 ``scan_en``     in    1     scan shift enable; 0 in functional mode
 ``scan_in``     in    16    scan chain inputs
-``scan_out``    out   16    scan chain outputs; 0 in functional mode until the chains are stitched
+``scan_out``    out   16    scan chain outputs; in functional mode their value is unspecified
 =============== ===== ===== ============================================================
 
 Link ingress (``rx_``, ``clk``)
@@ -224,8 +224,13 @@ Classification
 
 Each header that leaves the ingress queue is classified once, in the order
 in which headers left the queue. A header's sequence number counts as
-received when a header with that number (new or replayed) arrived earlier
-within the last 1,024 numbers.
+received when the received table holds it: the table has 1,024 entries
+indexed by ``seq[9:0]``, every arriving header writes {valid, ``seq[11:10]``}
+into its entry, and a replay's number is received when its entry, read
+before the replay's own write, is valid and holds the same ``seq[11:10]``.
+The core reset clears the table. A number therefore counts as received
+only while no header with the same ``seq[9:0]`` and other upper bits has
+arrived since.
 
 ====== ================================================ =============================================
 req    state found                                      outcome
@@ -288,7 +293,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each
 is synchronised in its own domain, so the domain enters and leaves reset two
-cycles of its clock after the pin changes.
+cycles of its clock after the pin changes. Every register resets
+synchronously, so the clocks must run while a reset is asserted, and each
+reset must be held for at least two cycles of its own clock.
 
 While the core domain is in reset, no port accepts a transfer:
 ``rx_credit`` is 0, ``cmd_valid``, ``beat_valid`` and ``cpl_valid`` are 0,
