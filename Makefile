@@ -11,7 +11,7 @@ comma := ,
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth eqcheck model early early-synth signoff ci
+.PHONY: FORCE synth eqcheck model targets early early-synth signoff ci
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
 # input and is rewritten only when that list changes, so a stage that depends on a stamp runs only then. A stamp
@@ -28,6 +28,12 @@ synth: $(SYNTH_NETLIST)
 
 model:
 	$(MAKE) -C model model
+
+# SLVT share and clock-gated flops, which sign-off does not measure
+TARGETS_NETLIST ?= $(SYNTH_NETLIST)
+
+targets: $(TARGETS_NETLIST)
+	python3 scripts/netlist_figures.py $(TARGETS_NETLIST) --check
 
 # constraints and taps before routing
 early: early-synth
