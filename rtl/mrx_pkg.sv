@@ -26,6 +26,7 @@ package mrx_pkg;
   parameter int BEAT_BITS = 256;
   parameter int CMD_BITS = 96;
   parameter int CPL_BITS = 128;
+  parameter int CPL_USED_BITS = 81;
   parameter int INDEX_BITS = 10;
   parameter int CACHE_DATA_BITS = 57;
   parameter int CACHE_WORD_BITS = 64;
@@ -52,5 +53,37 @@ package mrx_pkg;
   parameter int SB_REPLAY = 0;
   parameter int SB_POISON = 1;
   parameter int SB_SEQ_LSB = 16;
+
+  // control registers
+  parameter int RANGES = 4;
+  parameter int LDID_COUNT = 16;
+  parameter int COUNTERS = 9;
+  parameter logic [31:0] ID_VALUE = 32'h4D52_5801;
+
+  // counter order, as at offsets 0x010 to 0x030
+  parameter int CNT_ERR_OPCODE = 0;
+  parameter int CNT_ERR_LDID = 1;
+  parameter int CNT_ERR_POISON = 2;
+  parameter int CNT_ERR_RANGE = 3;
+  parameter int CNT_ERR_REPLAY = 4;
+  parameter int CNT_DUP_DROP = 5;
+  parameter int CNT_REPLAYED = 6;
+  parameter int CNT_CORRECTED = 7;
+  parameter int CNT_UNSEEN = 8;
+
+  // a header as it leaves the ingress queue
+  typedef struct packed {
+    logic                   read;
+    logic                   write;
+    logic [3:0]             error;
+    logic                   replay;
+    logic                   seen;
+    logic [LDID_BITS-1:0]   ld_id;
+    logic [TAG_BITS-1:0]    tag;
+    logic [ADDR_BITS-1:0]   addr;
+    logic [SEQ_BITS-1:0]    seq;
+    logic [HANDLE_BITS-1:0] handle;
+    logic [INDEX_BITS-1:0]  index;
+  } request_t;
 
 endpackage

@@ -1,0 +1,303 @@
+module mrx_csr
+  import mrx_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                ctl_clk,
+  input  logic                                ctl_rst,
+
+  input  logic                                s_axi_awvalid,
+  output logic                                s_axi_awready,
+  input  logic [11:0]                         s_axi_awaddr,
+  input  logic                                s_axi_wvalid,
+  output logic                                s_axi_wready,
+  input  logic [31:0]                         s_axi_wdata,
+  input  logic [3:0]                          s_axi_wstrb,
+  output logic                                s_axi_bvalid,
+  input  logic                                s_axi_bready,
+  output logic [1:0]                          s_axi_bresp,
+  input  logic                                s_axi_arvalid,
+  output logic                                s_axi_arready,
+  input  logic [11:0]                         s_axi_araddr,
+  output logic                                s_axi_rvalid,
+  input  logic                                s_axi_rready,
+  output logic [31:0]                         s_axi_rdata,
+  output logic [1:0]                          s_axi_rresp,
+
+  output logic [LDID_COUNT-1:0]               ld_enable,
+  output logic [RANGES-1:0]                   range_enable,
+  output logic [RANGES-1:0][ADDR_BITS-1:0]    range_base,
+  output logic [RANGES-1:0][ADDR_BITS-1:0]    range_limit,
+  output logic [5:0]                          inject_bit_a,
+  output logic [5:0]                          inject_bit_b,
+  output logic                                inject_arm_a,
+  output logic                                inject_arm_b,
+  input  logic                                inject_taken,
+
+  input  logic                                cache_ready,
+  input  logic [4:0]                          queue_count,
+  input  logic [7:0]                          tracker_count,
+  input  logic [COUNTERS-1:0]                 events
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] ACCEPT = 2'd1;
+  localparam logic [1:0] REQUEST = 2'd2;
+  localparam logic [1:0] RESPOND = 2'd3;
+
+  logic [1:0]  state;
+  logic        access_write;
+  logic [9:0]  access_word;
+  logic [31:0] access_data;
+  logic [3:0]  access_strobe;
+  logic        response_error;
+  logic [31:0] response_data;
+
+  logic        request_seen;
+  logic        fire;
+  logic        fire_write;
+  logic        ack_first;
+  logic        ack_second;
+  logic        core_ack;
+  logic [31:0] read_value;
+  logic [31:0] core_rdata;
+  logic [31:0] byte_mask;
+  logic [15:0] counter_value;
+
+  logic        select_ld_enable;
+  logic        select_inject;
+  logic        select_counter;
+  logic        select_range;
+  logic [3:0]  counter_index;
+  logic [1:0]  range_index;
+  logic [1:0]  range_field;
+
+  logic [15:0] counter [COUNTERS];
+
+  // control domain: AXI4-Lite slave
+  // Ready is raised one cycle after both halves of a write (or a read) are
+  // seen, so that no AXI input reaches an AXI output within one control cycle.
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      state <= IDLE;
+      access_write <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (!rst && s_axi_awvalid && s_axi_wvalid) begin
+            state <= ACCEPT;
+            access_write <= 1'b1;
+          end else if (!rst && s_axi_arvalid) begin
+            state <= ACCEPT;
+            access_write <= 1'b0;
+          end
+        end
+        ACCEPT: begin
+          state <= REQUEST;
+        end
+        REQUEST: begin
+          state <= RESPOND;
+        end
+        default: begin
+          if (access_write ? s_axi_bready : s_axi_rready) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (state == ACCEPT) begin
+      access_word <= access_write ? s_axi_awaddr[11:2] : s_axi_araddr[11:2];
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (state == ACCEPT && access_write) begin
+      access_data <= s_axi_wdata;
+      access_strobe <= s_axi_wstrb;
+    end
+  end
+
+  // the core's answer is due one control cycle after the request
+  always_ff @(posedge ctl_clk) begin
+    if (state == REQUEST) begin
+      response_error <= !core_ack;
+      response_data <= core_ack && !access_write ? core_rdata : 32'd0;
+    end
+  end
+
+  assign s_axi_awready = state == ACCEPT && access_write;
+  assign s_axi_wready = state == ACCEPT && access_write;
+  assign s_axi_arready = state == ACCEPT && !access_write;
+  assign s_axi_bvalid = state == RESPOND && access_write;
+  assign s_axi_rvalid = state == RESPOND && !access_write;
+  assign s_axi_bresp = {response_error, 1'b0};
+  assign s_axi_rresp = {response_error, 1'b0};
+  assign s_axi_rdata = response_data;
+
+  // core domain: take each request once
+  // request_seen resets to 1 so that a request that straddles the end of a
+  // core reset is not executed late; the control side has answered it with
+  // an error already.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_seen <= 1'b1;
+    end else begin
+      request_seen <= state == REQUEST;
+    end
+  end
+
+  assign fire = state == REQUEST && !request_seen;
+  assign fire_write = fire && access_write;
+
+  // acknowledge held for two core cycles for the control domain
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_first <= 1'b0;
+      ack_second <= 1'b0;
+    end else begin
+      ack_first <= fire;
+      ack_second <= ack_first;
+    end
+  end
+
+  assign core_ack = ack_first || ack_second;
+
+  // address decode
+  assign select_ld_enable = access_word == 10'h002;
+  assign select_inject = access_word == 10'h003;
+  assign select_counter = access_word >= 10'h004 && access_word < 10'h004 + 10'(COUNTERS);
+  assign counter_index = 4'(access_word - 10'h004);
+  assign select_range = access_word[9:4] == 6'h04;
+  assign range_index = access_word[3:2];
+  assign range_field = access_word[1:0];
+
+  assign byte_mask = {{8{access_strobe[3]}}, {8{access_strobe[2]}}, {8{access_strobe[1]}}, {8{access_strobe[0]}}};
+
+  // identification and configuration
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ld_enable <= 16'h0001;
+    end else if (fire_write && select_ld_enable) begin
+      ld_enable <= (ld_enable & ~byte_mask[15:0]) | (access_data[15:0] & byte_mask[15:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_bit_a <= '0;
+      inject_bit_b <= '0;
+    end else if (fire_write && select_inject) begin
+      inject_bit_a <= (inject_bit_a & ~byte_mask[5:0]) | (access_data[5:0] & byte_mask[5:0]);
+      inject_bit_b <= (inject_bit_b & ~byte_mask[13:8]) | (access_data[13:8] & byte_mask[13:8]);
+    end
+  end
+
+  // a write of the arm bits wins over the insert that would clear them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_arm_a <= 1'b0;
+      inject_arm_b <= 1'b0;
+    end else if (fire_write && select_inject && access_strobe[2]) begin
+      inject_arm_a <= access_data[16];
+      inject_arm_b <= access_data[17];
+    end else if (inject_taken) begin
+      inject_arm_a <= 1'b0;
+      inject_arm_b <= 1'b0;
+    end
+  end
+
+  for (genvar i = 0; i < RANGES; i++) begin : g_range
+    logic write_range;
+
+    assign write_range = fire_write && select_range && range_index == 2'(i);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        range_base[i] <= '0;
+        range_limit[i] <= '0;
+        range_enable[i] <= 1'b0;
+      end else if (write_range) begin
+        case (range_field)
+          2'd0: begin
+            range_base[i][31:0] <= (range_base[i][31:0] & ~byte_mask) | (access_data & byte_mask);
+          end
+          2'd1: begin
+            if (access_strobe[0]) begin
+              range_base[i][39:32] <= access_data[7:0];
+            end
+            if (access_strobe[3]) begin
+              range_enable[i] <= access_data[31];
+            end
+          end
+          2'd2: begin
+            range_limit[i][31:0] <= (range_limit[i][31:0] & ~byte_mask) | (access_data & byte_mask);
+          end
+          default: begin
+            if (access_strobe[0]) begin
+              range_limit[i][39:32] <= access_data[7:0];
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // event counters
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+    logic clear;
+
+    assign clear = fire_write && select_counter && counter_index == 4'(n);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        counter[n] <= '0;
+      end else if (clear) begin
+        counter[n] <= '0;
+      end else if (events[n] && counter[n] != 16'hFFFF) begin
+        counter[n] <= counter[n] + 16'd1;
+      end
+    end
+  end
+
+  // read data
+  always_comb begin
+    counter_value = 16'd0;
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (counter_index == 4'(n)) begin
+        counter_value = counter[n];
+      end
+    end
+  end
+
+  always_comb begin
+    read_value = 32'd0;
+    if (access_word == 10'h000) begin
+      read_value = ID_VALUE;
+    end else if (access_word == 10'h001) begin
+      read_value = {8'd0, tracker_count, 3'd0, queue_count, 7'd0, cache_ready};
+    end else if (select_ld_enable) begin
+      read_value = {16'd0, ld_enable};
+    end else if (select_inject) begin
+      read_value = {14'd0, inject_arm_b, inject_arm_a, 2'd0, inject_bit_b, 2'd0, inject_bit_a};
+    end else if (select_counter) begin
+      read_value = {16'd0, counter_value};
+    end else if (select_range) begin
+      case (range_field)
+        2'd0: read_value = range_base[range_index][31:0];
+        2'd1: read_value = {range_enable[range_index], 23'd0, range_base[range_index][39:32]};
+        2'd2: read_value = range_limit[range_index][31:0];
+        default: read_value = {24'd0, range_limit[range_index][39:32]};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && !access_write) begin
+      core_rdata <= read_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,17 @@
+module mrx_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // two stages, no reset: the input may change at any time
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
