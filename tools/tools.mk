@@ -12,6 +12,7 @@ EQ_LIBS := $(SYNTH_LIBS) $(filter-out $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nl
                              $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)))
 
 SYNTH_DIR := $(BUILD)/synth
+SYNTH_RUN := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/mrx_rx.v
 SYNTH_SDC := $(SYNTH_DIR)/mrx_rx.sdc
 
@@ -19,11 +20,16 @@ SYNTH_SDC := $(SYNTH_DIR)/mrx_rx.sdc
 $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.sha
-	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) mrx_rx $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+$(SYNTH_RUN)/mrx_rx.v: $(STAMPS)/synth.sha
+	@rm -rf $(SYNTH_RUN) && mkdir -p $(SYNTH_RUN)
+	gatesyn tools/synth.tcl $(SYNTH_RUN) mrx_rx $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_RUN)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_RUN)/synth.log
+
+# The netlist and constraints are replaced only when their content changes, so later stages keep their dates.
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_RUN)/mrx_rx.v
+	@cmp -s $(SYNTH_RUN)/mrx_rx.v $(SYNTH_NETLIST) || cp $(SYNTH_RUN)/mrx_rx.v $(SYNTH_NETLIST)
+	@cmp -s $(SYNTH_RUN)/mrx_rx.sdc $(SYNTH_SDC) || cp $(SYNTH_RUN)/mrx_rx.sdc $(SYNTH_SDC)
 
 # trial counts by unit: the same build with each module kept, optimised across its borders
 synth-units: $(STAMPS)/synth.sha
@@ -38,7 +44,7 @@ synth-units: $(STAMPS)/synth.sha
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
 EQ_DIR = $(realpath $(BUILD))/eq/$(EQ_NAME)
-EQ_HINTS ?= $(SYNTH_DIR)/hints
+EQ_HINTS ?= $(SYNTH_RUN)/hints
 
 $(STAMPS)/eq_$(EQ_NAME).sha: $(EQ_NETLIST) FORCE
 	$(call content_stamp,$(RTL_FILES) $(EQ_NETLIST) tools/remove_ports.py tools/tools.mk)
@@ -70,6 +76,10 @@ $(BUILD)/eq/$(EQ_NAME)/passed: $(STAMPS)/eq_$(EQ_NAME).sha
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence of $(EQ_NETLIST): exit $$status, not proved"; exit 1; fi
 	touch $@
+
+# a placed or routed database as a netlist for the checker
+$(BUILD)/flow/%.v: $(BUILD)/flow/%.odb tools/write_netlist.tcl
+	ODB=$< NETLIST_OUT=$@ laypnr -exit tools/write_netlist.tcl > $(@:.v=.netlist.log) 2>&1 || { cat $(@:.v=.netlist.log); exit 1; }
 
 eqcheck: $(BUILD)/eq/$(EQ_NAME)/passed
 	@echo "equivalence of $(EQ_NETLIST) to the RTL proved"
