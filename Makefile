@@ -5,13 +5,20 @@ FUNC_SDC := constraints/mrx_rx_func.sdc
 SHIFT_SDC := constraints/mrx_rx_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# the layout reads the synthesized netlist and the functional constraints
+NETLIST := $(BUILD)/synth/mrx_rx.v
+SDC := $(FUNC_SDC)
+FLOW_BUILD := $(BUILD)/flow
+PLACED_DEF := $(FLOW_BUILD)/4_place.def
+PLACED_NETLIST := $(FLOW_BUILD)/4_place.v
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth eqcheck model targets early early-synth signoff ci
+.PHONY: FORCE synth eqcheck model sim floorplan place targets early early-synth early-place signoff ci
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
 # input and is rewritten only when that list changes, so a stage that depends on a stamp runs only then. A stamp
@@ -26,8 +33,17 @@ include $(sort $(wildcard tools/*.mk))
 
 synth: $(SYNTH_NETLIST)
 
+ifeq ($(wildcard tools/sim.mk),)
+sim:
+	@echo "sim: tools/sim.mk is missing"; exit 1
+endif
+
 model:
 	$(MAKE) -C model model
+
+floorplan: flow-floorplan
+
+place: flow-place
 
 # SLVT share and clock-gated flops, which sign-off does not measure
 TARGETS_NETLIST ?= $(SYNTH_NETLIST)
@@ -36,23 +52,33 @@ targets: $(TARGETS_NETLIST)
 	python3 scripts/netlist_figures.py $(TARGETS_NETLIST) --check
 
 # constraints and taps before routing
-early: early-synth
+early: early-place
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
 
-signoff: $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
+early-place: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_place
 
-# every step runs, and the target fails if any of them failed
+signoff: $(SYNTH_NETLIST) $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
+	$(MAKE) targets TARGETS_NETLIST=$(PLACED_NETLIST)
+
+# Every step runs, and the target fails if any of them failed.
+CI_STEPS := ci-bench place early-place flow-check flow-check-bad ci-eqcheck
+
 ci:
 	@failed=0; passed=0; \
-	for step in ci-lock-design-bench; do \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-lock-design-bench:
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+
+ci-eqcheck: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=place
