@@ -1,0 +1,61 @@
+# place and route stages in laypnr, included by the root Makefile
+# Each stage writes its database, DEF and log under $(FLOW_BUILD) and reruns when its
+# script, the settings or an earlier stage changes.
+
+FLOW_BUILD ?= build/flow
+NETLIST ?= build/synth/mrx_rx.v
+SDC ?= constraints/mrx_rx.sdc
+PNR ?= laypnr
+OPENROAD ?= openroad
+export FLOW_BUILD NETLIST SDC
+
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_PINS := $(wildcard flow/pins/*.txt)
+
+# $(1) stage name, $(2) script
+define run_stage
+	@mkdir -p $(FLOW_BUILD)
+	@echo "laypnr $(2) -> $(FLOW_BUILD)/$(1).odb"
+	@start=$$(date +%s); \
+	$(PNR) -exit $(2) > $(FLOW_BUILD)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_BUILD)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/$(1).log; exit 1; fi
+endef
+
+$(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_PINS) $(NETLIST) $(SDC)
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+$(FLOW_BUILD)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/1_floorplan.odb
+	$(call run_stage,2_scan_swap,flow/scan_swap.tcl)
+
+$(FLOW_BUILD)/3_pdn.odb: flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/2_scan_swap.odb
+	$(call run_stage,3_pdn,flow/pdn.tcl)
+
+$(FLOW_BUILD)/4_place.odb: flow/place.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/3_pdn.odb
+	$(call run_stage,4_place,flow/place.tcl)
+
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+
+.PHONY: flow-floorplan flow-scan-swap flow-pdn flow-place flow-image flow-check flow-check-bad flow-clean
+flow-floorplan: $(FLOW_BUILD)/1_floorplan.odb
+flow-scan-swap: $(FLOW_BUILD)/2_scan_swap.odb
+flow-pdn: $(FLOW_BUILD)/3_pdn.odb
+flow-place: $(FLOW_BUILD)/4_place.odb
+
+# picture and floorplan check, in the open tools
+flow-image: $(FLOW_BUILD)/4_place.def scripts/layout_image.tcl
+	DEF=$< IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
+
+flow-check: $(FLOW_BUILD)/4_place.def scripts/check_floorplan.tcl
+	DEF=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# the check must fail on a design broken on purpose
+flow-check-bad: $(FLOW_BUILD)/4_place.def scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl
+	@if DEF=$< BREAK=tests/cases/floorplan_bad.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad.log 2>&1; then \
+	  echo "floorplan check passed a broken design"; cat $(FLOW_BUILD)/check_bad.log; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW_BUILD)/check_bad.log
+	@echo "floorplan check caught the broken design"
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log
