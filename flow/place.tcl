@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_stage 3_pdn
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# global placement and repair
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# timing at SS
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
+report_failing_paths -format tsv -max_count 2000 -file $build_dir/4_place.failing.tsv
+report_design_area
+
+# cell mix
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+# congestion
+check_routability -report_file $build_dir/4_place.congestion.rpt
+
+# drop estimate at the bumps
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $macro_extra_mw $master]} continue
+  set milliwatts [expr {[dict get $macro_extra_mw $master] + $macro_access_share * $macro_cycle_pj * $clock_ghz}]
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$milliwatts * 1e-3}]
+}
+foreach rail {VDD VSS} {
+  analyze_power_grid -net $rail -vsrc $build_dir/$rail.vsrc -voltage_file $build_dir/4_place.$rail.voltage.csv
+}
+
+save_stage 4_place

@@ -1,0 +1,67 @@
+set design mrx_rx
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/mrx_rx.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mrx_rx.sdc"}]
+set threads 8
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set macro_lefs [lmap name $macro_masters { string cat $platform/lef/$name.lef }]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+set macro_libs [lmap name $macro_masters { string cat $platform/lib/NLDM/$name.lib }]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan
+set site asap7sc7p5t
+set tracks_file $platform/openRoad/make_tracks.tcl
+set signal_layers M2-M7
+set top_signal_layer M7
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 1.08
+set outline_fixed 0
+
+# power grid
+set supply_volts 0.63
+# Each macro is charged the requirement's figure plus its clock energy (2.69 pJ a cycle)
+# in a quarter of the cycles, since its clock is gated by access.
+set macro_extra_mw {fakeram_256x128 1.1 fakeram_256x64 0.6}
+set macro_cycle_pj 2.69
+set macro_access_share 0.25
+set clock_ghz 1.2
+
+# scan
+set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.60
+set hold_buffer BUFx2_ASAP7_75t_L
+
+proc read_libraries {} {
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {stage} {
+  read_libraries
+  read_db $::build_dir/$stage.odb
+  read_sdc $::sdc_file
+  source $::platform/setRC.tcl
+  set_thread_count $::threads
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}

@@ -1,0 +1,233 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/4_place.def"}]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+if {[info exists ::env(BREAK)]} {
+  source $::env(BREAK)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name passed detail} {
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match SDF* [$master getName]]} {
+    incr scan_flops
+  } elseif {[string match DFF* [$master getName]]} {
+    incr plain_flops
+  }
+}
+
+# utilization
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set detail [format "%.1f%% of a %.1f x %.1f um core (cells %.0f um2, macros %.0f um2)" \
+  $utilization [um [$core dx]] [um [$core dy]] $cell_area $macro_area]
+if {$outline_fixed} {
+  verdict utilization [expr {abs($utilization - 62.0) <= 1.0}] "$detail, target 62%"
+} else {
+  verdict utilization [expr {$utilization < 100.0}] "$detail, trial outline"
+}
+
+# keep-outs
+set bare {}
+set crowded {}
+foreach inst $macros {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL" || [$halo xMin] < round($macro_halo * $dbu)} {
+    lappend bare [$inst getName]
+  }
+  set box [$inst getBBox]
+  set keep [expr {round($macro_halo * $dbu) - 1}]
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] > [$box xMin] - $keep && [$area xMin] < [$box xMax] + $keep
+        && [$area yMax] > [$box yMin] - $keep && [$area yMin] < [$box yMax] + $keep} {
+      lappend crowded [$inst getName]
+      break
+    }
+  }
+}
+verdict halos [expr {[llength $bare] == 0}] "[expr {[llength $macros] - [llength $bare]}] of [llength $macros] macros have a halo of $macro_halo um [lrange $bare 0 2]"
+verdict keep-outs [expr {[llength $crowded] == 0}] "[llength $crowded] macros have rows within their halo [lrange $crowded 0 2]"
+
+# pin sides
+set edges {west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}}
+set listed {}
+set misplaced {}
+set disordered {}
+foreach file [glob $flow_dir/pins/*.txt] {
+  set edge [lindex [split [file rootname [file tail $file]] _] end]
+  set handle [open $file]
+  set previous ""
+  foreach line [split [read $handle] "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "#*" $pin]} continue
+    dict set listed $pin $edge
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      lappend misplaced "$pin (no port)"
+      continue
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    switch $edge {
+      west  { set on_edge [expr {[$box xMin] == [$die xMin]}]; set place [expr {-[$box yMin]}] }
+      east  { set on_edge [expr {[$box xMax] == [$die xMax]}]; set place [expr {-[$box yMin]}] }
+      north { set on_edge [expr {[$box yMax] == [$die yMax]}]; set place [$box xMin] }
+      south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set place [$box xMin] }
+    }
+    if {!$on_edge || $layer ni [dict get $edges $edge]} {
+      lappend misplaced "$pin ($layer)"
+    }
+    if {$previous ne "" && $place <= $previous} {
+      lappend disordered $pin
+    }
+    set previous $place
+  }
+  close $handle
+}
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $listed [$bterm getName]]} {
+    lappend unlisted [$bterm getName]
+  }
+}
+verdict pin-sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] of [dict size $listed] listed pins off their edge or layer [lrange $misplaced 0 2]"
+verdict pin-order [expr {[llength $disordered] == 0}] "[llength $disordered] pins out of the files' order [lrange $disordered 0 2]"
+verdict pin-files [expr {[llength $unlisted] == 0}] "[llength $unlisted] ports in no pin file [lrange $unlisted 0 2]"
+
+# macro orientation and pairs
+# An MY macro has its pins on its east edge and an R0 macro on its west edge; each pin
+# edge must face the pin edge of a macro in the same row across a channel.
+set turned {}
+set lonely {}
+foreach inst $macros {
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    lappend turned "[$inst getName] $orient"
+    continue
+  }
+  set box [$inst getBBox]
+  set partner ""
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] != [$box yMin] || [$other getOrient] eq $orient} continue
+    if {$orient eq "MY"} {
+      set gap [expr {[$other_box xMin] - [$box xMax]}]
+    } else {
+      set gap [expr {[$box xMin] - [$other_box xMax]}]
+    }
+    if {$gap > 0 && $gap <= 20 * $dbu} {
+      set partner $other
+    }
+  }
+  if {$partner eq ""} {
+    lappend lonely [$inst getName]
+  }
+}
+verdict macro-orientation [expr {[llength $turned] == 0}] "[llength $turned] macros not R0 or MY [lrange $turned 0 2]"
+verdict macro-pairs [expr {[llength $lonely] == 0}] "[llength $lonely] macros without a facing partner across a channel [lrange $lonely 0 2]"
+
+# macro rows
+set north_y [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] yMin }]]
+set south_y [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] yMin }]]
+set strays {}
+set bank_x {}
+set cache 0
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[regexp {g_bank\W*(\d+)\W} $name -> bank]} {
+    set row_y [expr {$bank < 4 ? $north_y : $south_y}]
+    if {[$box yMin] != $row_y} {
+      lappend strays $name
+    }
+    dict lappend bank_x $bank [$box xMin]
+  } elseif {[regexp {g_ram\W*(\d+)\W} $name]} {
+    incr cache
+    if {[$box yMin] <= $south_y || [$box yMin] >= $north_y || [$box xMax] > ([$core xMin] + [$core xMax]) / 2} {
+      lappend strays $name
+    }
+  } else {
+    lappend strays $name
+  }
+}
+foreach row {{0 1 2 3} {4 5 6 7}} {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    if {![dict exists $bank_x $west] || ![dict exists $bank_x $east]} continue
+    if {[tcl::mathfunc::max {*}[dict get $bank_x $west]] >= [tcl::mathfunc::min {*}[dict get $bank_x $east]]} {
+      lappend strays "bank $east not east of bank $west"
+    }
+  }
+}
+set expected [expr {[dict size $bank_x] == 8 && [llength [concat {*}[dict values $bank_x]]] == 40 && $cache == 4}]
+verdict macro-rows [expr {$expected && [llength $strays] == 0}] \
+  "[dict size $bank_x] banks, $cache cache macros, [llength $strays] out of place [lrange $strays 0 2]"
+
+# routing layers
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set layer_range [split $signal_layers -]
+set setting_ok [expr {[[$tech findLayer [lindex $layer_range 1]] getRoutingLevel] <= $top_level
+  && [[$tech findLayer M7] getRoutingLevel] == $top_level}]
+set handle [open $def_file]
+set text [read $handle]
+close $handle
+set nets_at [string first "\nNETS " $text]
+set high_wires 0
+if {$nets_at >= 0} {
+  set nets_text [string range $text $nets_at [string first "\nEND NETS" $text $nets_at]]
+  set high_wires [regexp -all {\m(M8|M9|Pad)\M} $nets_text]
+}
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_pins
+      }
+    }
+  }
+}
+verdict routing-layers [expr {$setting_ok && $high_wires == 0 && $high_pins == 0}] \
+  "signal layers $signal_layers, $high_wires signal wires and $high_pins pins above $top_signal_layer"
+
+# scan flops
+verdict scan-flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+
+puts "floorplan check: $failures failed"
+exit [expr {$failures > 0}]

@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/4_place.def"}]
+set image_file [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "doc/layout.png"}]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+
+set options {}
+foreach {control visible} {
+  "Nets/Power" false
+  "Nets/Ground" false
+  "Misc/Scale bar" true
+  "Heat Maps/Placement Density" true
+} {
+  lappend options -display_option [list $control $visible]
+}
+# the density map fills only while the first image is drawn, so draw it twice
+save_image -width 1000 {*}$options $image_file
+save_image -width 1000 {*}$options $image_file
