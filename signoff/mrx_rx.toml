@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mrx_rx.v"
-def = "build/flow/final/mrx_rx.def"
-gds = "build/flow/final/mrx_rx.gds"
+def = "build/flow/4_place.def"
+gds = "build/flow/mrx_rx.gds"
 
 [[mode]]
 name = "func"
@@ -38,5 +38,8 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the synchroniser flops are chain links and the tester holds both resets still"
 
+# the workload's sustained window, as the bench prints it
 [power]
 workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
