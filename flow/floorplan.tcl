@@ -128,6 +128,22 @@ foreach inst [$block getInsts] {
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
+# room for hold buffers
+# Every macro input wants about five hold buffers near its pin, so global placement keeps
+# out of the pin channels and leaves them to the buffers and to legalization.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters || [$inst getOrient] ne "MY"} continue
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[[$other getMaster] getName] ni $macro_masters || [$other getOrient] ne "R0"} continue
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMin] <= [$box xMax]} continue
+    if {[$other_box xMin] - [$box xMax] > 2 * $channel * $dbu} continue
+    create_blockage -region [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$other_box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -soft
+  }
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -8,6 +8,13 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair
+# Buffer trees that repair_design grows on wide selects can run as long chains, so setup is
+# repaired once here. Pins and logic stay as synthesized for the equivalence checker.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 improve_placement
 check_placement
 
@@ -21,8 +28,43 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_failing_paths -format tsv -max_count 2000 -file $build_dir/4_place.failing.tsv
 report_design_area
 
-# cell mix
+# failing paths by unit
+proc unit_of {name} {
+  set name [regsub {/[^/]+$} [string map {\\ {}} $name] {}]
+  if {[$::block findBTerm $name] ne "NULL"} {
+    return "port [regsub {\[\d+\]$} $name {}]"
+  }
+  set parts [split $name .]
+  expr {[llength $parts] > 1 ? [lindex $parts 0] : "top"}
+}
+
 set block [ord::get_db_block]
+set handle [open $build_dir/4_place.failing.tsv]
+set columns [split [gets $handle] "\t"]
+set units {}
+while {[gets $handle line] >= 0} {
+  set fields [split $line "\t"]
+  foreach column {start end slack} {
+    set $column [lindex $fields [lsearch $columns $column]]
+  }
+  set key "[unit_of $start] -> [unit_of $end]"
+  if {![dict exists $units $key] || $slack < [lindex [dict get $units $key] 1]} {
+    set count [expr {[dict exists $units $key] ? [lindex [dict get $units $key] 0] : 0}]
+    dict set units $key [list $count $slack $start $end]
+  }
+  dict set units $key [lreplace [dict get $units $key] 0 0 [expr {[lindex [dict get $units $key] 0] + 1}]]
+}
+close $handle
+set report [open $build_dir/4_place.units.txt w]
+foreach {key value} [lsort -stride 2 -index {1 1} -real $units] {
+  lassign $value count worst start end
+  set line [format "%-40s %5d registers  worst %7.1f ps  %s -> %s" $key $count $worst $start $end]
+  puts $report $line
+  puts $line
+}
+close $report
+
+# cell mix
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
