@@ -1,0 +1,2057 @@
+`timescale 1ns / 1ps
+
+module mrx_tb;
+  import mrx_ref_pkg::*;
+
+  // pull of a line by a media controller
+  class pull_job;
+    logic [10:0] handle;
+    mrx_request request;
+    longint ready_cycle;
+    longint at_cycle;
+    longint expect_first;
+    bit ignored;
+    longint sample;
+    bit uncontended;
+    int beats;
+    longint first_beat;
+
+    function new(logic [10:0] handle, mrx_request request);
+      this.handle = handle;
+      this.request = request;
+      ready_cycle = 0;
+      at_cycle = 0;
+      expect_first = 0;
+      ignored = 0;
+      sample = 0;
+      uncontended = 0;
+      beats = 0;
+      first_beat = 0;
+    endfunction
+  endclass
+
+  typedef struct {
+    longint due;
+    bit read;
+    logic [10:0] id;
+  } ack_t;
+
+  typedef pull_job pull_queue_t[$];
+  typedef ack_t ack_queue_t[$];
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 0;
+  logic ctl_clk = 0;
+  logic rst_n = 0;
+  logic ctl_rst_n = 0;
+
+  // ports
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  logic rx_valid = 0;
+  logic [127:0] rx_hdr = '0;
+  logic [511:0] rx_data = '0;
+  logic [31:0] rx_sb = '0;
+  wire [15:0] rx_credit;
+
+  wire cpl_valid;
+  wire [127:0] cpl_data;
+  logic cpl_ready = 0;
+
+  wire [3:0] mp_cmd_valid;
+  wire [95:0] mp_cmd[4];
+  logic [3:0] mp_cmd_ready = '0;
+  logic [3:0] mp_pull_valid = '0;
+  logic [10:0] mp_pull_handle[4] = '{default: '0};
+  wire [3:0] mp_beat_valid;
+  wire [255:0] mp_beat_data[4];
+  wire [31:0] mp_beat_mask[4];
+  logic [3:0] mp_ack_valid = '0;
+  logic [3:0] mp_ack_read = '0;
+  logic [10:0] mp_ack_id[4] = '{default: '0};
+
+  logic s_axi_awvalid = 0;
+  wire s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 0;
+  wire s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  mrx_rx dut (
+    .clk(clk),
+    .ctl_clk(ctl_clk),
+    .rst_n(rst_n),
+    .ctl_rst_n(ctl_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx_valid(rx_valid),
+    .rx_hdr(rx_hdr),
+    .rx_data(rx_data),
+    .rx_sb(rx_sb),
+    .rx_credit(rx_credit),
+    .cpl_valid(cpl_valid),
+    .cpl_data(cpl_data),
+    .cpl_ready(cpl_ready),
+    .mp0_cmd_valid(mp_cmd_valid[0]),
+    .mp0_cmd(mp_cmd[0]),
+    .mp0_cmd_ready(mp_cmd_ready[0]),
+    .mp0_pull_valid(mp_pull_valid[0]),
+    .mp0_pull_handle(mp_pull_handle[0]),
+    .mp0_beat_valid(mp_beat_valid[0]),
+    .mp0_beat_data(mp_beat_data[0]),
+    .mp0_beat_mask(mp_beat_mask[0]),
+    .mp0_ack_valid(mp_ack_valid[0]),
+    .mp0_ack_read(mp_ack_read[0]),
+    .mp0_ack_id(mp_ack_id[0]),
+    .mp1_cmd_valid(mp_cmd_valid[1]),
+    .mp1_cmd(mp_cmd[1]),
+    .mp1_cmd_ready(mp_cmd_ready[1]),
+    .mp1_pull_valid(mp_pull_valid[1]),
+    .mp1_pull_handle(mp_pull_handle[1]),
+    .mp1_beat_valid(mp_beat_valid[1]),
+    .mp1_beat_data(mp_beat_data[1]),
+    .mp1_beat_mask(mp_beat_mask[1]),
+    .mp1_ack_valid(mp_ack_valid[1]),
+    .mp1_ack_read(mp_ack_read[1]),
+    .mp1_ack_id(mp_ack_id[1]),
+    .mp2_cmd_valid(mp_cmd_valid[2]),
+    .mp2_cmd(mp_cmd[2]),
+    .mp2_cmd_ready(mp_cmd_ready[2]),
+    .mp2_pull_valid(mp_pull_valid[2]),
+    .mp2_pull_handle(mp_pull_handle[2]),
+    .mp2_beat_valid(mp_beat_valid[2]),
+    .mp2_beat_data(mp_beat_data[2]),
+    .mp2_beat_mask(mp_beat_mask[2]),
+    .mp2_ack_valid(mp_ack_valid[2]),
+    .mp2_ack_read(mp_ack_read[2]),
+    .mp2_ack_id(mp_ack_id[2]),
+    .mp3_cmd_valid(mp_cmd_valid[3]),
+    .mp3_cmd(mp_cmd[3]),
+    .mp3_cmd_ready(mp_cmd_ready[3]),
+    .mp3_pull_valid(mp_pull_valid[3]),
+    .mp3_pull_handle(mp_pull_handle[3]),
+    .mp3_beat_valid(mp_beat_valid[3]),
+    .mp3_beat_data(mp_beat_data[3]),
+    .mp3_beat_mask(mp_beat_mask[3]),
+    .mp3_ack_valid(mp_ack_valid[3]),
+    .mp3_ack_read(mp_ack_read[3]),
+    .mp3_ack_id(mp_ack_id[3]),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // bench state
+  mrx_ref_model model;
+  string test_name;
+  longint cycle = 0;
+  longint ctl_cycle = 0;
+  longint watchdog_cycles = 30000;
+  int errors = 0;
+  int unsigned random_state = 32'h1234_5678;
+  logic [11:0] next_seq = '0;
+  int unsigned key_counter = 0;
+
+  // resets, as the edge numbers after which the pins changed
+  longint core_fall = 0;
+  longint core_rise = -1;
+  longint ctl_fall = 0;
+  longint ctl_rise = -1;
+  bit started = 0;
+
+  // link layer
+  mrx_request link_queue[$];
+  int link_credits = 0;
+  bit link_enable = 1;
+  bit link_junk = 0;
+  longint link_last_send = -10;
+  int link_sent = 0;
+  bit expect_pool = 1;
+  longint pool_cycle = 0;
+  longint last_credit_cycle = 0;
+  int credits_returned = 0;
+  longint window_start = 0;
+  longint window_length = 0;
+  int window_requests = 0;
+  int window_lines = 0;
+
+  // transmit path
+  int cpl_ready_percent = 100;
+  bit cpl_waiting = 0;
+  logic [127:0] cpl_held = '0;
+  int cpl_count = 0;
+  longint last_cpl_cycle = 0;
+  logic [127:0] watch_word = '0;
+  longint watch_cycle = -1;
+
+  // media controllers
+  int cmd_ready_percent[4] = '{default: 100};
+  bit cmd_waiting[4] = '{default: 0};
+  logic [95:0] cmd_held[4] = '{default: '0};
+  pull_queue_t to_pull[4];
+  pull_queue_t manual_pulls[4];
+  pull_queue_t outstanding[4];
+  ack_queue_t acks[4];
+  bit hold_pulls[4] = '{default: 0};
+  int pull_gap[4] = '{default: 2};
+  int pull_limit = 8;
+  int pull_delay = 1;
+  longint last_pull[4] = '{default: -10};
+  longint last_pull_done = -10;
+  int write_ack_min = 4;
+  int write_ack_max = 40;
+  int read_ack_min = 150;
+  int read_ack_max = 170;
+  bit hold_write_acks = 0;
+  bit hold_read_acks = 0;
+  bit handle_busy[2048];
+  bit entry_busy[256];
+  int lines_pulled = 0;
+  int reads_acked = 0;
+  int pull_latency_max = 0;
+  bit latency_seen[4][8];
+  longint last_port_activity = 0;
+
+  // control master
+  bit axi_abandon = 0;
+  bit axi_b_waiting = 0;
+  bit axi_r_waiting = 0;
+  logic [1:0] axi_b_held = '0;
+  logic [33:0] axi_r_held = '0;
+  longint axi_w_accept = 0;
+  longint axi_r_accept = 0;
+  longint axi_b_rise = 0;
+  longint axi_r_rise = 0;
+  bit axi_b_last = 0;
+  bit axi_r_last = 0;
+
+  // next values of the inputs, applied at the clock edge
+  logic next_rx_valid;
+  logic [127:0] next_rx_hdr;
+  logic [511:0] next_rx_data;
+  logic [31:0] next_rx_sb;
+  logic next_cpl_ready;
+  logic [3:0] next_cmd_ready;
+  logic [3:0] next_pull_valid;
+  logic [10:0] next_pull_handle[4];
+  logic [3:0] next_ack_valid;
+  logic [3:0] next_ack_read;
+  logic [10:0] next_ack_id[4];
+
+  // clocks: ctl_clk is set first, so that a process woken by clk sees its new value
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8333;
+    forever begin
+      ctl_clk = !ctl_clk;
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("MISMATCH cycle %0d: %s", cycle, message);
+    $error("%s", message);
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random32() % (high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random32() % 100 < percent;
+  endfunction
+
+  // requests
+  function automatic mrx_request make_request(logic [3:0] opcode, logic [3:0] ld_id, logic [15:0] tag, logic [39:0] addr,
+                                              logic [63:0] mask = '1, bit poison = 0);
+    logic [511:0] data;
+    logic [31:0] sb;
+    mrx_request request;
+    for (int word = 0; word < 16; word++)
+      data[32 * word +: 32] = random32();
+    sb = random32();
+    sb[0] = 0;
+    sb[1] = poison;
+    sb[27:16] = next_seq;
+    next_seq++;
+    request = new({mask, addr, tag, ld_id, opcode}, data, sb);
+    return request;
+  endfunction
+
+  function automatic mrx_request make_write(logic [3:0] ld_id, logic [15:0] tag, logic [39:0] addr);
+    return make_request(4'h2, ld_id, tag, addr, random32());
+  endfunction
+
+  function automatic mrx_request make_partial(logic [3:0] ld_id, logic [15:0] tag, logic [39:0] addr);
+    return make_request(4'h3, ld_id, tag, addr, {random32(), random32()});
+  endfunction
+
+  function automatic mrx_request make_read(logic [3:0] ld_id, logic [15:0] tag, logic [39:0] addr);
+    return make_request(4'h1, ld_id, tag, addr, {random32(), random32()});
+  endfunction
+
+  // the same header and line sent again by transaction-layer retry
+  function automatic mrx_request make_retry(mrx_request original);
+    mrx_request twin = original.copy();
+    twin.sb[0] = 1;
+    twin.replay = 1;
+    return twin;
+  endfunction
+
+  // a sequence number that is used by no header, as if that header was lost
+  function automatic logic [11:0] skip_seq();
+    logic [11:0] lost = next_seq;
+    next_seq++;
+    return lost;
+  endfunction
+
+  function automatic mrx_request with_seq(mrx_request request, logic [11:0] seq);
+    request.sb[27:16] = seq;
+    request.seq = seq;
+    return request;
+  endfunction
+
+  function automatic logic [15:0] fresh_tag();
+    key_counter++;
+    return 16'(key_counter * 32'h9E37);
+  endfunction
+
+  function automatic logic [39:0] port_addr(int port);
+    logic [39:0] addr = {random32(), random32()};
+    addr[1:0] = port[1:0];
+    return addr;
+  endfunction
+
+  // a tag whose key has the cache index wanted
+  function automatic logic [15:0] tag_for_index(logic [3:0] ld_id, logic [5:0] upper, logic [9:0] index);
+    return {upper, index ^ {ld_id, upper}};
+  endfunction
+
+  task automatic send(mrx_request request, int gap = 0);
+    request.send_gap = gap;
+    link_queue.push_back(request);
+  endtask
+
+  // one clock edge
+  function automatic bit core_active(longint edge_number);
+    return core_rise >= 0 && edge_number >= core_rise + 3;
+  endfunction
+
+  function automatic bit core_quiet(longint edge_number);
+    return edge_number >= core_fall + 4 && (core_rise < 0 || edge_number <= core_rise + 3);
+  endfunction
+
+  function automatic bit ctl_quiet(longint edge_number);
+    return edge_number >= ctl_fall + 4 && (ctl_rise < 0 || edge_number <= ctl_rise + 3);
+  endfunction
+
+  function automatic bit ctl_active(longint edge_number);
+    return ctl_rise >= 0 && edge_number >= ctl_rise + 3;
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown(rx_credit) || $isunknown(cpl_valid) || $isunknown(mp_cmd_valid) || $isunknown(mp_beat_valid))
+      fail($sformatf("unknown control output: rx_credit %h cpl_valid %b cmd_valid %b beat_valid %b", rx_credit, cpl_valid,
+                     mp_cmd_valid, mp_beat_valid));
+  endfunction
+
+  function automatic void check_core_quiet();
+    if (rx_credit !== '0 || cpl_valid !== 0 || mp_cmd_valid !== '0 || mp_beat_valid !== '0)
+      fail($sformatf("core in reset: rx_credit %h cpl_valid %b cmd_valid %b beat_valid %b", rx_credit, cpl_valid, mp_cmd_valid,
+                     mp_beat_valid));
+  endfunction
+
+  function automatic void sample_link(longint now);
+    int returned = $countones(rx_credit);
+    if (expect_pool) begin
+      if (rx_credit !== '0) begin
+        if (rx_credit !== 16'hFFFF)
+          fail($sformatf("first credit return after reset is %h, not the whole pool", rx_credit));
+        if (now < core_rise + 3 + 256)
+          fail($sformatf("pool returned %0d cycles after reset, before the 256-cycle cache clear", now - core_rise - 3));
+        expect_pool = 0;
+        pool_cycle = now;
+      end
+    end else if ((rx_credit & 16'hFFFE) !== '0)
+      fail($sformatf("credit return %h uses more than rx_credit[0]", rx_credit));
+    link_credits += returned;
+    credits_returned += returned;
+    if (returned > 0)
+      last_credit_cycle = now;
+    if (link_credits > 16)
+      fail($sformatf("link layer holds %0d credits, more than the pool", link_credits));
+  endfunction
+
+  function automatic void drive_link(longint now);
+    next_rx_valid = 0;
+    if (link_junk) begin
+      next_rx_hdr = {random32(), random32(), random32(), random32()};
+      next_rx_sb = random32();
+      next_rx_data = {16{random32()}};
+    end else begin
+      next_rx_hdr = '0;
+      next_rx_sb = '0;
+      next_rx_data = '0;
+    end
+    if (link_queue.size() > 0 && link_enable && rst_n) begin
+      mrx_request request = link_queue[0];
+      longint arrival = now + 1;
+      bit timed = request.send_at != 0;
+      bit ready = timed ? request.send_at == arrival : arrival - link_last_send >= request.send_gap;
+      if (request.send_parity >= 0 && arrival % 2 != request.send_parity)
+        ready = 0;
+      if (timed && request.send_at < arrival) begin
+        fail($sformatf("header %s missed its cycle %0d", request.describe(), request.send_at));
+        void'(link_queue.pop_front());
+      end else if (ready && request.no_credit) begin
+        next_rx_valid = 1;
+        next_rx_hdr = request.hdr;
+        next_rx_data = request.data;
+        next_rx_sb = request.sb;
+        void'(link_queue.pop_front());
+      end else if (ready && link_credits > 0) begin
+        next_rx_valid = 1;
+        next_rx_hdr = request.hdr;
+        next_rx_data = request.data;
+        next_rx_sb = request.sb;
+        link_credits--;
+        link_last_send = arrival;
+        link_sent++;
+        model.add(request, arrival);
+        if (arrival > window_start && arrival <= window_start + window_length) begin
+          window_requests++;
+          if (request.is_write)
+            window_lines++;
+        end
+        void'(link_queue.pop_front());
+      end else if (timed && ready)
+        fail($sformatf("no credit to send %s at cycle %0d", request.describe(), arrival));
+    end
+  endfunction
+
+  function automatic void sample_cpl(longint now);
+    if (cpl_waiting && (cpl_valid !== 1 || cpl_data !== cpl_held))
+      fail($sformatf("completion %032h withdrawn or changed before cpl_ready", cpl_held));
+    if (cpl_valid === 1 && cpl_data === watch_word && watch_cycle < 0)
+      watch_cycle = now;
+    if (cpl_valid === 1 && cpl_ready === 1) begin
+      cpl_count++;
+      last_cpl_cycle = now;
+      model.observe_cpl(cpl_data, now);
+    end
+    cpl_waiting = cpl_valid === 1 && cpl_ready !== 1;
+    cpl_held = cpl_data;
+  endfunction
+
+  function automatic void take_cmd(int port, logic [95:0] word, longint now);
+    logic [10:0] id = word[11:1];
+    last_port_activity = now;
+    if (word[95:84] !== '0)
+      fail($sformatf("port %0d command %024h has reserved bits set", port, word));
+    if (word[13:12] !== port[1:0])
+      fail($sformatf("port %0d command %024h for an address of port %0d", port, word, word[13:12]));
+    if (word[0] === 1) begin
+      pull_job job;
+      mrx_request request = model.bind_write(port, word);
+      if (request == null)
+        fail($sformatf("port %0d write command %024h belongs to no request", port, word));
+      if (handle_busy[id])
+        fail($sformatf("port %0d write command names line %03h, which holds another write", port, id));
+      handle_busy[id] = 1;
+      job = new(id, request);
+      job.ready_cycle = now + pull_delay;
+      to_pull[port].push_back(job);
+    end else begin
+      if (id[10:8] !== 0 || id >= mrx_pkg::TRACKER_DEPTH)
+        fail($sformatf("port %0d read command %024h names no tracker entry", port, word));
+      else if (entry_busy[id[7:0]])
+        fail($sformatf("port %0d read command names entry %0d, which holds another read", port, id));
+      entry_busy[id[7:0]] = 1;
+      acks[port].push_back('{now + random_range(read_ack_min, read_ack_max), 1, id});
+    end
+    model.observe_cmd(port, word, now);
+  endfunction
+
+  function automatic void take_beat(int port, longint now);
+    pull_job job;
+    last_port_activity = now;
+    if (outstanding[port].size() == 0 || outstanding[port][0].sample >= now) begin
+      fail($sformatf("port %0d beat with no pull outstanding", port));
+      return;
+    end
+    job = outstanding[port][0];
+    if (job.request != null) begin
+      int half = job.beats;
+      logic [31:0] mask = job.request.mask[32 * half +: 32];
+      logic [255:0] data = job.request.data[256 * half +: 256];
+      if (mp_beat_mask[port] !== mask)
+        fail($sformatf("port %0d line %03h beat %0d mask %08h, expected %08h for %s", port, job.handle, half, mp_beat_mask[port],
+                       mask, job.request.describe()));
+      for (int lane = 0; lane < 32; lane++)
+        if (mask[lane] && mp_beat_data[port][8 * lane +: 8] !== data[8 * lane +: 8]) begin
+          fail($sformatf("port %0d line %03h beat %0d byte %0d is %02h, expected %02h for %s", port, job.handle, half, lane,
+                         mp_beat_data[port][8 * lane +: 8], data[8 * lane +: 8], job.request.describe()));
+          break;
+        end
+    end
+    job.beats++;
+    if (job.beats == 1) begin
+      int latency = int'(now - job.sample);
+      job.first_beat = now;
+      if (job.uncontended) begin
+        if (latency != 6)
+          fail($sformatf("port %0d uncontended pull of line %03h gave its first beat after %0d cycles, not 6", port,
+                         job.handle, latency));
+        if (latency > pull_latency_max)
+          pull_latency_max = latency;
+        latency_seen[port][job.handle[10:8]] = 1;
+      end
+      if (job.expect_first != 0 && now != job.expect_first)
+        fail($sformatf("port %0d pull of line %03h gave its first beat in cycle %0d, expected %0d", port, job.handle, now,
+                       job.expect_first));
+      return;
+    end
+    if (job.uncontended && now != job.first_beat + 1)
+      fail($sformatf("port %0d uncontended pull of line %03h gave its second beat %0d cycles after the first", port,
+                     job.handle, now - job.first_beat));
+    void'(outstanding[port].pop_front());
+    last_pull_done = now;
+    if (job.request != null) begin
+      lines_pulled++;
+      acks[port].push_back('{now + random_range(write_ack_min, write_ack_max), 0, job.handle});
+    end
+  endfunction
+
+  function automatic void sample_port(int port, longint now);
+    if (cmd_waiting[port] && (mp_cmd_valid[port] !== 1 || mp_cmd[port] !== cmd_held[port]))
+      fail($sformatf("port %0d command %024h withdrawn or changed before cmd_ready", port, cmd_held[port]));
+    if (mp_cmd_valid[port] === 1 && mp_cmd_ready[port] === 1)
+      take_cmd(port, mp_cmd[port], now);
+    cmd_waiting[port] = mp_cmd_valid[port] === 1 && mp_cmd_ready[port] !== 1;
+    cmd_held[port] = mp_cmd[port];
+    if (mp_beat_valid[port] === 1)
+      take_beat(port, now);
+  endfunction
+
+  // a pull sampled now is uncontended when no other pull is outstanding
+  function automatic void mark_uncontended(longint now);
+    int busy = 0;
+    for (int port = 0; port < 4; port++)
+      busy += outstanding[port].size();
+    for (int port = 0; port < 4; port++)
+      for (int slot = 0; slot < outstanding[port].size(); slot++)
+        if (outstanding[port][slot].sample == now)
+          outstanding[port][slot].uncontended = busy == 1 && last_pull_done < now;
+  endfunction
+
+  function automatic bit pull_allowed(int port, longint arrival);
+    return arrival - last_pull[port] >= pull_gap[port] && outstanding[port].size() < pull_limit;
+  endfunction
+
+  function automatic void issue_pull(int port, pull_job job, longint arrival);
+    if (job.ignored && arrival - last_pull[port] >= 2 && outstanding[port].size() < 8)
+      fail($sformatf("port %0d pull of line %03h meant to break the pull rules keeps them", port, job.handle));
+    next_pull_valid[port] = 1;
+    next_pull_handle[port] = job.handle;
+    job.sample = arrival;
+    last_pull[port] = arrival;
+    if (!job.ignored)
+      outstanding[port].push_back(job);
+  endfunction
+
+  function automatic void drive_port(int port, longint now);
+    longint arrival = now + 1;
+    next_cmd_ready[port] = chance(cmd_ready_percent[port]);
+    next_pull_valid[port] = 0;
+    next_pull_handle[port] = '0;
+    if (manual_pulls[port].size() > 0) begin
+      pull_job job = manual_pulls[port][0];
+      if (job.at_cycle != 0 && job.at_cycle < arrival) begin
+        fail($sformatf("port %0d pull of line %03h missed its cycle", port, job.handle));
+        void'(manual_pulls[port].pop_front());
+      end else if (job.at_cycle == arrival || (job.at_cycle == 0 && pull_allowed(port, arrival))) begin
+        issue_pull(port, job, arrival);
+        void'(manual_pulls[port].pop_front());
+      end
+    end else if (!hold_pulls[port] && to_pull[port].size() > 0 && to_pull[port][0].ready_cycle <= arrival
+                 && pull_allowed(port, arrival)) begin
+      issue_pull(port, to_pull[port][0], arrival);
+      void'(to_pull[port].pop_front());
+    end
+    next_ack_valid[port] = 0;
+    next_ack_read[port] = 0;
+    next_ack_id[port] = '0;
+    for (int slot = 0; slot < acks[port].size(); slot++) begin
+      ack_t ack = acks[port][slot];
+      if (ack.due <= arrival && !(ack.read ? hold_read_acks : hold_write_acks)) begin
+        next_ack_valid[port] = 1;
+        next_ack_read[port] = ack.read;
+        next_ack_id[port] = ack.id;
+        if (ack.read && entry_busy[ack.id[7:0]]) begin
+          entry_busy[ack.id[7:0]] = 0;
+          reads_acked++;
+        end
+        if (!ack.read)
+          handle_busy[ack.id] = 0;
+        acks[port].delete(slot);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void sample_axi(longint now);
+    longint edge_number = ctl_cycle;
+    bit core_hold = now >= core_fall + 6 && (core_rise < 0 || now <= core_rise + 3);
+    if (started && ctl_active(edge_number) && ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})))
+      fail("unknown AXI ready or valid");
+    if (ctl_quiet(edge_number) && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== '0)
+      fail("AXI slave raises a ready or a response during the control reset");
+    if (core_hold && {s_axi_awready, s_axi_wready, s_axi_arready} !== '0)
+      fail("AXI slave raises a ready during the core reset");
+    if (ctl_active(edge_number) && s_axi_awready !== s_axi_wready)
+      fail("awready and wready differ");
+    if (ctl_active(edge_number) && axi_b_waiting && (s_axi_bvalid !== 1 || s_axi_bresp !== axi_b_held))
+      fail("write response withdrawn or changed before bready");
+    if (ctl_active(edge_number) && axi_r_waiting && (s_axi_rvalid !== 1 || {s_axi_rresp, s_axi_rdata} !== axi_r_held))
+      fail("read response withdrawn or changed before rready");
+    if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1 && s_axi_wready === 1)
+      axi_w_accept = now;
+    if (s_axi_arvalid && s_axi_arready === 1)
+      axi_r_accept = now;
+    if (s_axi_bvalid === 1 && !axi_b_last)
+      axi_b_rise = now;
+    if (s_axi_rvalid === 1 && !axi_r_last)
+      axi_r_rise = now;
+    axi_b_waiting = ctl_active(edge_number) && s_axi_bvalid === 1 && s_axi_bready !== 1;
+    axi_r_waiting = ctl_active(edge_number) && s_axi_rvalid === 1 && s_axi_rready !== 1;
+    axi_b_last = s_axi_bvalid === 1 && s_axi_bready !== 1;
+    axi_r_last = s_axi_rvalid === 1 && s_axi_rready !== 1;
+    axi_b_held = s_axi_bresp;
+    axi_r_held = {s_axi_rresp, s_axi_rdata};
+  endfunction
+
+  always @(posedge clk) begin
+    longint now;
+    cycle = cycle + 1;
+    now = cycle;
+    if (now > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (ctl_clk) begin
+      ctl_cycle = ctl_cycle + 1;
+      sample_axi(now);
+    end
+    if (core_quiet(now))
+      check_core_quiet();
+    if (core_active(now)) begin
+      check_known();
+      sample_link(now);
+      sample_cpl(now);
+      for (int port = 0; port < 4; port++)
+        sample_port(port, now);
+      mark_uncontended(now);
+    end
+    drive_link(now);
+    next_cpl_ready = chance(cpl_ready_percent);
+    for (int port = 0; port < 4; port++)
+      drive_port(port, now);
+    rx_valid <= next_rx_valid;
+    rx_hdr <= next_rx_hdr;
+    rx_data <= next_rx_data;
+    rx_sb <= next_rx_sb;
+    cpl_ready <= next_cpl_ready;
+    mp_cmd_ready <= next_cmd_ready;
+    mp_pull_valid <= next_pull_valid;
+    mp_ack_valid <= next_ack_valid;
+    mp_ack_read <= next_ack_read;
+    for (int port = 0; port < 4; port++) begin
+      mp_pull_handle[port] <= next_pull_handle[port];
+      mp_ack_id[port] <= next_ack_id[port];
+    end
+  end
+
+  // waiting
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(int limit = 20000);
+    int waited = 0;
+    while (link_queue.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("link layer could not send %0d headers in %0d cycles", link_queue.size(), limit));
+        link_queue.delete();
+      end
+    end
+  endtask
+
+  function automatic bit ports_idle();
+    if (cpl_valid === 1 || mp_cmd_valid !== '0 || mp_beat_valid !== '0)
+      return 0;
+    for (int port = 0; port < 4; port++) begin
+      if (manual_pulls[port].size() > 0 || outstanding[port].size() > 0)
+        return 0;
+      if (!hold_pulls[port] && to_pull[port].size() > 0)
+        return 0;
+      for (int slot = 0; slot < acks[port].size(); slot++)
+        if (!(acks[port][slot].read ? hold_read_acks : hold_write_acks))
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  // waits until the block and the models have nothing left to do, then
+  // settles every request whose outcome the completions left open.
+  task automatic wait_quiet(int limit = 20000);
+    int waited = 0;
+    int still = 0;
+    wait_sent(limit);
+    while (still < 48) begin
+      @(negedge clk);
+      if (ports_idle() && link_queue.size() == 0 && cycle - link_last_send > 8)
+        still++;
+      else
+        still = 0;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("block not quiet after %0d cycles", limit));
+        break;
+      end
+    end
+    model.drain();
+  endtask
+
+  task automatic wait_pool(int limit = 1000);
+    int waited = 0;
+    while (expect_pool) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("credit pool not returned after the core reset");
+        expect_pool = 0;
+      end
+    end
+  endtask
+
+  // waits until no credit has come back for a while, and says whether
+  // credits stopped within the limit.
+  task automatic wait_credits_stop(int quiet_cycles, int limit);
+    int waited = 0;
+    while (cycle - last_credit_cycle < quiet_cycles) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("credits did not stop within %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  // resets
+  task automatic reset_bench_models();
+    link_queue.delete();
+    link_credits = 0;
+    link_last_send = -10;
+    expect_pool = 1;
+    cpl_waiting = 0;
+    for (int port = 0; port < 4; port++) begin
+      to_pull[port].delete();
+      manual_pulls[port].delete();
+      outstanding[port].delete();
+      acks[port].delete();
+      cmd_waiting[port] = 0;
+      last_pull[port] = -10;
+    end
+    for (int handle = 0; handle < 2048; handle++)
+      handle_busy[handle] = 0;
+    for (int entry = 0; entry < 256; entry++)
+      entry_busy[entry] = 0;
+  endtask
+
+  task automatic core_reset_begin();
+    @(negedge clk);
+    rst_n = 0;
+    core_fall = cycle;
+    core_rise = -1;
+    reset_bench_models();
+    model.core_reset();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1;
+    core_rise = cycle;
+  endtask
+
+  task automatic ctl_reset_begin();
+    @(negedge clk);
+    ctl_rst_n = 0;
+    ctl_fall = ctl_cycle;
+    ctl_rise = -1;
+    axi_abandon = 1;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+  endtask
+
+  task automatic ctl_reset_end();
+    @(negedge clk);
+    ctl_rst_n = 1;
+    ctl_rise = ctl_cycle;
+  endtask
+
+  // control master. Inputs change only at falling edges of clk, because a
+  // process woken by a clock edge could otherwise change an input that the
+  // block samples at that same edge.
+  task automatic axi_access(input bit write, input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [1:0] resp, output logic [31:0] rdata, output bit answered,
+                            input int accept_limit = 64);
+    int waited = 0;
+    bit accepted = 0;
+    answered = 0;
+    resp = 2'b11;
+    rdata = '0;
+    @(negedge clk);
+    axi_abandon = 0;
+    if (write) begin
+      s_axi_awvalid = 1;
+      s_axi_awaddr = addr;
+      s_axi_wvalid = 1;
+      s_axi_wdata = data;
+      s_axi_wstrb = strb;
+    end else begin
+      s_axi_arvalid = 1;
+      s_axi_araddr = addr;
+    end
+    while (!accepted) begin
+      @(posedge ctl_clk);
+      if (axi_abandon)
+        return;
+      accepted = write ? s_axi_awready === 1 && s_axi_wready === 1 : s_axi_arready === 1;
+      waited++;
+      if (!accepted && waited > accept_limit) begin
+        fail($sformatf("AXI %s of %03h not accepted in %0d ctl_clk cycles", write ? "write" : "read", addr, accept_limit));
+        accepted = 1;
+      end
+    end
+    @(negedge clk);
+    if (write) begin
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+    end else
+      s_axi_arvalid = 0;
+    if (waited > accept_limit)
+      return;
+    waited = 0;
+    forever begin
+      @(posedge ctl_clk);
+      if (axi_abandon)
+        return;
+      waited++;
+      if (write && s_axi_bvalid === 1 && s_axi_bready === 1) begin
+        resp = s_axi_bresp;
+        break;
+      end
+      if (!write && s_axi_rvalid === 1 && s_axi_rready === 1) begin
+        resp = s_axi_rresp;
+        rdata = s_axi_rdata;
+        break;
+      end
+      if (waited > 8 && s_axi_bready === 1 && s_axi_rready === 1) begin
+        fail($sformatf("AXI %s of %03h not answered within 8 ctl_clk cycles", write ? "write" : "read", addr));
+        return;
+      end
+    end
+    answered = 1;
+  endtask
+
+  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    logic [31:0] unused;
+    bit answered;
+    axi_access(1, addr, data, strb, resp, unused, answered);
+    if (!answered || resp !== 2'b00)
+      fail($sformatf("AXI write of %03h answered %0d with %b", addr, answered, resp));
+    model.csr_write(addr, data, strb);
+  endtask
+
+  task automatic csr_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit answered;
+    axi_access(0, addr, '0, '0, resp, data, answered);
+    if (!answered || resp !== 2'b00)
+      fail($sformatf("AXI read of %03h answered %0d with %b", addr, answered, resp));
+  endtask
+
+  // reads a register and compares it with the model
+  task automatic csr_check(logic [11:0] addr);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] care;
+    logic [31:0] high;
+    csr_read(addr, data);
+    model.csr_expect(addr, value, care, high);
+    if ((data & care) < (value & care) || (data & care) > (high & care) || $isunknown(data & care))
+      fail($sformatf("register %03h reads %08h, expected %08h to %08h under %08h", addr, data, value, high, care));
+  endtask
+
+  task automatic check_counters();
+    for (int counter = 0; counter < COUNTERS; counter++)
+      csr_check(12'h010 + 12'(4 * counter));
+  endtask
+
+  task automatic clear_counters();
+    for (int counter = 0; counter < COUNTERS; counter++)
+      csr_write(12'h010 + 12'(4 * counter), '0);
+  endtask
+
+  task automatic check_status_idle();
+    logic [31:0] status;
+    csr_read(12'h004, status);
+    if (status[0] !== 1 || status[12:8] !== 0 || status[23:16] !== 0)
+      fail($sformatf("STATUS %08h when idle, expected ready with no header queued and no entry in use", status));
+  endtask
+
+  task automatic set_range(int range, logic [39:0] base, logic [39:0] limit, bit enable);
+    csr_write(12'h100 + 12'(16 * range), base[31:0]);
+    csr_write(12'h104 + 12'(16 * range), {enable, 23'h0, base[39:32]});
+    csr_write(12'h108 + 12'(16 * range), limit[31:0]);
+    csr_write(12'h10C + 12'(16 * range), {24'h0, limit[39:32]});
+  endtask
+
+  task automatic open_all(logic [15:0] ld_enable);
+    csr_write(12'h008, {16'h0, ld_enable});
+    set_range(0, '0, '1, 1);
+  endtask
+
+  // resets both domains, waits for the pool and opens the address space
+  task automatic start(logic [15:0] ld_enable = 16'hFFFF);
+    cycles(10);
+    rst_n = 1;
+    ctl_rst_n = 1;
+    core_rise = cycle;
+    ctl_rise = ctl_cycle;
+    started = 1;
+    wait_pool();
+    open_all(ld_enable);
+  endtask
+
+  function automatic void expect_outcome(mrx_request request, outcome_t first, outcome_t second = OUTCOME_ERROR,
+                                         bit either = 0);
+    if (!request.resolved)
+      fail($sformatf("%s never resolved", request.describe()));
+    else if (!(request.outcome == first || (either && request.outcome == second)))
+      fail($sformatf("%s was %s, expected %s%s", request.describe(), outcome_name(request.outcome), outcome_name(first),
+                     either ? {" or ", outcome_name(second)} : ""));
+  endfunction
+
+  // write commands held back from their pulls, by port and bank
+  function automatic int held_in_bank(int port, int bank);
+    int count = 0;
+    for (int slot = 0; slot < to_pull[port].size(); slot++)
+      count += to_pull[port][slot].handle[10:8] == bank;
+    return count;
+  endfunction
+
+  function automatic int fewest_held();
+    int fewest = 1 << 30;
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < 8; bank++)
+        if (held_in_bank(port, bank) < fewest)
+          fewest = held_in_bank(port, bank);
+    return fewest;
+  endfunction
+
+  // a bank in which every port holds at least count lines, the far banks first
+  function automatic int common_bank(int count);
+    int order[8] = '{0, 4, 1, 5, 2, 6, 3, 7};
+    foreach (order[slot]) begin
+      bit enough = 1;
+      for (int port = 0; port < 4; port++)
+        if (held_in_bank(port, order[slot]) < count)
+          enough = 0;
+      if (enough)
+        return order[slot];
+    end
+    return -1;
+  endfunction
+
+  // a bank of the phase given, other than avoid, in which the port holds a line
+  function automatic int held_bank(int port, int phase, int avoid = -1);
+    for (int bank = phase; bank < 8; bank += 2)
+      if (bank != avoid && held_in_bank(port, bank) > 0)
+        return bank;
+    return -1;
+  endfunction
+
+  function automatic pull_job take_held(int port, int bank);
+    for (int slot = 0; slot < to_pull[port].size(); slot++)
+      if (to_pull[port][slot].handle[10:8] == bank) begin
+        pull_job job = to_pull[port][slot];
+        to_pull[port].delete(slot);
+        return job;
+      end
+    fail($sformatf("port %0d holds no line in bank %0d for a directed pull", port, bank));
+    return null;
+  endfunction
+
+  // the block alone chooses the bank of each line, so writes are sent to
+  // every port in both slot phases and their pulls held back until every
+  // port holds enough lines in every bank.
+  task automatic gather_lines(int per_bank, int per_common, int limit);
+    int sent = 0;
+    for (int port = 0; port < 4; port++)
+      hold_pulls[port] = 1;
+    while (sent < limit && (fewest_held() < per_bank || common_bank(per_common) < 0)) begin
+      for (int number = 0; number < 64; number++) begin
+        mrx_request request = make_write(4'h0, fresh_tag(), port_addr(number % 4));
+        request.send_parity = (number / 4) % 2;
+        send(request, 1);
+      end
+      sent += 64;
+      wait_sent();
+      cycles(24);
+    end
+    if (fewest_held() < per_bank || common_bank(per_common) < 0)
+      fail($sformatf("after %0d writes the lines held do not cover every port and bank", sent));
+  endtask
+
+  task automatic release_pulls();
+    for (int port = 0; port < 4; port++)
+      hold_pulls[port] = 0;
+  endtask
+
+  task automatic manual_pull(int port, pull_job job, longint at_cycle = 0, longint expect_first = 0);
+    if (job == null)
+      return;
+    job.at_cycle = at_cycle;
+    job.expect_first = expect_first;
+    manual_pulls[port].push_back(job);
+  endtask
+
+  task automatic wait_pulls_done(int limit = 200);
+    int waited = 0;
+    bit busy = 1;
+    while (busy) begin
+      @(negedge clk);
+      busy = 0;
+      for (int port = 0; port < 4; port++)
+        if (manual_pulls[port].size() > 0 || outstanding[port].size() > 0)
+          busy = 1;
+      waited++;
+      if (waited > limit) begin
+        fail("pulls still outstanding");
+        break;
+      end
+    end
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int window = 3000;
+    int warmup = 300;
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    real idle_end;
+    start(16'h000F);
+    for (int number = 0; number < warmup + window + 200; number++) begin
+      logic [15:0] tag;
+      logic [3:0] ld_id;
+      if (number >= warmup && number < warmup + window / 2) begin
+        ld_id = 4'h1;
+        tag = 16'(number - warmup);
+      end else begin
+        ld_id = 4'(2 + number % 2);
+        tag = fresh_tag();
+      end
+      send(chance(20) ? make_partial(ld_id, tag, port_addr(number % 4)) : make_write(ld_id, tag, port_addr(number % 4)));
+    end
+    while (link_sent < warmup)
+      cycles(1);
+    window_start = cycle + 1;
+    window_length = window;
+    busy_start = $realtime;
+    cycles(window);
+    busy_end = $realtime;
+    wait_quiet();
+    check_counters();
+    check_status_idle();
+    $display("FIGURE requests_per_kcycle %0d", window_requests * 1000 / window);
+    $display("FIGURE lines_per_kcycle %0d", window_lines * 1000 / window);
+    $display("sustained window: %0d requests and %0d lines in %0d cycles, %0d lines pulled in the run", window_requests,
+             window_lines, window, lines_pulled);
+    cycles(20);
+    idle_start = $realtime;
+    cycles(2000);
+    idle_end = $realtime;
+    if (link_credits != 16)
+      fail($sformatf("link layer holds %0d credits when idle, not the pool", link_credits));
+    $display("FIGURE busy_start_ns %0.3f", busy_start);
+    $display("FIGURE busy_end_ns %0.3f", busy_end);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+  endtask
+
+  task automatic test_latency();
+    int replay_latency_max = 0;
+    start();
+    gather_lines(1, 0, 2048);
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < 8; bank++) begin
+        manual_pull(port, take_held(port, bank));
+        wait_pulls_done();
+        cycles(2);
+      end
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < 8; bank++)
+        if (!latency_seen[port][bank])
+          fail($sformatf("no uncontended pull measured on port %0d from bank %0d", port, bank));
+    release_pulls();
+    wait_quiet();
+
+    // replays over every cache macro, port and slot phase
+    for (int port = 0; port < 4; port++)
+      for (int macro = 0; macro < 4; macro++)
+        for (int phase = 0; phase < 2; phase++) begin
+          mrx_request original = make_write(4'h2, tag_for_index(4'h2, 6'(port * 8 + phase), 10'(64 * port + 4 * phase + macro)),
+                                            port_addr(port));
+          mrx_request again;
+          send(original);
+          wait_quiet();
+          cycles(SETTLE_CYCLES);
+          again = make_retry(original);
+          again.send_parity = phase;
+          watch_word = mrx_ref_model::cpl_word(again, 4'h2, 4'h0);
+          watch_cycle = -1;
+          send(again);
+          wait_quiet();
+          expect_outcome(again, OUTCOME_REPLAYED);
+          if (watch_cycle < 0)
+            fail("replayed completion never seen");
+          else begin
+            int latency = int'(watch_cycle - again.arrival);
+            if (latency > 7)
+              fail($sformatf("replayed completion %0d cycles after its header, over 7", latency));
+            if (latency > replay_latency_max)
+              replay_latency_max = latency;
+          end
+        end
+    check_counters();
+    $display("FIGURE pull_latency_cycles %0d", pull_latency_max);
+    $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
+  endtask
+
+  task automatic test_duplicates();
+    mrx_request original;
+    mrx_request twin;
+    mrx_request queued[$];
+    mrx_request twins[$];
+    logic [9:0] index;
+    start();
+
+    // back to back: a retry and a reused tag in the next cycle
+    for (int round = 0; round < 4; round++) begin
+      original = make_write(4'h1, fresh_tag(), port_addr(round));
+      twin = round % 2 ? make_retry(original) : make_write(4'h1, original.tag, port_addr(3 - round));
+      send(original);
+      send(twin, 1);
+      wait_quiet();
+      expect_outcome(twin, OUTCOME_DROP);
+    end
+
+    // in flight or completed, at growing distance
+    for (int distance = 2; distance <= 12; distance++) begin
+      original = make_write(4'h1, fresh_tag(), port_addr(distance % 4));
+      twin = make_retry(original);
+      send(original);
+      send(twin, distance);
+      wait_quiet();
+      expect_outcome(twin, OUTCOME_DROP, OUTCOME_REPLAYED, 1);
+    end
+
+    // completed long ago
+    for (int round = 0; round < 4; round++) begin
+      original = make_partial(4'h2, fresh_tag(), port_addr(round));
+      send(original);
+      wait_quiet();
+      cycles(SETTLE_CYCLES);
+      twin = make_retry(original);
+      send(twin);
+      wait_quiet();
+      expect_outcome(twin, OUTCOME_REPLAYED);
+    end
+
+    // queued behind the original while cpl_ready is low
+    cpl_ready_percent = 0;
+    for (int number = 0; number < 24; number++)
+      send(make_write(4'h3, fresh_tag(), port_addr(number % 4)));
+    original = make_write(4'h3, fresh_tag(), port_addr(1));
+    send(original);
+    twin = make_retry(original);
+    send(twin, 1);
+    send(make_write(4'h3, fresh_tag(), port_addr(2)));
+    twins.push_back(twin);
+    original = make_write(4'h3, fresh_tag(), port_addr(2));
+    send(original);
+    twin = make_retry(original);
+    send(twin, 3);
+    twins.push_back(twin);
+    cycles(200);
+    cpl_ready_percent = 100;
+    wait_quiet();
+    foreach (twins[slot])
+      expect_outcome(twins[slot], OUTCOME_DROP, OUTCOME_REPLAYED, 1);
+    twins.delete();
+
+    // around the cycle of the original's cache insert, and with that insert
+    // pushed into the pending buffer by lookups of other keys on its macro.
+    index = 10'h155;
+    queued.delete();
+    for (int number = 0; number < 8; number++) begin
+      mrx_request cached = make_write(4'h4, tag_for_index(4'h4, 6'(number + 1), 10'(index + 4 * (number + 1))), port_addr(number % 4));
+      queued.push_back(cached);
+      send(cached);
+    end
+    wait_quiet();
+    cycles(SETTLE_CYCLES);
+    for (int offset = 1; offset <= 10; offset++)
+      for (int busy = 0; busy < 2; busy++) begin
+        original = make_write(4'h5, tag_for_index(4'h5, 6'(offset * 2 + busy), index), port_addr(offset % 4));
+        twin = make_retry(original);
+        for (int step = 0; step < 14; step++) begin
+          if (step == 3)
+            send(original, 1);
+          else if (step == 3 + offset)
+            send(twin, 1);
+          else if (busy)
+            send(make_retry(queued[step % 8]), 1);
+        end
+        if (offset > 10)
+          send(twin, 1);
+        twins.push_back(twin);
+        wait_quiet();
+        cycles(SETTLE_CYCLES);
+        expect_outcome(twin, OUTCOME_DROP, OUTCOME_REPLAYED, 1);
+      end
+
+    // reads re-execute, and a write is not a duplicate of a read
+    original = make_read(4'h6, fresh_tag(), port_addr(0));
+    send(original);
+    send(original.copy(), 1);
+    twin = make_write(4'h6, original.tag, port_addr(0));
+    send(twin, 1);
+    wait_quiet();
+    expect_outcome(twin, OUTCOME_NEW_WRITE);
+    check_counters();
+  endtask
+
+  task automatic test_replay_refused();
+    mrx_request first;
+    mrx_request second;
+    mrx_request again;
+    mrx_request poisoned;
+    logic [31:0] inject;
+    start();
+    clear_counters();
+
+    // colliding key pair: the completion of the first is lost and replaced
+    first = make_write(4'h0, 16'h0001, port_addr(1));
+    second = make_write(4'h0, 16'h0400, first.addr);
+    send(first);
+    send(second, 4);
+    wait_quiet();
+    cycles(SETTLE_CYCLES);
+    again = make_retry(first);
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_REFUSED);
+    again = make_retry(second);
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_REPLAYED);
+
+    // a key whose cache entry holds another address
+    first = make_write(4'h1, fresh_tag(), port_addr(0));
+    send(first);
+    wait_quiet();
+    cycles(SETTLE_CYCLES);
+    again = make_retry(first);
+    again.hdr[24 + 20] = !again.hdr[24 + 20];
+    again.addr = again.hdr[63:24];
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_REFUSED);
+
+    // double-bit error injected into the next insert
+    csr_write(12'h00C, 32'h0003_2803);
+    csr_check(12'h00C);
+    first = make_write(4'h2, fresh_tag(), port_addr(3));
+    send(first);
+    wait_quiet();
+    cycles(SETTLE_CYCLES);
+    csr_read(12'h00C, inject);
+    if (inject[17:16] !== 2'b00)
+      fail($sformatf("INJECT arm bits %b after the insert", inject[17:16]));
+    csr_check(12'h00C);
+    again = make_retry(first);
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_REFUSED);
+
+    // single-bit errors, in a low and a high bit of the word
+    for (int round = 0; round < 2; round++) begin
+      csr_write(12'h00C, round ? 32'h0002_3F00 : 32'h0001_0005);
+      first = make_write(4'h3, fresh_tag(), port_addr(round));
+      send(first);
+      wait_quiet();
+      cycles(SETTLE_CYCLES);
+      again = make_retry(first);
+      send(again);
+      wait_quiet();
+      expect_outcome(again, OUTCOME_REPLAYED);
+    end
+
+    // a retry whose first copy never arrived
+    again = with_seq(make_write(4'h4, fresh_tag(), port_addr(2)), skip_seq());
+    again.sb[0] = 1;
+    again.replay = 1;
+    for (int number = 0; number < 3; number++)
+      send(make_write(4'h4, fresh_tag(), port_addr(number)));
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_NEW_WRITE);
+
+    // a received number whose cache index is empty: the first copy was poisoned
+    poisoned = make_request(4'h2, 4'h5, fresh_tag(), port_addr(3), '1, 1);
+    send(poisoned);
+    wait_quiet();
+    again = make_retry(poisoned);
+    again.sb[1] = 0;
+    again.poison = 0;
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_NEW_WRITE);
+    check_counters();
+  endtask
+
+  task automatic test_checks();
+    logic [39:0] bases[4];
+    logic [39:0] limits[4];
+    mrx_request request;
+    start(16'h0001);
+    clear_counters();
+
+    // opcodes
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      request = make_request(4'(opcode), 4'h0, fresh_tag(), port_addr(opcode % 4), '1, opcode == 5);
+      send(request);
+      send(make_request(4'(opcode), 4'h9, fresh_tag(), port_addr(opcode % 4)));
+    end
+    wait_quiet();
+    check_counters();
+
+    // LD-ID, with each enable bit in turn
+    for (int ld_id = 0; ld_id < 16; ld_id++) begin
+      csr_write(12'h008, 32'h1 << ld_id, ld_id < 8 ? 4'h1 : 4'h2);
+      for (int other = 0; other < 16; other += 5)
+        send(chance(50) ? make_read(4'(other), fresh_tag(), port_addr(other % 4))
+                        : make_write(4'(other), fresh_tag(), port_addr(other % 4)));
+      send(make_write(4'(ld_id), fresh_tag(), port_addr(ld_id % 4)));
+      wait_quiet();
+    end
+    csr_write(12'h008, 32'h0000_FFFF);
+    check_counters();
+
+    // poison: a poisoned write fails, a poisoned read does not
+    for (int number = 0; number < 4; number++) begin
+      send(make_request(4'h2 + 4'(number % 2), 4'(number), fresh_tag(), port_addr(number), '1, 1));
+      send(make_request(4'h1, 4'(number), fresh_tag(), port_addr(number), '1, 1));
+    end
+    wait_quiet();
+    check_counters();
+
+    // ranges, with one disabled and one empty
+    set_range(0, '0, '0, 0);
+    bases = '{40'h00_1000_0000, 40'h7F_FFFF_FF00, 40'h00_0000_2000, 40'h20_0000_0100};
+    limits = '{40'h00_1FFF_FFFF, 40'h80_0000_00FF, 40'h00_0000_2FFF, 40'h20_0000_00FF};
+    for (int range = 0; range < 4; range++)
+      set_range(range, bases[range], limits[range], range != 2);
+    for (int range = 0; range < 4; range++)
+      csr_check(12'h104 + 12'(16 * range));
+    for (int range = 0; range < 4; range++)
+      foreach (bases[slot]) begin
+        logic [39:0] points[4];
+        points = '{bases[range] - 1, bases[range], limits[range], limits[range] + 1};
+        foreach (points[point]) begin
+          send(make_write(4'h1, fresh_tag(), points[point]));
+          send(make_read(4'h2, fresh_tag(), points[point]));
+        end
+        break;
+      end
+    send(make_write(4'h3, fresh_tag(), 40'h00_0000_0000));
+    send(make_write(4'h3, fresh_tag(), 40'hFF_FFFF_FFFF));
+    wait_quiet();
+    check_counters();
+
+    // the first failing check gives the code
+    csr_write(12'h008, 32'h0000_00FE);
+    request = make_request(4'hF, 4'h0, fresh_tag(), 40'h00_0000_0000, '1, 1);
+    send(request);
+    request = make_request(4'h2, 4'h0, fresh_tag(), 40'h00_0000_0000, '1, 1);
+    send(request);
+    request = make_request(4'h2, 4'h1, fresh_tag(), 40'h00_0000_0000, '1, 1);
+    send(request);
+    request = make_request(4'h3, 4'h1, fresh_tag(), 40'h00_0000_0000);
+    send(request);
+    wait_quiet();
+    check_counters();
+
+    // a write clears one counter and leaves the others
+    csr_write(12'h014, 32'hFFFF_FFFF, 4'h1);
+    check_counters();
+    clear_counters();
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] status;
+    int entries;
+    start();
+
+    // full write load with one command stream stopped
+    for (int number = 0; number < 1600; number++)
+      send(make_write(4'(number % 3), fresh_tag(), port_addr(number % 4)));
+    cycles(300);
+    cmd_ready_percent[0] = 0;
+    cycles(100);
+    wait_credits_stop(100, 200);
+    csr_read(12'h004, status);
+    if (status[12:8] !== 5'(16 - link_credits))
+      fail($sformatf("STATUS shows %0d headers queued, the link layer has %0d credits", status[12:8], link_credits));
+    cmd_ready_percent[0] = 100;
+
+    // and with the completion stream stopped
+    cycles(200);
+    cpl_ready_percent = 0;
+    cycles(100);
+    wait_credits_stop(100, 200);
+    cpl_ready_percent = 100;
+    wait_quiet();
+
+    // the tracker full of reads
+    hold_read_acks = 1;
+    for (int number = 0; number < mrx_pkg::TRACKER_DEPTH + 40; number++)
+      send(make_read(4'(number % 4), fresh_tag(), port_addr(number % 4)));
+    cycles(mrx_pkg::TRACKER_DEPTH + 100);
+    wait_credits_stop(64, 400);
+    entries = 0;
+    for (int entry = 0; entry < 256; entry++)
+      entries += entry_busy[entry];
+    if (entries != mrx_pkg::TRACKER_DEPTH)
+      fail($sformatf("%0d reads outstanding when the tracker is full, not %0d", entries, mrx_pkg::TRACKER_DEPTH));
+    csr_read(12'h004, status);
+    if (status[23:16] !== 8'(entries > 255 ? 255 : entries))
+      fail($sformatf("STATUS shows %0d tracker entries in use, %0d reads are outstanding", status[23:16], entries));
+    hold_read_acks = 0;
+    wait_quiet();
+
+    // write acknowledges withheld while the lines of one slot phase run out
+    hold_write_acks = 1;
+    for (int number = 0; number < 1100; number++) begin
+      mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(number % 4));
+      request.send_parity = 0;
+      send(request);
+    end
+    cycles(1200);
+    wait_credits_stop(100, 2000);
+    begin
+      int even = 0;
+      int odd = 0;
+      for (int handle = 0; handle < 2048; handle++)
+        if (handle_busy[handle]) begin
+          if (handle[8])
+            odd++;
+          else
+            even++;
+        end
+      $display("lines held with acknowledges withheld: %0d in even banks, %0d in odd banks", even, odd);
+      if (even + odd < 1024 - 16)
+        fail($sformatf("credits stopped with only %0d lines held", even + odd));
+    end
+    hold_write_acks = 0;
+    wait_quiet();
+
+    // replay writes of different keys on one cache macro, mixed with new writes
+    begin
+      mrx_request cached[$];
+      for (int number = 0; number < 24; number++) begin
+        mrx_request request = make_write(4'h6, tag_for_index(4'h6, 6'h01, 10'(2 + 4 * number)), port_addr(number % 4));
+        cached.push_back(request);
+        send(request);
+      end
+      wait_quiet();
+      cycles(SETTLE_CYCLES);
+      for (int number = 0; number < 240; number++) begin
+        if (number % 5 < 3)
+          send(make_retry(cached[random_range(0, 23)]), 1);
+        else begin
+          mrx_request request = make_write(4'h7, tag_for_index(4'h7, 6'h02, 10'(2 + 4 * cached.size())), port_addr(number % 4));
+          cached.push_back(request);
+          send(request, 1);
+        end
+      end
+      wait_quiet();
+      cycles(SETTLE_CYCLES);
+      for (int number = 24; number < cached.size(); number++)
+        send(make_retry(cached[number]), 1);
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
+  task automatic test_pulls();
+    pull_job job;
+    logic [31:0] status;
+    longint at;
+    int bank;
+    start();
+    gather_lines(1, 9, 2048);
+
+    // all four ports pulling one bank. Port 3 starts a pull pair later, so
+    // it is served last and reaches eight outstanding, and its ninth pull
+    // must then be ignored.
+    bank = common_bank(9);
+    at = cycle + 3;
+    for (int port = 0; port < 4; port++)
+      for (int number = 0; number < 8; number++)
+        manual_pull(port, take_held(port, bank), at + 2 * number + (port == 3 ? 2 : 0));
+    job = take_held(3, bank);
+    to_pull[3].push_front(job);
+    job = new(job.handle, job.request);
+    job.ignored = 1;
+    manual_pull(3, job, at + 18);
+    wait_pulls_done(400);
+    cycles(4);
+
+    // one port pulling every two cycles, banks of both phases in turn
+    for (int step = 0; step < 8; step++)
+      manual_pull(0, take_held(0, held_bank(0, step % 2)));
+    wait_pulls_done();
+    cycles(4);
+
+    // two ports pulling one bank in one cycle, then pulls to other banks
+    for (int round = 0; round < 4; round++) begin
+      bank = round < 2 ? 4 * round : held_bank(0, round % 2);
+      if (held_in_bank(0, bank) == 0 || held_in_bank(1, bank) == 0)
+        bank = common_bank(1);
+      at = cycle + 3;
+      manual_pull(0, take_held(0, bank), at, at + 6);
+      manual_pull(1, take_held(1, bank), at, at + 8);
+      manual_pull(1, take_held(1, held_bank(1, 1 - bank % 2)), at + 2);
+      manual_pull(0, take_held(0, held_bank(0, bank % 2, bank)), at + 2);
+      wait_pulls_done();
+      cycles(4);
+    end
+
+    // a pull one cycle after the port's last is ignored
+    at = cycle + 3;
+    manual_pull(2, take_held(2, held_bank(2, 1)), at);
+    job = take_held(2, held_bank(2, 0));
+    to_pull[2].push_front(job);
+    job = new(job.handle, job.request);
+    job.ignored = 1;
+    manual_pull(2, job, at + 1);
+    manual_pull(2, take_held(2, held_bank(2, 0)), at + 3);
+    wait_pulls_done();
+    release_pulls();
+    wait_quiet();
+
+    // pulls and acknowledges of free lines and entries
+    at = cycle + 3;
+    job = new(11'h7F3, null);
+    manual_pull(2, job, at);
+    acks[3].push_back('{at, 0, 11'h456});
+    acks[1].push_back('{at, 1, 11'h011});
+    wait_pulls_done();
+    hold_read_acks = 1;
+    for (int number = 0; number < 20; number++)
+      send(make_read(4'h1, fresh_tag(), port_addr(number % 4)));
+    wait_sent();
+    cycles(60);
+    begin
+      int busy_before = 0;
+      int free_entry = -1;
+      for (int entry = 0; entry < 256; entry++) begin
+        busy_before += entry_busy[entry];
+        if (!entry_busy[entry] && free_entry < 0 && entry < mrx_pkg::TRACKER_DEPTH)
+          free_entry = entry;
+      end
+      acks[0].push_back('{cycle + 2, 1, 11'(free_entry)});
+      cycles(20);
+      csr_read(12'h004, status);
+      if (status[23:16] !== 8'(busy_before))
+        fail($sformatf("STATUS shows %0d entries in use after an acknowledge of a free entry, expected %0d", status[23:16],
+                       busy_before));
+    end
+    hold_read_acks = 0;
+    for (int number = 0; number < 200; number++)
+      send(chance(50) ? make_write(4'h2, fresh_tag(), port_addr(number % 4)) : make_read(4'h2, fresh_tag(), port_addr(number % 4)));
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  task automatic test_axi();
+    logic [11:0] offsets[$];
+    logic [31:0] data;
+    logic [1:0] resp_write;
+    logic [1:0] resp_read;
+    logic [31:0] read_data;
+    logic [31:0] unused;
+    bit answered_write;
+    bit answered_read;
+    start(16'h0001);
+    csr_write(12'h008, 32'h0000_0001);
+    set_range(0, '0, '0, 0);
+
+    // reset values and read-back of every register
+    offsets = '{12'h000, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030};
+    for (int range = 0; range < 4; range++)
+      for (int word = 0; word < 4; word++)
+        offsets.push_back(12'h100 + 12'(16 * range + 4 * word));
+    foreach (offsets[slot])
+      csr_check(offsets[slot]);
+    check_status_idle();
+    foreach (offsets[slot]) begin
+      if (offsets[slot] >= 12'h010 && offsets[slot] <= 12'h030)
+        continue;
+      csr_write(offsets[slot], random32());
+      csr_check(offsets[slot]);
+      csr_write(offsets[slot], 32'hFFFF_FFFF);
+      csr_check(offsets[slot]);
+      csr_write(offsets[slot], random32(), 4'(random_range(1, 14)));
+      csr_check(offsets[slot]);
+      csr_write(offsets[slot], 32'h0000_0000, 4'b0101);
+      csr_check(offsets[slot]);
+    end
+    csr_write(12'h004, 32'hFFFF_FFFF);
+    check_status_idle();
+    csr_write(12'h00C, 32'h0);
+
+    // byte lanes and the ignored low address bits
+    csr_write(12'h100, 32'h1122_3344);
+    csr_write(12'h101, 32'hAABB_CCDD, 4'b0100);
+    csr_check(12'h100);
+    csr_read(12'h003, data);
+    if (data !== 32'h4D52_5801)
+      fail($sformatf("ID read at offset 003 gave %08h", data));
+
+    // unmapped offsets read 0 and ignore writes
+    foreach (offsets[slot])
+      if (offsets[slot] != 12'h004)
+        csr_write(offsets[slot], offsets[slot] >= 12'h010 && offsets[slot] <= 12'h030 ? 32'h0 : random32());
+    offsets = '{12'h034, 12'h038, 12'h0FC, 12'h140, 12'h144, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
+    foreach (offsets[slot]) begin
+      csr_write(offsets[slot], 32'hFFFF_FFFF);
+      csr_read(offsets[slot], data);
+      if (data !== 32'h0)
+        fail($sformatf("unmapped offset %03h reads %08h", offsets[slot], data));
+    end
+    for (int range = 0; range < 4; range++)
+      for (int word = 0; word < 4; word++)
+        csr_check(12'h100 + 12'(16 * range + 4 * word));
+    csr_check(12'h008);
+
+    // a read and a write waiting together: the write goes first
+    for (int round = 0; round < 3; round++) begin
+      data = random32();
+      @(posedge ctl_clk);
+      fork
+        axi_access(1, 12'h008, data, 4'hF, resp_write, unused, answered_write);
+        axi_access(0, 12'h008, '0, '0, resp_read, read_data, answered_read);
+      join
+      model.csr_write(12'h008, data, 4'hF);
+      @(negedge clk);
+      if (!answered_write || !answered_read || resp_write !== 0 || resp_read !== 0)
+        fail("read and write waiting together not both answered OKAY");
+      if (axi_r_accept <= axi_w_accept)
+        fail($sformatf("read accepted in %0d, before the write that waited with it in %0d", axi_r_accept, axi_w_accept));
+      if (read_data[15:0] !== data[15:0])
+        fail($sformatf("read waiting with a write returned %08h, the write gave %08h", read_data, data));
+    end
+
+    // address and data on different cycles, and slow response readiness
+    for (int round = 0; round < 4; round++) begin
+      data = random32();
+      @(negedge clk);
+      if (round % 2) begin
+        s_axi_wvalid = 1;
+        s_axi_wdata = data;
+        s_axi_wstrb = 4'hF;
+      end else begin
+        s_axi_awvalid = 1;
+        s_axi_awaddr = 12'h108;
+      end
+      s_axi_bready = 0;
+      repeat (3) begin
+        @(posedge ctl_clk);
+        if (s_axi_awready === 1 && s_axi_wready === 1)
+          fail("write accepted with only one of address and data valid");
+      end
+      fork
+        axi_access(1, 12'h108, data, 4'hF, resp_write, unused, answered_write);
+        begin
+          repeat (5) @(posedge ctl_clk);
+          @(negedge clk);
+          s_axi_bready = 1;
+        end
+      join
+      model.csr_write(12'h108, data, 4'hF);
+      if (!answered_write || resp_write !== 0)
+        fail("write with address and data apart not answered OKAY");
+      csr_check(12'h108);
+      @(negedge clk);
+      s_axi_rready = 0;
+      fork
+        csr_check(12'h108);
+        begin
+          repeat (6) @(posedge ctl_clk);
+          @(negedge clk);
+          s_axi_rready = 1;
+        end
+      join
+    end
+    clear_counters();
+    check_counters();
+  endtask
+
+  task automatic traffic(int count, int percent_read, bit retries);
+    mrx_request recent[$];
+    for (int number = 0; number < count; number++) begin
+      mrx_request request;
+      if (retries && recent.size() > 8 && chance(8))
+        request = make_retry(recent[random_range(recent.size() - 8, recent.size() - 1)]);
+      else if (chance(percent_read))
+        request = make_read(4'(random_range(0, 3)), fresh_tag(), port_addr(random_range(0, 3)));
+      else begin
+        request = chance(25) ? make_partial(4'(random_range(0, 3)), fresh_tag(), port_addr(random_range(0, 3)))
+                             : make_write(4'(random_range(0, 3)), fresh_tag(), port_addr(random_range(0, 3)));
+        recent.push_back(request);
+      end
+      send(request, chance(80) ? 0 : random_range(1, 4));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    mrx_request cached;
+    mrx_request again;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+    int slverr_read = 0;
+    int slverr_write = 0;
+    longint first;
+    start(16'h000F);
+
+    // a write cached before the reset
+    cached = make_write(4'h1, fresh_tag(), port_addr(2));
+    send(cached);
+    wait_quiet();
+    cycles(SETTLE_CYCLES);
+
+    // core reset alone in mid-traffic
+    cpl_ready_percent = 80;
+    for (int port = 0; port < 4; port++)
+      cmd_ready_percent[port] = 85;
+    traffic(600, 30, 1);
+    cycles(300);
+    cpl_ready_percent = 0;
+    for (int port = 0; port < 4; port++)
+      cmd_ready_percent[port] = 0;
+    cycles(20);
+    core_reset_begin();
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++)
+      cmd_ready_percent[port] = 100;
+    cycles(8);
+    core_reset_end();
+    first = core_rise + 3;
+    begin
+      mrx_request ignored = make_write(4'h1, fresh_tag(), port_addr(0));
+      ignored.send_at = first;
+      ignored.no_credit = 1;
+      send(ignored);
+    end
+    for (int port = 0; port < 4; port++) begin
+      pull_job job = new(11'({port[2:0] * 2, 8'h21}), null);
+      manual_pull(port, job, first);
+      acks[port].push_back('{first, port[0], 11'(port * 3 + 1)});
+      cmd_ready_percent[port] = 100;
+    end
+    cpl_ready_percent = 100;
+    s_axi_arvalid = 1;
+    s_axi_araddr = 12'h000;
+    fork
+      begin
+        axi_access(0, 12'h000, '0, '0, resp, data, answered, 6 + 8);
+        if (!answered || resp !== 0 || data !== 32'h4D52_5801)
+          fail($sformatf("AXI read in the first cycle after the core reset: %0d %b %08h", answered, resp, data));
+      end
+      wait_pulls_done();
+    join
+    wait_pool();
+    if (link_credits != 16)
+      fail($sformatf("link layer holds %0d credits after the pool, not 16", link_credits));
+    for (int offset = 12'h008; offset <= 12'h10C; offset += 4)
+      if (offset <= 12'h030 || offset >= 12'h100)
+        csr_check(12'(offset));
+    open_all(16'h000F);
+
+    // the cached key replayed after the reset executes again
+    again = make_retry(cached);
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_NEW_WRITE);
+    traffic(300, 30, 1);
+    wait_quiet();
+    check_counters();
+
+    // core reset at every stage of an AXI read and write
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < 24; offset++) begin
+        logic [31:0] rdata;
+        longint fall;
+        @(posedge ctl_clk);
+        fork
+          axi_access(write[0], write ? 12'h008 : 12'h000, 32'h0000_0003, 4'hF, resp, rdata, answered, 40);
+          begin
+            cycles(offset);
+            core_reset_begin();
+            fall = core_fall;
+            cycles(6);
+            core_reset_end();
+          end
+        join
+        @(negedge clk);
+        if (!answered)
+          fail($sformatf("AXI %s with a core reset %0d cycles in: no answer", write ? "write" : "read", offset));
+        else if (resp == 2'b10) begin
+          if (rdata !== 0)
+            fail("SLVERR read answer with data");
+          if (write)
+            slverr_write++;
+          else
+            slverr_read++;
+        end else if (resp != 2'b00)
+          fail($sformatf("AXI answer %b during a core reset", resp));
+        else begin
+          longint accepted = write ? axi_w_accept : axi_r_accept;
+          longint rose = write ? axi_b_rise : axi_r_rise;
+          if (!write && rdata !== 32'h4D52_5801)
+            fail($sformatf("OKAY read answer %08h during a core reset", rdata));
+          if (accepted < fall + 3 && rose >= fall + 3 + 4)
+            fail($sformatf("access accepted in cycle %0d answered OKAY in cycle %0d after the core reset began in %0d",
+                           accepted, rose, fall + 3));
+        end
+        cycles(4);
+      end
+    if (slverr_read == 0 || slverr_write == 0)
+      fail($sformatf("no core reset stage gave SLVERR (reads %0d, writes %0d)", slverr_read, slverr_write));
+    wait_pool();
+    open_all(16'h000F);
+    traffic(100, 30, 0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic test_reset_ctl();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+    start(16'h00FF);
+    set_range(1, 40'h10_0000_0000, 40'h10_FFFF_FFFF, 1);
+    cpl_ready_percent = 90;
+    traffic(900, 30, 1);
+    cycles(200);
+
+    // control reset alone with accesses at several stages
+    for (int stage = 0; stage < 4; stage++) begin
+      fork
+        axi_access(stage % 2, stage % 2 ? 12'h128 : 12'h024, 32'h5A5A_0000 + 32'(stage), 4'hF, resp, data, answered);
+        begin
+          repeat (stage) @(posedge ctl_clk);
+          ctl_reset_begin();
+        end
+      join
+      cycles(12);
+      ctl_reset_end();
+      repeat (2) @(posedge ctl_clk);
+      axi_access(0, 12'h000, '0, '0, resp, data, answered, 8);
+      if (!answered || resp !== 0 || data !== 32'h4D52_5801)
+        fail($sformatf("AXI read in the first ctl_clk cycle after the control reset: %0d %b %08h", answered, resp, data));
+      cycles(40);
+    end
+    csr_read(12'h128, data);
+    model.csr_write(12'h128, data, 4'hF);
+    csr_check(12'h008);
+    csr_check(12'h104);
+    csr_check(12'h114);
+    wait_quiet();
+    cpl_ready_percent = 100;
+    traffic(200, 30, 0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    start(16'h00FF & ~(16'h1 << random_range(1, 7)));
+    set_range(0, '0, 40'h7F_FFFF_FFFF, 1);
+    set_range(1, 40'h80_0000_1000, 40'hFF_FFFF_FFFF, 1);
+    link_junk = 1;
+    pull_delay = 3;
+    for (int phase = 0; phase < 6; phase++) begin
+      cpl_ready_percent = phase % 3 == 0 ? 100 : random_range(40, 95);
+      for (int port = 0; port < 4; port++)
+        cmd_ready_percent[port] = chance(30) ? random_range(30, 90) : 100;
+      write_ack_min = random_range(2, 20);
+      write_ack_max = write_ack_min + random_range(0, 100);
+      for (int number = 0; number < 500; number++) begin
+        mrx_request request;
+        mrx_request twin;
+        int roll = random_range(0, 99);
+        logic [3:0] ld_id = 4'(random_range(0, 7));
+        logic [39:0] addr = {random32(), random32()};
+        if (chance(3))
+          addr = 40'h80_0000_0000 + 40'(random_range(0, 32'h2000));
+        twin = null;
+        if (roll < 30)
+          request = make_read(ld_id, fresh_tag(), addr);
+        else if (roll < 60)
+          request = make_write(ld_id, fresh_tag(), addr);
+        else if (roll < 75)
+          request = make_partial(ld_id, fresh_tag(), addr);
+        else if (roll < 77)
+          request = make_request(4'(random_range(4, 15)), ld_id, fresh_tag(), addr);
+        else if (roll < 79)
+          request = make_request(4'h2, ld_id, fresh_tag(), addr, '1, 1);
+        else if (roll < 84) begin
+          request = make_write(ld_id, fresh_tag(), addr);
+          twin = chance(70) ? make_retry(request) : make_write(ld_id, request.tag, {random32(), random32()});
+        end else if (roll < 95 && link_queue.size() > 4)
+          request = make_retry(link_queue[random_range(0, link_queue.size() - 1)]);
+        else if (roll < 97) begin
+          request = with_seq(make_write(ld_id, fresh_tag(), addr), skip_seq());
+          request.sb[0] = 1;
+          request.replay = 1;
+        end else
+          request = make_write(ld_id, fresh_tag(), addr);
+        send(request, chance(85) ? 0 : random_range(1, 6));
+        if (twin != null)
+          send(twin, random_range(1, 3));
+      end
+      wait_sent();
+      if (phase % 2 == 1) begin
+        cpl_ready_percent = 100;
+        for (int port = 0; port < 4; port++)
+          cmd_ready_percent[port] = 100;
+        wait_quiet();
+        check_counters();
+      end
+    end
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++)
+      cmd_ready_percent[port] = 100;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  initial begin
+    model = new();
+    for (int handle = 0; handle < 2048; handle++)
+      handle_busy[handle] = 0;
+    for (int entry = 0; entry < 256; entry++)
+      entry_busy[entry] = 0;
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < 8; bank++)
+        latency_seen[port][bank] = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random_state = 32'h1234_5678;
+    foreach (test_name[position])
+      random_state = random_state * 31 + test_name[position];
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "duplicates": test_duplicates();
+      "replay_refused": test_replay_refused();
+      "checks": test_checks();
+      "backpressure": test_backpressure();
+      "pulls": test_pulls();
+      "axi": test_axi();
+      "reset_core": test_reset_core();
+      "reset_ctl": test_reset_ctl();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    wait_quiet();
+    errors += model.errors;
+    $display("%s", model.summary());
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
