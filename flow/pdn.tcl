@@ -56,6 +56,7 @@ check_power_grid -net VSS
 # own drop estimate.
 set sources [open $build_dir/power_sources.toml w]
 puts $sources "# M9 feed points standing for the bumps, written by flow/pdn.tcl"
+puts $sources "\[power\]"
 foreach rail {VDD VSS} {
   set points {}
   set vsrc [open $build_dir/$rail.vsrc w]

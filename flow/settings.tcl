@@ -23,6 +23,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 # floorplan
 set site asap7sc7p5t
 set tracks_file $platform/openRoad/make_tracks.tcl
+# M1 carries only the cells' pins and rails, so signal routing starts on M2
 set signal_layers M2-M7
 set top_signal_layer M7
 set tap_master TAPCELL_ASAP7_75t_L
