@@ -31,6 +31,12 @@ package mrx_pkg;
   parameter int CACHE_DATA_BITS = 57;
   parameter int CACHE_WORD_BITS = 64;
 
+  // write buffer
+  parameter int BANK_BITS = 3;
+  parameter int LINE_INDEX_BITS = 8;
+  parameter int BEAT_MASK_BITS = 32;
+  parameter int READ_BUS_BITS = 288;
+
   // rx_hdr opcodes
   parameter logic [3:0] OP_MEM_RD = 4'h1;
   parameter logic [3:0] OP_MEM_WR = 4'h2;
