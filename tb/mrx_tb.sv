@@ -1357,15 +1357,28 @@ module mrx_tb;
       expect_outcome(again, OUTCOME_REPLAYED);
     end
 
-    // a retry whose first copy never arrived
-    again = with_seq(make_write(4'h4, fresh_tag(), port_addr(2)), skip_seq());
+    // Retries whose first copy never arrived: one whose key and address the
+    // cache holds from an earlier write, and one whose index another key
+    // holds. Both execute as new writes.
+    first = make_write(4'h4, fresh_tag(), port_addr(2));
+    second = make_write(4'h4, tag_for_index(4'h4, 6'h11, 10'h2A5), port_addr(1));
+    send(first);
+    send(second, 2);
+    wait_quiet();
+    cycles(SETTLE_CYCLES);
+    again = with_seq(make_write(4'h4, first.tag, first.addr), skip_seq());
     again.sb[0] = 1;
     again.replay = 1;
+    poisoned = with_seq(make_write(4'h4, tag_for_index(4'h4, 6'h12, 10'h2A5), port_addr(0)), skip_seq());
+    poisoned.sb[0] = 1;
+    poisoned.replay = 1;
     for (int number = 0; number < 3; number++)
       send(make_write(4'h4, fresh_tag(), port_addr(number)));
     send(again);
+    send(poisoned);
     wait_quiet();
     expect_outcome(again, OUTCOME_NEW_WRITE);
+    expect_outcome(poisoned, OUTCOME_NEW_WRITE);
 
     // a received number whose cache index is empty: the first copy was poisoned
     poisoned = make_request(4'h2, 4'h5, fresh_tag(), port_addr(3), '1, 1);
@@ -1527,9 +1540,12 @@ module mrx_tb;
     hold_write_acks = 0;
     wait_quiet();
 
-    // replay writes of different keys on one cache macro, mixed with new writes
+    // Replay writes of different keys on one cache macro, in several
+    // patterns with new writes whose inserts go to the same macro, then a
+    // replay of every new write to show that its insert was kept.
     begin
       mrx_request cached[$];
+      int written = 24;
       for (int number = 0; number < 24; number++) begin
         mrx_request request = make_write(4'h6, tag_for_index(4'h6, 6'h01, 10'(2 + 4 * number)), port_addr(number % 4));
         cached.push_back(request);
@@ -1537,18 +1553,25 @@ module mrx_tb;
       end
       wait_quiet();
       cycles(SETTLE_CYCLES);
-      for (int number = 0; number < 240; number++) begin
-        if (number % 5 < 3)
-          send(make_retry(cached[random_range(0, 23)]), 1);
-        else begin
-          mrx_request request = make_write(4'h7, tag_for_index(4'h7, 6'h02, 10'(2 + 4 * cached.size())), port_addr(number % 4));
-          cached.push_back(request);
-          send(request, 1);
+      for (int pattern = 0; pattern < 4; pattern++)
+        for (int number = 0; number < 96; number++) begin
+          bit write;
+          case (pattern)
+            0: write = chance(40);
+            1: write = number % 12 < 4;
+            2: write = number % 2 == 0;
+            default: write = number % 3 == 2;
+          endcase
+          if (write) begin
+            mrx_request request = make_write(4'h7, tag_for_index(4'h7, 6'h02, 10'(2 + 4 * cached.size())), port_addr(number % 4));
+            cached.push_back(request);
+            send(request, 1);
+          end else
+            send(make_retry(cached[random_range(0, written - 1)]), 1);
         end
-      end
       wait_quiet();
       cycles(SETTLE_CYCLES);
-      for (int number = 24; number < cached.size(); number++)
+      for (int number = written; number < cached.size(); number++)
         send(make_retry(cached[number]), 1);
       wait_quiet();
     end
