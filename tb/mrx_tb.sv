@@ -1960,6 +1960,8 @@ module mrx_tb;
       cycles(40);
     end
     csr_read(12'h128, data);
+    if (data !== 32'h0 && data !== 32'h5A5A_0001 && data !== 32'h5A5A_0003)
+      fail($sformatf("LIMIT_LO 2 reads %08h after abandoned writes of 5A5A0001 and 5A5A0003", data));
     model.csr_write(12'h128, data, 4'hF);
     csr_check(12'h008);
     csr_check(12'h104);
