@@ -18,7 +18,8 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 set macro_libs [lmap name $macro_masters { string cat $platform/lib/NLDM/$name.lib }]
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# flops stay the swapped SDFH in LVT, and repairs may size them but not change their kind
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* SDFH*_R SDFH*_SL DHL* DLL*}
 
 # floorplan
 set site asap7sc7p5t
