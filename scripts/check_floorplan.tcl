@@ -53,6 +53,8 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set detail [format "%.1f%% of a %.1f x %.1f um core (cells %.0f um2, macros %.0f um2)" \
   $utilization [um [$core dx]] [um [$core dy]] $cell_area $macro_area]
+set fitting_area [expr {($cell_area + $macro_area) / 0.62}]
+append detail [format ", 62%% would take %.0f x %.0f um at 1.5:1" [expr {sqrt($fitting_area * 1.5)}] [expr {sqrt($fitting_area / 1.5)}]]
 if {$outline_fixed} {
   verdict utilization [expr {abs($utilization - 62.0) <= 1.0}] "$detail, target 62%"
 } else {
