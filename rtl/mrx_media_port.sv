@@ -52,7 +52,8 @@ module mrx_media_port
   logic                        pull_accept;
   logic [OUTSTANDING_BITS-1:0] outstanding;
   logic                        beat_second;
-  logic                        second_beat;
+  logic                        beat_last;
+  logic                        pull_done;
 
   logic [HANDLE_BITS-1:0]      ack_id_q;
 
@@ -104,10 +105,9 @@ module mrx_media_port
 
   // pull intake
   // A pull is ignored one cycle after an accepted pull and while eight are
-  // outstanding. A pull stops being outstanding in the cycle of its second
-  // beat, so the count drops as that half crosses the read bus.
+  // outstanding, a pull being outstanding up to the cycle of its second beat.
   assign pull_accept = pull_valid && !rst && pull_select == '0 && outstanding != OUTSTANDING_BITS'(PULL_DEPTH);
-  assign second_beat = read_valid && beat_second;
+  assign pull_done = beat_valid && beat_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,8 +126,8 @@ module mrx_media_port
       outstanding <= '0;
       beat_second <= 1'b0;
     end else begin
-      if (pull_accept && !second_beat) outstanding <= outstanding + 1'b1;
-      if (second_beat && !pull_accept) outstanding <= outstanding - 1'b1;
+      if (pull_accept && !pull_done) outstanding <= outstanding + 1'b1;
+      if (pull_done && !pull_accept) outstanding <= outstanding - 1'b1;
       if (read_valid) beat_second <= !beat_second;
     end
   end
@@ -145,6 +145,7 @@ module mrx_media_port
     if (read_valid) begin
       beat_data <= read_data[BEAT_BITS-1:0];
       beat_mask <= read_data[READ_BUS_BITS-1:BEAT_BITS];
+      beat_last <= beat_second;
     end
   end
 

@@ -35,7 +35,7 @@ module mrx_xbar
   // after cycle 6. Waits are thermometer codes, bit i set while the wait
   // exceeds i, so the latest of several bounds is their OR and all four
   // ports' new pulls are placed in one cycle. Eight outstanding pulls on
-  // each port give a wait of at most 57 cycles, within WAIT_SLOTS.
+  // each port give a wait of at most 56 cycles, within WAIT_SLOTS.
   localparam int WAIT_SLOTS = 2 * PORTS * PULL_DEPTH;
   localparam int TIME_BITS = $clog2(WAIT_SLOTS) + 1;
   localparam int QUEUE_BITS = $clog2(PULL_DEPTH);
