@@ -81,6 +81,9 @@ puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $c
 check_routability -report_file $build_dir/4_place.congestion.rpt
 
 # drop estimate at the bumps
+# Every net is charged one toggle in five cycles. Activity propagated from the inputs
+# overstates wide adder trees several times over, and sign-off takes the workload's.
+set_power_activity -global -activity $net_activity -duty 0.5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 foreach inst [$block getInsts] {

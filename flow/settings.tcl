@@ -40,6 +40,7 @@ set macro_extra_mw {fakeram_256x128 1.1 fakeram_256x64 0.6}
 set macro_cycle_pj 2.69
 set macro_access_share 0.25
 set clock_ghz 1.2
+set net_activity 0.2
 
 # scan
 set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
