@@ -4,7 +4,7 @@
 
 FLOW_BUILD ?= build/flow
 NETLIST ?= build/synth/mrx_rx.v
-SDC ?= constraints/mrx_rx.sdc
+SDC ?= constraints/mrx_rx_func.sdc
 PNR ?= laypnr
 OPENROAD ?= openroad
 export FLOW_BUILD NETLIST SDC
