@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/mrx_rx.v"}]
-set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mrx_rx.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mrx_rx_func.sdc"}]
 set threads 8
 
 # libraries
@@ -48,7 +48,6 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.60
-set hold_buffer BUFx2_ASAP7_75t_L
 
 proc read_libraries {} {
   foreach lib [concat $::slow_libs $::macro_libs] {
