@@ -200,9 +200,9 @@ module mrx_xbar
   assign bank_issue_index = issue_index;
 
   // held pulls
-  // A pull that waits is issued to its bank four cycles before its first
-  // half is due on the read bus, the same lead as a pull on time. A wait of
-  // one cycle is issued at once, longer ones are timed in each port's queue.
+  // A pull that waits is sent to its bank four cycles before its first half
+  // is due on the read bus, as a pull that does not wait is. A wait of one
+  // cycle is sent at once, longer ones are timed in each port's queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       now <= '0;
