@@ -7,9 +7,13 @@ SYNTH_LIBS := $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.li
               $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
               $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
-# layout adds taps, fill and decaps from the RVT libraries
+# layout repairs with RVT cells too
 EQ_LIBS := $(SYNTH_LIBS) $(filter-out $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib, \
                              $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)))
+
+# taps, fill and decaps carry no logic and have no Liberty view
+ASAP7_CELL_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+PHYSICAL_CELLS := $(shell grep -h '^MACRO \(TAPCELL\|FILLER\|DECAP\)' $(ASAP7_CELL_LEFS) | cut -d' ' -f2)
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_RUN := $(SYNTH_DIR)/run
@@ -69,6 +73,7 @@ $(BUILD)/eq/$(EQ_NAME)/passed: $(STAMPS)/eq_$(EQ_NAME).sha
 	  echo "hints: ['in/hints']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [$(subst $(space),$(comma) ,$(foreach cell,$(PHYSICAL_CELLS),'$(cell)'))]"; \
 	  echo "threads: 8"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
