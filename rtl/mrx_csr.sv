@@ -40,12 +40,13 @@ module mrx_csr
   input  logic [COUNTERS-1:0]                 events
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] ACCEPT = 2'd1;
-  localparam logic [1:0] REQUEST = 2'd2;
-  localparam logic [1:0] RESPOND = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] ACCEPT = 3'd1;
+  localparam logic [2:0] REQUEST = 3'd2;
+  localparam logic [2:0] WAIT = 3'd3;
+  localparam logic [2:0] RESPOND = 3'd4;
 
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic        access_write;
   logic [9:0]  access_word;
   logic [31:0] access_data;
@@ -53,7 +54,11 @@ module mrx_csr
   logic        response_error;
   logic [31:0] response_data;
 
+  logic [9:0]  core_word;
+  logic        core_write;
+  logic [3:0]  core_strobe;
   logic        request_seen;
+  logic        request_taken;
   logic        fire;
   logic        fire_write;
   logic        ack_first;
@@ -96,6 +101,9 @@ module mrx_csr
           state <= REQUEST;
         end
         REQUEST: begin
+          state <= WAIT;
+        end
+        WAIT: begin
           state <= RESPOND;
         end
         default: begin
@@ -120,9 +128,9 @@ module mrx_csr
     end
   end
 
-  // the core's answer is due one control cycle after the request
+  // the core answers within the control cycle after the request
   always_ff @(posedge ctl_clk) begin
-    if (state == REQUEST) begin
+    if (state == WAIT) begin
       response_error <= !core_ack;
       response_data <= core_ack && !access_write ? core_rdata : 32'd0;
     end
@@ -138,19 +146,28 @@ module mrx_csr
   assign s_axi_rdata = response_data;
 
   // core domain: take each request once
-  // request_seen resets to 1 so that a request that straddles the end of a
-  // core reset is not executed late; the control side has answered it with
-  // an error already.
+  // The request is copied into core flops first, so that every register
+  // enable below starts in the core domain. request_seen and request_taken
+  // reset to 1, so that a request that straddles the end of a core reset is
+  // not executed late; the control side has answered it with SLVERR already.
+  always_ff @(posedge clk) begin
+    core_word <= access_word;
+    core_write <= access_write;
+    core_strobe <= access_strobe;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request_seen <= 1'b1;
+      request_taken <= 1'b1;
     end else begin
       request_seen <= state == REQUEST;
+      request_taken <= request_seen;
     end
   end
 
-  assign fire = state == REQUEST && !request_seen;
-  assign fire_write = fire && access_write;
+  assign fire = request_seen && !request_taken;
+  assign fire_write = fire && core_write;
 
   // acknowledge held for two core cycles for the control domain
   always_ff @(posedge clk) begin
@@ -166,15 +183,15 @@ module mrx_csr
   assign core_ack = ack_first || ack_second;
 
   // address decode
-  assign select_ld_enable = access_word == 10'h002;
-  assign select_inject = access_word == 10'h003;
-  assign select_counter = access_word >= 10'h004 && access_word < 10'h004 + 10'(COUNTERS);
-  assign counter_index = 4'(access_word - 10'h004);
-  assign select_range = access_word[9:4] == 6'h04;
-  assign range_index = access_word[3:2];
-  assign range_field = access_word[1:0];
+  assign select_ld_enable = core_word == 10'h002;
+  assign select_inject = core_word == 10'h003;
+  assign select_counter = core_word >= 10'h004 && core_word < 10'h004 + 10'(COUNTERS);
+  assign counter_index = 4'(core_word - 10'h004);
+  assign select_range = core_word[9:4] == 6'h04;
+  assign range_index = core_word[3:2];
+  assign range_field = core_word[1:0];
 
-  assign byte_mask = {{8{access_strobe[3]}}, {8{access_strobe[2]}}, {8{access_strobe[1]}}, {8{access_strobe[0]}}};
+  assign byte_mask = {{8{core_strobe[3]}}, {8{core_strobe[2]}}, {8{core_strobe[1]}}, {8{core_strobe[0]}}};
 
   // identification and configuration
   always_ff @(posedge clk) begin
@@ -200,7 +217,7 @@ module mrx_csr
     if (rst) begin
       inject_arm_a <= 1'b0;
       inject_arm_b <= 1'b0;
-    end else if (fire_write && select_inject && access_strobe[2]) begin
+    end else if (fire_write && select_inject && core_strobe[2]) begin
       inject_arm_a <= access_data[16];
       inject_arm_b <= access_data[17];
     end else if (inject_taken) begin
@@ -225,10 +242,10 @@ module mrx_csr
             range_base[i][31:0] <= (range_base[i][31:0] & ~byte_mask) | (access_data & byte_mask);
           end
           2'd1: begin
-            if (access_strobe[0]) begin
+            if (core_strobe[0]) begin
               range_base[i][39:32] <= access_data[7:0];
             end
-            if (access_strobe[3]) begin
+            if (core_strobe[3]) begin
               range_enable[i] <= access_data[31];
             end
           end
@@ -236,7 +253,7 @@ module mrx_csr
             range_limit[i][31:0] <= (range_limit[i][31:0] & ~byte_mask) | (access_data & byte_mask);
           end
           default: begin
-            if (access_strobe[0]) begin
+            if (core_strobe[0]) begin
               range_limit[i][39:32] <= access_data[7:0];
             end
           end
@@ -274,9 +291,9 @@ module mrx_csr
 
   always_comb begin
     read_value = 32'd0;
-    if (access_word == 10'h000) begin
+    if (core_word == 10'h000) begin
       read_value = ID_VALUE;
-    end else if (access_word == 10'h001) begin
+    end else if (core_word == 10'h001) begin
       read_value = {8'd0, tracker_count, 3'd0, queue_count, 7'd0, cache_ready};
     end else if (select_ld_enable) begin
       read_value = {16'd0, ld_enable};
@@ -295,7 +312,7 @@ module mrx_csr
   end
 
   always_ff @(posedge clk) begin
-    if (fire && !access_write) begin
+    if (fire && !core_write) begin
       core_rdata <= read_value;
     end
   end

@@ -68,11 +68,12 @@ module mrx_ingress
   logic                      return_one;
   logic                      lines_ok;
 
-  logic [SEEN_ROWS-1:0][SEEN_SLOTS-1:0]       seen_valid;
-  logic [SEEN_ROWS-1:0][SEEN_SLOTS-1:0][1:0]  seen_upper;
+  logic [SEEN_SLOTS-1:0][2:0] seen_rows [SEEN_ROWS];
+  logic [SEEN_SLOTS-1:0][2:0] seen_current;
+  logic [SEEN_SLOTS-1:0][2:0] seen_update;
+  logic [2:0]                seen_entry;
   logic [6:0]                seen_row;
   logic [2:0]                seen_slot;
-  logic [SEEN_SLOTS-1:0]     seen_pick;
 
   request_t                  queue [QUEUE_DEPTH];
   logic [3:0]                write_ptr;
@@ -137,35 +138,27 @@ module mrx_ingress
   // a header that finds no credit with the link layer is ignored
   assign accept = pin_valid && held != 5'd0;
 
-  // sequence numbers seen, in rows of eight so that each row loads as one
+  // received sequence numbers
+  // The table is kept in rows of eight entries. A row is written back whole
+  // from the read port, so that each row loads under one enable and gets a
+  // clock gate; entries written one by one would form sets too small to gate.
   assign seen_row = pin_seq[9:3];
   assign seen_slot = pin_seq[2:0];
-  assign seen = seen_valid[seen_row][seen_slot] && seen_upper[seen_row][seen_slot] == pin_seq[11:10];
+  assign seen_current = seen_rows[seen_row];
+  assign seen_entry = seen_current[seen_slot];
+  assign seen = seen_entry[2] && seen_entry[1:0] == pin_seq[11:10];
 
   always_comb begin
-    for (int s = 0; s < SEEN_SLOTS; s++) begin
-      seen_pick[s] = seen_slot == 3'(s);
-    end
+    seen_update = seen_current;
+    seen_update[seen_slot] = {1'b1, pin_seq[11:10]};
   end
 
   for (genvar r = 0; r < SEEN_ROWS; r++) begin : g_seen
-    logic load;
-
-    assign load = accept && seen_row == 7'(r);
-
     always_ff @(posedge clk) begin
       if (rst) begin
-        seen_valid[r] <= '0;
-      end else if (load) begin
-        seen_valid[r] <= seen_valid[r] | seen_pick;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load) begin
-        for (int s = 0; s < SEEN_SLOTS; s++) begin
-          seen_upper[r][s] <= seen_pick[s] ? pin_seq[11:10] : seen_upper[r][s];
-        end
+        seen_rows[r] <= '0;
+      end else if (accept && seen_row == 7'(r)) begin
+        seen_rows[r] <= seen_update;
       end
     end
   end

@@ -30,6 +30,7 @@ package mrx_pkg;
   parameter int INDEX_BITS = 10;
   parameter int CACHE_DATA_BITS = 57;
   parameter int CACHE_WORD_BITS = 64;
+  parameter int CACHE_ADDR_BITS = 36;
 
   // write buffer
   parameter int BANK_BITS = 3;
