@@ -623,3 +623,224 @@ writes the line into bank ``wbus_handle[10:8]`` at a fixed number of cycles
 after ``alloc_take``, and ``mrx_wbuf_alloc`` offers only lines of banks
 whose write slot falls on that cycle. A write command is pushed no earlier
 than three cycles after its ``alloc_take``, and the line is then written.
+
+Replay protocol
+---------------
+
+Transaction-layer retry, duplicate detection and the completion cache were
+model-checked before ``mrx_tracker`` and ``mrx_cpl_cache`` were written. Two
+Murphi models in ``model/`` do this. ``replay_messages.m`` has the host, the
+tracker, the completion cache and the media as actors that exchange messages
+over ordered channels, and a message that its receiver does not expect in
+its state is an error. ``replay_pipeline.m`` has the request pipeline cycle by
+cycle, with the ingress queue, the tracker, the sequence number table, the
+cache array, the pending buffer and the completion queue. ``make model`` runs
+both with the fixes below, and then runs each model with one fix taken out,
+which must be refuted. The rules in this section are binding on the RTL.
+
+Rules for the RTL
+~~~~~~~~~~~~~~~~~
+
+Each header that leaves the ingress queue is classified once, in queue
+order, by the first row below that applies.
+
+===== ============================================================== ==================================
+step  condition                                                      outcome
+===== ============================================================== ==================================
+1     fails the opcode, LD-ID, poison or range check                 error completion with its code
+2     a read                                                         executed
+3     the key matches a tracker entry that is a match target         dropped, no completion
+4     ``replay`` clear                                               new write
+5     ``replay`` set, sequence number not received                   new write, counted in UNSEEN
+6     the cache word of the index holds the key and the address      replayed Cmp
+7     the cache word of the index is invalid                         new write
+8     otherwise (another key or address, or an uncorrectable word)   error completion, code 5
+===== ============================================================== ==================================
+
+The sequence number table has 1,024 entries of {valid, seq[11:10]}, indexed
+by seq[9:0]. It is read and written in cycle 2 by every header that leaves
+the ingress queue, new or replayed, whatever its outcome. A number counts as
+received when its entry is valid and holds seq[11:10] of the header. The
+cache is therefore read only for a replay whose number was received, and a
+replay whose first copy never arrived executes as a new write.
+
+Every header takes a tracker entry in cycle 2, but only some entries are
+match targets. An entry is a target when its header may execute: a write
+with ``replay`` clear that matched nothing, or a replay whose sequence number
+was not received. The entry of a replay whose number was received is not a
+target, because such a replay never executes (step 7 needs an index that
+was cleared after its number was recorded, which the core reset rules out by
+clearing both). The entry of a header that step 7 makes a new write becomes a
+target in cycle 4. A target entry is freed at the end of the cycle in which
+its completion is written into the array or enters the pending buffer
+(cycle 5), and every other entry is freed at the end of cycle 4.
+
+A replay write issues its cache lookup in cycle 2, whether or not it matches
+a tracker entry, because the match and the macro enable are in the same
+cycle. In the same cycle the pending buffer is searched for the youngest
+entry of the header's index, and the result (a hit bit and the 57-bit word)
+is carried to cycle 4. Cycle 4 compares the carried pending word if there is
+one, and otherwise the array word read in cycle 3. The pending buffer is not
+searched again in cycle 4. An insert of the same key between cycles 2 and 4
+cannot happen, because its write would still be a match target in the
+replay's cycle 2 and the replay would be dropped. An insert of another key of
+the same index in that window is not seen, so the replay is answered from the
+older word. That is allowed, because the completion was still cached when the
+lookup was issued.
+
+Each cache macro does one operation per cycle, in this order of priority: a
+lookup, then the oldest pending entry of that macro (drained into the array),
+then the insert of cycle 5. An insert that does not get its macro enters the
+pending buffer behind the entries already there, so an insert never passes an
+older completion of its own index.
+
+A header leaves the ingress queue in cycle 1 only when a tracker entry, a
+completion queue slot and a command queue slot are free and the pending
+buffer is not full, all judged on registered counts. A header with
+``replay`` set also needs more free pending entries than there are headers in
+cycles 2 to 5 (the registers of cycles 2, 3 and 4 and the insert of cycle 5).
+Every header past the queue may still insert, and each insert may lose its
+macro to a lookup that was admitted before it, so the rule keeps one free
+entry for each of them and one for the replay itself.
+
+A new write's Cmp must not reach ``cpl_valid`` before its tracker entry is
+freed. Otherwise the host can reuse the tag at once and its next write is
+dropped as a duplicate of the old one. The pipeline meets this, because the
+entry is freed at the end of cycle 5 and the Cmp is at the pins in cycle 6
+at the earliest.
+
+The core reset empties the ingress queue, the pipeline, the pending buffer,
+the tracker and the completion queue, clears every valid bit of the sequence
+number table, and writes all 1,024 cache entries invalid before any credit is
+returned. A replay of a write from before the reset then executes as a new
+write, counted in UNSEEN, and the media can see that write a second time.
+This is the only case in which one write is executed twice. The block keeps
+no state across the reset that could tell whether the first copy reached the
+media, and the controllers' outstanding commands are reset with it.
+
+Properties checked
+~~~~~~~~~~~~~~~~~~
+
+========================================= =========================================================================
+property                                  how it is checked
+========================================= =========================================================================
+no second media write                     every write is classified new at most once between core resets
+no lost write                             a write whose Cmp or replayed Cmp the host accepts was executed, and its
+                                          media command was performed or is still queued
+refusal only after overwrite              a replay is refused only when its own completion entered the cache
+                                          earlier and the index has since been written with another key or address
+tracker entry ownership                   no two target entries hold one key or one write, every target entry
+                                          belongs to a write classified new, and an insert frees only the entry
+                                          of its own write
+every write answered                      when the block is idle and the host has no retry left, every unanswered
+                                          write had its header or its completion lost
+pending buffer overflow                   an insert into a full pending buffer is an error
+no deadlock                               from every state the block can reach idle (a liveness property)
+unexpected message                        a message that its receiver does not expect in its state is an error
+========================================= =========================================================================
+
+Results
+~~~~~~~
+
+``make model`` ran on one machine with four threads for the fixed models and
+one thread for the refutations. The message model and the pipeline model with
+data are run at the sizes in the next section. The stream run is the pipeline
+model with any mix of new and replay headers and a free choice in cycle 4 of
+whether a header inserts.
+
+=============================== ============================= ========== ============ ======= ===================
+run                             fix taken out                 states     rules fired  time    result
+=============================== ============================= ========== ============ ======= ===================
+messages                        none                          1,756,778  6,105,865    25 s    no error
+pipeline                        none                          333,965    1,183,701    56 s    no error
+pipeline, stream                none                          43,270     430,492      8 s     no error
+messages                        sequence number table         5,091      12,604       0 s     refusal property
+messages                        Cmp only after the insert     178,619    504,266      3 s     refusal property
+messages                        core reset clears the tables  20,655     51,987       0 s     refusal property
+pipeline                        pending search in cycle 2     56,265     136,683      5 s     second media write
+pipeline                        match targets only            133,139    362,835      14 s    write not answered
+pipeline, stream                replay dequeue rule           10,781     75,720       2 s     overflow
+pipeline, stream                drain (broken on purpose)     48,472     479,162      30 s    deadlock
+=============================== ============================= ========== ============ ======= ===================
+
+The whole of ``make model`` took 3 minutes 28 seconds.
+
+Without each fix the models find these counterexamples. Each one is a
+directed case in ``tests/cases/replay_counterexamples.rst``.
+
+================================ ===================================================================================
+fix taken out                    counterexample
+================================ ===================================================================================
+sequence number table            Write 0 (key 0) executes. Write 1 (key 1, same index) is lost and then sent as a
+                                 replay. The cache holds key 0, so the replay is refused although write 1 never
+                                 executed. With a reused tag and the same address it is replayed instead, and
+                                 write 1 is lost.
+Cmp only after the insert        Write 0 executes and its Cmp reaches the host before the insert. The host reuses
+                                 the tag for write 1 at another address, which is dropped as a duplicate of write
+                                 0. Its replay finds write 0's completion and is refused.
+core reset clears the tables     Writes 0 and 1 (keys 0 and 1, one index) execute. Write 0's completion is cached,
+                                 then a core reset discards write 1's insert and command. Write 1's replay finds
+                                 its number received and key 0 cached, and is refused. With four threads the
+                                 model also finds the lost-write form, in which the replay matches a cached entry
+                                 whose command the reset discarded.
+pending search in cycle 2        Write 0 arrives in cycle 0 and inserts in cycle 5. A replay of it that arrives in
+                                 cycle 3 looks up the same macro in cycle 5, so write 0 enters the pending buffer
+                                 and its entry is freed. A second replay that arrives in cycle 4 reads the invalid
+                                 array word in cycle 6, write 0 drains in cycle 7, and in cycle 8 the second replay
+                                 finds it in neither place and executes write 0 again.
+match targets only               Write 0 completes. A replay of it, sent as its Cmp arrives, takes an entry in
+                                 cycle 2. Write 1 reuses the tag in the next cycle, matches that entry and is
+                                 dropped with no completion. Its own replay would find write 0's completion.
+replay dequeue rule              Three new writes and then five replays leave the queue in consecutive cycles,
+                                 all on macro 0, and the first two replays execute as new writes (their first
+                                 copies were lost). Each insert loses to the lookup three headers behind it. The
+                                 fifth replay leaves the queue while three entries are pending, and the fifth
+                                 insert finds the buffer full.
+================================ ===================================================================================
+
+A broken drain (pending entries never written to the array) is refuted by the
+deadlock property, which shows that check can fail.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model has three writes, two keys on one cache index, two
+addresses, two retries in all, one core reset and two tracker entries, and
+channels of four messages. Each write has its own sequence number, so the
+table's window of 1,024 numbers and its wrap at 4,096 are not modelled. It
+leaves out reads, the request checks, credits and queue depths, line buffer
+and release, acknowledges, uncorrectable words and the control domain. It
+applies inserts and lookups in the order that the tracker sends them, which
+the pipeline model then checks against the pending buffer.
+
+The pipeline model with data has three writes, two keys on one cache index,
+two addresses, two retries in all, four tracker entries, a two-entry ingress
+queue and four completion queue slots. Every index is on macro 0, so the
+other three macros and draining in parallel are not checked. It leaves out
+reads, the checks, the line buffer, the media command queues (always ready),
+single-bit correction and uncorrectable words, the core reset and the cache
+clear. The host may see a completion in cycle 5, one cycle before the pins,
+which only makes it faster. The overflow case needs five keys on one macro and
+eight headers. That size did not finish in 15 minutes with data, so the
+overflow is checked in the stream run, which allows every classification and
+so covers every mix of keys at once, with eight tracker entries, a four-entry
+ingress queue and eight completion queue slots.
+
+Decisions
+~~~~~~~~~
+
+The writer of the models had to decide these points, which the interface and
+architecture left open.
+
+- The sequence number table is read and written in cycle 2, in queue order,
+  so a retry that waits behind its original sees the original's number.
+- The match uses target entries only. Read literally, the interface's rule
+  that a write is in flight from its tracker allocation drops a legal write,
+  as the match-targets counterexample shows.
+- A lookup is issued for every replay, matched or not.
+- The macro priority is lookup, then drain, then insert.
+- The pending buffer search returns the youngest entry of the index.
+- The dequeue rule for replay headers counts every header in cycles 2 to 5.
+- Across a core reset a write may be executed twice, as stated above.
+- Per-macro draining is at most one entry per macro per cycle, which the
+  models, having one macro, do not check.
