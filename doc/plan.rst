@@ -658,11 +658,14 @@ step  condition                                                      outcome
 ===== ============================================================== ==================================
 
 The sequence number table has 1,024 entries of {valid, seq[11:10]}, indexed
-by seq[9:0]. It is read and written in cycle 2 by every header that leaves
-the ingress queue, new or replayed, whatever its outcome. A number counts as
-received when its entry is valid and holds seq[11:10] of the header. The
-cache is therefore read only for a replay whose number was received, and a
-replay whose first copy never arrived executes as a new write.
+by seq[9:0]. Every header that is accepted looks it up and writes it in cycle
+1, in arrival order, new or replayed, whatever its outcome (section Received
+sequence numbers). A number counts as received when its entry is valid and
+holds seq[11:10] of the header. The model looks up and writes the table in
+cycle 2, in queue order, which gives the same result because the queue keeps
+arrival order. The cache is therefore read only for a replay whose number
+was received, and a replay whose first copy never arrived executes as a new
+write.
 
 Every header takes a tracker entry in cycle 2, but only some entries are
 match targets. An entry is a target when its header may execute: a write
@@ -832,8 +835,9 @@ Decisions
 The writer of the models had to decide these points, which the interface and
 architecture left open.
 
-- The sequence number table is read and written in cycle 2, in queue order,
-  so a retry that waits behind its original sees the original's number.
+- The sequence number table is read and written in one cycle, in arrival
+  order, so a retry that waits behind its original sees the original's
+  number.
 - The match uses target entries only. Read literally, the interface's rule
   that a write is in flight from its tracker allocation drops a legal write,
   as the match-targets counterexample shows.
