@@ -1,0 +1,43 @@
+BUILD ?= $(abspath ../build/model)
+THREADS ?= 4
+LIMIT ?= 300
+CHECK = BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./check.sh
+
+off = s/^  $(1) : true;/  $(1) : false;/
+stream = 's/^  STREAM : false;/  STREAM : true;/' \
+         's/^  ENTRIES : 4;/  ENTRIES : 8;/' \
+         's/^  QUEUE : 2;/  QUEUE : 4;/' \
+         's/^  CPL_SLOTS : 4;/  CPL_SLOTS : 8;/'
+
+.PHONY: model rumur fixed counterexamples
+
+model: fixed counterexamples
+
+rumur:
+	@command -v rumur > /dev/null || apt-get install -y rumur || (apt-get update && apt-get install -y rumur)
+	@command -v rumur > /dev/null || { echo "rumur is not installed"; exit 1; }
+
+# the fixed models, which must pass
+fixed: rumur
+	$(CHECK) messages replay_messages.m pass
+	$(CHECK) pipeline replay_pipeline.m pass
+	$(CHECK) pipeline_stream replay_pipeline.m pass $(stream)
+
+# each fix removed, and one broken drain, must be refuted; one thread
+# keeps the traces the shortest and the same from run to run
+counterexamples: THREADS = 1
+counterexamples: rumur
+	$(CHECK) messages_no_seen_table replay_messages.m \
+	  "replay refused although its completion was never cached" '$(call off,SEEN_TABLE)'
+	$(CHECK) messages_early_cmp replay_messages.m \
+	  "replay refused although its completion was never cached" '$(call off,CMP_AFTER_INSERT)'
+	$(CHECK) messages_reset_keeps_tables replay_messages.m \
+	  "replay refused although its completion was never cached" '$(call off,RESET_CLEARS_TABLES)'
+	$(CHECK) pipeline_no_pending_search replay_pipeline.m \
+	  "no second media write" '$(call off,FIX_PENDING_SEARCH)'
+	$(CHECK) pipeline_match_all replay_pipeline.m \
+	  "every write answered unless something was lost" '$(call off,FIX_MATCH_TARGETS)'
+	$(CHECK) pipeline_stream_no_gate replay_pipeline.m \
+	  "pending buffer overflow" $(stream) '$(call off,FIX_REPLAY_GATE)'
+	$(CHECK) pipeline_stream_no_drain replay_pipeline.m \
+	  "block drains" $(stream) 's/^    if !lookup & pending_count > 0 then/    if false then/'
