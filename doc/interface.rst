@@ -248,8 +248,13 @@ read   passes the checks                                executed: read command t
 
 A new write gets a media write command and a Cmp, and its completion is
 written into the completion cache. A write is in flight from its tracker
-allocation until its completion is in the cache (array or pending buffer).
-A read holds its tracker entry until its read acknowledge.
+allocation until its completion is in the cache (array or pending buffer),
+and only a write that may execute counts: a write with ``replay`` clear that
+matched nothing, or a replay that becomes a new write. A replay whose
+sequence number was received never counts as in flight, so a tag reused
+right after its Cmp is never dropped as its duplicate. A Cmp reaches
+``cpl_valid`` only after its write has left the in-flight set. A read holds
+its tracker entry until its read acknowledge.
 
 The completion cache has 1,024 entries. The index of key K is
 ``K[9:0] ^ K[19:10]``, its macro is index bits [1:0] and its row index bits
@@ -275,6 +280,9 @@ a replay while its original is still in the ingress      the original is classif
 queue                                                    flight (dropped) or completed (replayed Cmp)
 a replay in the cycle its original's completion moves    the replay sees the completion in the pending buffer or the
 from the pending buffer to the array                     array, never neither
+a tag reused in the cycle after its Cmp is taken         a new write; the old write is no longer in flight
+a replay just ahead of a new write that reuses its tag   the replay is classified first and is not in flight, so the
+                                                         new write executes
 a write and a read to one address                        commands go to the same media port in queue order; the
                                                          controller keeps that order, so a read after a write returns
                                                          the write's data
@@ -302,9 +310,12 @@ While the core domain is in reset, no port accepts a transfer:
 pulls and acknowledges are ignored, and the AXI slave raises no ready. An
 AXI access that was accepted and not answered when the core reset begins is
 answered with SLVERR (``bresp`` or ``rresp`` 2'b10, ``rdata`` 0). The core
-reset empties every queue and frees every line and tracker entry, so the
-link layer's credit count and the controllers' outstanding commands, pulls
-and acknowledges must be reset with it.
+reset empties every queue and frees every line and tracker entry, clears the
+received table and writes every completion cache entry invalid, so the link
+layer's credit count and the controllers' outstanding commands, pulls and
+acknowledges must be reset with it. A replay of a write from before the core
+reset therefore executes as a new write (counted in UNSEEN), which is the
+only case in which the media can see one write twice.
 
 While the control domain alone is in reset, the AXI slave raises no ready
 and no response, an access in progress is abandoned, and nothing else
