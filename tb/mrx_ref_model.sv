@@ -21,12 +21,6 @@ package mrx_ref_pkg;
   localparam int COUNT_UNSEEN = 8;
   localparam int COUNTERS = 9;
 
-  // a write counts as settled for a later header that arrives this many
-  // cycles after the write's completion left the block. Closer than that,
-  // the interface leaves open whether the later header still finds the
-  // write in flight or already in the completion cache.
-  localparam int SETTLE_CYCLES = 16;
-
   function automatic string outcome_name(outcome_t outcome);
     case (outcome)
       OUTCOME_ERROR: return "error";
@@ -150,6 +144,7 @@ package mrx_ref_pkg;
     // received sequence numbers, {valid, seq} by seq[9:0]
     logic [12:0] seen[1024];
 
+    // the last new write of each key, the only kind that a duplicate can meet in flight
     mrx_request last_write[int];
     mrx_request pending[$];
     expected_cpl_t expected_cpl[$];
@@ -369,8 +364,12 @@ package mrx_ref_pkg;
       pending.push_back(request);
     endfunction
 
+    // A new write frees its tracker entry and puts its completion in the
+    // cache before its Cmp reaches cpl_valid, so a header that arrives once
+    // the Cmp was taken finds the write completed. One that arrives earlier
+    // may find it in flight or completed, by how long it waited in the queue.
     function bit settled(mrx_request earlier, mrx_request later);
-      return earlier.cpl_seen && later.arrival >= earlier.cpl_cycle + SETTLE_CYCLES;
+      return earlier.cpl_seen && later.arrival >= earlier.cpl_cycle;
     endfunction
 
     function void add_candidate(ref candidate_t list[$], input outcome_t outcome, input logic [3:0] code,
@@ -456,7 +455,7 @@ package mrx_ref_pkg;
           arm_b = 0;
           inserts[index].push_back(request);
           while (inserts[index].size() > 1 && inserts[index][1].cpl_seen
-                 && inserts[index][1].cpl_cycle + SETTLE_CYCLES < request.arrival)
+                 && inserts[index][1].cpl_cycle <= request.arrival)
             void'(inserts[index].pop_front());
           last_write[request.key] = request;
           if (candidate.unseen) begin
@@ -467,12 +466,10 @@ package mrx_ref_pkg;
         OUTCOME_REPLAYED: begin
           count_low[COUNT_REPLAYED]++;
           count_high[COUNT_REPLAYED]++;
-          last_write[request.key] = request;
         end
         OUTCOME_REFUSED: begin
           count_low[COUNT_ERR_REPLAY]++;
           count_high[COUNT_ERR_REPLAY]++;
-          last_write[request.key] = request;
         end
         default: ;
       endcase
@@ -543,6 +540,16 @@ package mrx_ref_pkg;
                 && candidate_word(request, list[slot]) === observed_cpl[0].word && chosen < 0)
               chosen = slot;
           end
+          if (chosen >= 0 && without >= 0) begin
+            int twins = identical_behind(request);
+            int matching = 0;
+            while (matching < observed_cpl.size() && observed_cpl[matching].word === observed_cpl[0].word)
+              matching++;
+            if (twins > 0 && matching == observed_cpl.size() && !drain)
+              break;
+            if (twins >= matching)
+              chosen = -1;
+          end
           if (chosen < 0)
             chosen = without;
           if (chosen < 0) begin
@@ -565,6 +572,21 @@ package mrx_ref_pkg;
         fail($sformatf("completion %032h at cycle %0d belongs to no request", observed_cpl[0].word, observed_cpl[0].cycle));
         observed_cpl.delete();
       end
+    endfunction
+
+    // Copies of one retry give the same completion word. A copy that is
+    // dropped comes before one that is not, so when fewer of these words
+    // follow than there are copies, the first copies were dropped.
+    function int identical_behind(mrx_request request);
+      int twins = 0;
+      for (int slot = 1; slot < pending.size(); slot++) begin
+        if (pending[slot].replay == request.replay && pending[slot].opcode == request.opcode
+            && cpl_word(pending[slot], 4'h2, 4'h0) === cpl_word(request, 4'h2, 4'h0))
+          twins++;
+        else if (!(pending[slot].is_read && pending[slot].check_code == 0))
+          break;
+      end
+      return twins;
     endfunction
 
     function void observe_cpl(logic [127:0] word, longint cycle);

@@ -1041,17 +1041,17 @@ module mrx_tb;
   endfunction
 
   // the block alone chooses the bank of each line, so writes are sent to
-  // every port in both slot phases and their pulls held back until every
-  // port holds enough lines in every bank.
+  // random ports in random slot phases, and their pulls held back until
+  // every port holds enough lines in every bank.
   task automatic gather_lines(int per_bank, int per_common, int limit);
     int sent = 0;
     for (int port = 0; port < 4; port++)
       hold_pulls[port] = 1;
     while (sent < limit && (fewest_held() < per_bank || common_bank(per_common) < 0)) begin
       for (int number = 0; number < 64; number++) begin
-        mrx_request request = make_write(4'h0, fresh_tag(), port_addr(number % 4));
-        request.send_parity = (number / 4) % 2;
-        send(request, 1);
+        mrx_request request = make_write(4'h0, fresh_tag(), port_addr(random_range(0, 3)));
+        request.send_parity = random_range(0, 1);
+        send(request, random_range(1, 3));
       end
       sent += 64;
       wait_sent();
@@ -1089,6 +1089,208 @@ module mrx_tb;
         break;
       end
     end
+  endtask
+
+  // replay counterexamples, each from a core reset with LD-ID 0 and lines 0x100 to 0x1FF open
+  task automatic counterexample_start(output longint base);
+    core_reset_begin();
+    cycles(4);
+    core_reset_end();
+    wait_pool();
+    csr_write(12'h008, 32'h1);
+    set_range(0, 40'h100, 40'h1FF, 1);
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++) begin
+      cmd_ready_percent[port] = 100;
+      hold_pulls[port] = 0;
+    end
+    next_seq = '0;
+    cycles(2);
+    base = cycle + 4;
+  endtask
+
+  function automatic mrx_request case_write(logic [15:0] tag, logic [39:0] addr, bit replay, logic [11:0] seq, longint at);
+    mrx_request request = with_seq(make_write(4'h0, tag, addr), seq);
+    request.sb[0] = replay;
+    request.replay = replay;
+    request.send_at = at;
+    return request;
+  endfunction
+
+  task automatic expect_counter(int counter, int unsigned low, int unsigned high = 0);
+    logic [31:0] data;
+    csr_read(12'h010 + 12'(4 * counter), data);
+    if (data[15:0] < low || data[15:0] > (high == 0 ? low : high))
+      fail($sformatf("counter %03h reads %0d, the case expects %0d%s", 12'h010 + 12'(4 * counter), data[15:0], low,
+                     high == 0 ? "" : " or more"));
+  endtask
+
+  task automatic expect_cpl_cycle(mrx_request request, longint at);
+    if (!request.cpl_seen || request.cpl_cycle != at)
+      fail($sformatf("Cmp of %s taken in cycle %0d, the pipeline gives it in cycle %0d", request.describe(), request.cpl_cycle, at));
+  endtask
+
+  task automatic counterexample_sequence_table();
+    longint base;
+    mrx_request first;
+    mrx_request again;
+    counterexample_start(base);
+    first = case_write(16'h0001, 40'h100, 0, 0, base);
+    again = case_write(16'h0400, 40'h100, 1, 1, base + 1);
+    send(first);
+    send(again);
+    wait_quiet();
+    expect_outcome(first, OUTCOME_NEW_WRITE);
+    expect_outcome(again, OUTCOME_NEW_WRITE);
+    expect_counter(COUNT_UNSEEN, 1);
+    check_counters();
+
+    counterexample_start(base);
+    first = case_write(16'h0001, 40'h100, 0, 0, base);
+    again = case_write(16'h0001, 40'h100, 1, 1, base + 8);
+    send(first);
+    send(again);
+    wait_quiet();
+    expect_cpl_cycle(first, base + 6);
+    expect_outcome(first, OUTCOME_NEW_WRITE);
+    expect_outcome(again, OUTCOME_NEW_WRITE);
+    expect_counter(COUNT_UNSEEN, 1);
+    check_counters();
+  endtask
+
+  task automatic counterexample_tag_reuse();
+    longint base;
+    mrx_request first;
+    mrx_request second;
+    counterexample_start(base);
+    first = case_write(16'h0001, 40'h100, 0, 0, base);
+    second = case_write(16'h0001, 40'h101, 0, 1, base + 7);
+    send(first);
+    send(second);
+    wait_quiet();
+    expect_cpl_cycle(first, base + 6);
+    expect_outcome(first, OUTCOME_NEW_WRITE);
+    expect_outcome(second, OUTCOME_NEW_WRITE);
+    expect_counter(COUNT_DUP_DROP, 0);
+    check_counters();
+  endtask
+
+  task automatic counterexample_pending_search();
+    longint base;
+    mrx_request first;
+    mrx_request early;
+    mrx_request late;
+    counterexample_start(base);
+    first = case_write(16'h0001, 40'h100, 0, 0, base);
+    early = case_write(16'h0001, 40'h100, 1, 0, base + 3);
+    late = case_write(16'h0001, 40'h100, 1, 0, base + 4);
+    send(first);
+    send(early);
+    send(late);
+    wait_quiet();
+    expect_outcome(first, OUTCOME_NEW_WRITE);
+    expect_outcome(early, OUTCOME_DROP);
+    expect_outcome(late, OUTCOME_REPLAYED);
+    expect_counter(COUNT_DUP_DROP, 1);
+    expect_counter(COUNT_REPLAYED, 1);
+    check_counters();
+  endtask
+
+  task automatic counterexample_match_targets();
+    longint base;
+    mrx_request first;
+    mrx_request again;
+    mrx_request second;
+    counterexample_start(base);
+    first = case_write(16'h0001, 40'h100, 0, 0, base);
+    again = case_write(16'h0001, 40'h100, 1, 0, base + 6);
+    second = case_write(16'h0001, 40'h100, 0, 1, base + 7);
+    send(first);
+    send(again);
+    send(second);
+    wait_quiet();
+    expect_cpl_cycle(first, base + 6);
+    expect_outcome(first, OUTCOME_NEW_WRITE);
+    expect_outcome(again, OUTCOME_REPLAYED);
+    expect_outcome(second, OUTCOME_NEW_WRITE);
+    expect_counter(COUNT_DUP_DROP, 0);
+    check_counters();
+  endtask
+
+  task automatic counterexample_reset_tables();
+    longint base;
+    mrx_request first;
+    mrx_request second;
+    mrx_request again_second;
+    mrx_request again_first;
+    counterexample_start(base);
+    first = case_write(16'h0001, 40'h100, 0, 0, base);
+    second = case_write(16'h0400, 40'h100, 0, 1, base + 1);
+    send(first);
+    send(second);
+    while (cycle < base + 2)
+      cycles(1);
+    core_reset_begin();
+    cycles(3);
+    core_reset_end();
+    again_second = case_write(16'h0400, 40'h100, 1, 1, 0);
+    again_first = case_write(16'h0001, 40'h100, 1, 0, 0);
+    send(again_second);
+    send(again_first, 1);
+    csr_write(12'h008, 32'h1);
+    set_range(0, 40'h100, 40'h1FF, 1);
+    if (!expect_pool)
+      fail("pool returned before the registers were written in the cache clear");
+    wait_pool();
+    wait_quiet();
+    expect_outcome(again_second, OUTCOME_NEW_WRITE);
+    expect_outcome(again_first, OUTCOME_NEW_WRITE);
+    if (again_first.arrival != again_second.arrival + 1 || again_second.arrival != pool_cycle + 1)
+      fail("the replays after the reset did not follow the pool in consecutive cycles");
+    expect_counter(COUNT_UNSEEN, 2);
+    check_counters();
+  endtask
+
+  task automatic counterexample_dequeue_rule();
+    longint base;
+    mrx_request sent[$];
+    logic [15:0] tags[5] = '{16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014};
+    int executed[5];
+    counterexample_start(base);
+    for (int seq = 0; seq < 5; seq++)
+      sent.push_back(case_write(tags[seq], 40'h100 + 40'(seq), seq >= 3, 12'(seq), base + seq));
+    sent.push_back(case_write(tags[3], 40'h103, 1, 3, base + 5));
+    sent.push_back(case_write(tags[4], 40'h104, 1, 4, base + 6));
+    sent.push_back(case_write(tags[0], 40'h100, 1, 0, base + 7));
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    for (int seq = 0; seq < 3; seq++)
+      expect_outcome(sent[seq], OUTCOME_NEW_WRITE);
+    expect_outcome(sent[3], OUTCOME_NEW_WRITE);
+    expect_outcome(sent[4], OUTCOME_NEW_WRITE);
+    expect_outcome(sent[5], OUTCOME_DROP, OUTCOME_REPLAYED, 1);
+    expect_outcome(sent[6], OUTCOME_DROP, OUTCOME_REPLAYED, 1);
+    expect_outcome(sent[7], OUTCOME_REPLAYED);
+    for (int seq = 0; seq < 5; seq++) begin
+      mrx_request again = case_write(tags[seq], 40'h100 + 40'(seq), 1, 12'(seq), 0);
+      sent.push_back(again);
+      send(again, 1);
+    end
+    wait_quiet();
+    for (int slot = 8; slot < 13; slot++)
+      expect_outcome(sent[slot], OUTCOME_REPLAYED);
+    for (int seq = 0; seq < 5; seq++)
+      executed[seq] = 0;
+    foreach (sent[slot])
+      if (sent[slot].outcome == OUTCOME_NEW_WRITE)
+        executed[sent[slot].seq]++;
+    foreach (executed[seq])
+      if (executed[seq] != 1)
+        fail($sformatf("seq %0d written to the media %0d times", seq, executed[seq]));
+    expect_counter(COUNT_UNSEEN, 2);
+    expect_counter(COUNT_REPLAYED, 6, 16'hFFFF);
+    check_counters();
   endtask
 
   // runs
@@ -1164,7 +1366,6 @@ module mrx_tb;
           mrx_request again;
           send(original);
           wait_quiet();
-          cycles(SETTLE_CYCLES);
           again = make_retry(original);
           again.send_parity = phase;
           watch_word = mrx_ref_model::cpl_word(again, 4'h2, 4'h0);
@@ -1220,7 +1421,6 @@ module mrx_tb;
       original = make_partial(4'h2, fresh_tag(), port_addr(round));
       send(original);
       wait_quiet();
-      cycles(SETTLE_CYCLES);
       twin = make_retry(original);
       send(twin);
       wait_quiet();
@@ -1259,7 +1459,6 @@ module mrx_tb;
       send(cached);
     end
     wait_quiet();
-    cycles(SETTLE_CYCLES);
     for (int offset = 1; offset <= 10; offset++)
       for (int busy = 0; busy < 2; busy++) begin
         original = make_write(4'h5, tag_for_index(4'h5, 6'(offset * 2 + busy), index), port_addr(offset % 4));
@@ -1276,7 +1475,6 @@ module mrx_tb;
           send(twin, 1);
         twins.push_back(twin);
         wait_quiet();
-        cycles(SETTLE_CYCLES);
         expect_outcome(twin, OUTCOME_DROP, OUTCOME_REPLAYED, 1);
       end
 
@@ -1289,6 +1487,9 @@ module mrx_tb;
     wait_quiet();
     expect_outcome(twin, OUTCOME_NEW_WRITE);
     check_counters();
+    counterexample_tag_reuse();
+    counterexample_pending_search();
+    counterexample_match_targets();
   endtask
 
   task automatic test_replay_refused();
@@ -1306,7 +1507,6 @@ module mrx_tb;
     send(first);
     send(second, 4);
     wait_quiet();
-    cycles(SETTLE_CYCLES);
     again = make_retry(first);
     send(again);
     wait_quiet();
@@ -1320,7 +1520,6 @@ module mrx_tb;
     first = make_write(4'h1, fresh_tag(), port_addr(0));
     send(first);
     wait_quiet();
-    cycles(SETTLE_CYCLES);
     again = make_retry(first);
     again.hdr[24 + 20] = !again.hdr[24 + 20];
     again.addr = again.hdr[63:24];
@@ -1334,7 +1533,6 @@ module mrx_tb;
     first = make_write(4'h2, fresh_tag(), port_addr(3));
     send(first);
     wait_quiet();
-    cycles(SETTLE_CYCLES);
     csr_read(12'h00C, inject);
     if (inject[17:16] !== 2'b00)
       fail($sformatf("INJECT arm bits %b after the insert", inject[17:16]));
@@ -1350,7 +1548,6 @@ module mrx_tb;
       first = make_write(4'h3, fresh_tag(), port_addr(round));
       send(first);
       wait_quiet();
-      cycles(SETTLE_CYCLES);
       again = make_retry(first);
       send(again);
       wait_quiet();
@@ -1365,7 +1562,6 @@ module mrx_tb;
     send(first);
     send(second, 2);
     wait_quiet();
-    cycles(SETTLE_CYCLES);
     again = with_seq(make_write(4'h4, first.tag, first.addr), skip_seq());
     again.sb[0] = 1;
     again.replay = 1;
@@ -1391,6 +1587,7 @@ module mrx_tb;
     wait_quiet();
     expect_outcome(again, OUTCOME_NEW_WRITE);
     check_counters();
+    counterexample_sequence_table();
   endtask
 
   task automatic test_checks();
@@ -1552,7 +1749,6 @@ module mrx_tb;
         send(request);
       end
       wait_quiet();
-      cycles(SETTLE_CYCLES);
       for (int pattern = 0; pattern < 4; pattern++)
         for (int number = 0; number < 96; number++) begin
           bit write;
@@ -1570,12 +1766,12 @@ module mrx_tb;
             send(make_retry(cached[random_range(0, written - 1)]), 1);
         end
       wait_quiet();
-      cycles(SETTLE_CYCLES);
       for (int number = written; number < cached.size(); number++)
         send(make_retry(cached[number]), 1);
       wait_quiet();
     end
     check_counters();
+    counterexample_dequeue_rule();
   endtask
 
   task automatic test_pulls();
@@ -1825,7 +2021,6 @@ module mrx_tb;
     cached = make_write(4'h1, fresh_tag(), port_addr(2));
     send(cached);
     wait_quiet();
-    cycles(SETTLE_CYCLES);
 
     // core reset alone in mid-traffic
     cpl_ready_percent = 80;
@@ -1930,6 +2125,7 @@ module mrx_tb;
     traffic(100, 30, 0);
     wait_quiet();
     check_counters();
+    counterexample_reset_tables();
   endtask
 
   task automatic test_reset_ctl();
