@@ -29,14 +29,16 @@ endef
 
 .PHONY: sim sim-verilator
 
-$(SIM_DIR)/poppy/files.f: $(SIM_FILES) design.json
+# the file lists are rewritten only when they change, so that a new list rebuilds the bench
+$(SIM_DIR)/poppy/files.f $(SIM_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(SIM_FILES) > $@
+	@printf '%s\n' $(SIM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 sim: $(SIM_DIR)/poppy/files.f
 	$(call sim_runs,poppy,poppy sim -f $(SIM_DIR)/poppy/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS))
 
-$(SIM_DIR)/verilator/obj/bench: $(SIM_FILES) design.json
+$(SIM_DIR)/verilator/obj/bench: $(SIM_FILES) $(SIM_DIR)/files.f
 	@rm -rf $(SIM_DIR)/verilator && mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
 	  --x-initial unique --x-assign unique --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/verilator/obj -o bench \
