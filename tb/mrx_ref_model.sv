@@ -153,6 +153,7 @@ package mrx_ref_pkg;
     observed_cmd_queue_t observed_cmd[4];
     int requests;
     int tally[6];
+    mrx_request last_resolved;
 
     function new();
       foreach (tally[slot])
@@ -435,6 +436,7 @@ package mrx_ref_pkg;
 
     function void apply(mrx_request request, candidate_t candidate, bit may_correct, bit alone);
       tally[candidate.outcome]++;
+      last_resolved = request;
       request.resolved = 1;
       request.outcome = candidate.outcome;
       case (candidate.outcome)
@@ -569,7 +571,9 @@ package mrx_ref_pkg;
       end
       match_cmds();
       if (pending.size() == 0 && expected_cpl.size() == 0 && observed_cpl.size() > 0) begin
-        fail($sformatf("completion %032h at cycle %0d belongs to no request", observed_cpl[0].word, observed_cpl[0].cycle));
+        fail($sformatf("completion %032h at cycle %0d belongs to no request; the last request resolved was %s (%s)",
+                       observed_cpl[0].word, observed_cpl[0].cycle, last_resolved == null ? "none" : last_resolved.describe(),
+                       last_resolved == null ? "" : outcome_name(last_resolved.outcome)));
         observed_cpl.delete();
       end
     endfunction

@@ -1586,6 +1586,24 @@ module mrx_tb;
     send(again);
     wait_quiet();
     expect_outcome(again, OUTCOME_NEW_WRITE);
+
+    // Two copies of such a retry, 1 to 3 cycles apart. The first becomes a
+    // new write and so is in flight, and the second must not execute again.
+    for (int distance = 1; distance <= 3; distance++) begin
+      mrx_request twin;
+      poisoned = make_request(4'h2, 4'h5, fresh_tag(), port_addr(distance), '1, 1);
+      send(poisoned);
+      wait_quiet();
+      again = make_retry(poisoned);
+      again.sb[1] = 0;
+      again.poison = 0;
+      twin = again.copy();
+      send(again);
+      send(twin, distance);
+      wait_quiet();
+      expect_outcome(again, OUTCOME_NEW_WRITE);
+      expect_outcome(twin, OUTCOME_DROP, OUTCOME_REPLAYED, 1);
+    end
     check_counters();
     counterexample_sequence_table();
   endtask
