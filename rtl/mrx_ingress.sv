@@ -30,6 +30,7 @@ module mrx_ingress
 
   input  logic                             tracker_room,
   input  logic                             cpl_room,
+  input  logic                             pending_room,
   input  logic                             replay_room,
   input  logic [PORTS-1:0]                 cmd_pop,
   input  logic [PORTS-1:0]                 cmd_cancel,
@@ -205,7 +206,7 @@ module mrx_ingress
     assign cmd_room[p] = cmd_used[p] < 4'(CMDQ_DEPTH);
   end
 
-  assign room = tracker_room && cpl_room && cmd_room[head.addr[1:0]] && (!(head.write && head.replay) || replay_room);
+  assign room = tracker_room && cpl_room && pending_room && cmd_room[head.addr[1:0]] && (!(head.write && head.replay) || replay_room);
   assign deq_valid = head_valid && room;
   assign deq_request = head;
   assign enqueue = accept && !(empty && room);

@@ -120,20 +120,20 @@ module mrx_rx
   request_t                              deq_request;
   logic                                  tracker_room;
   logic                                  cpl_room;
+  logic                                  pending_room;
   logic                                  replay_room;
-  logic [2:0]                            pending_free;
+  logic [2:0]                            pending_count;
 
   logic                                  lookup_valid;
   logic [INDEX_BITS-1:0]                 lookup_index;
-  logic [KEY_BITS-1:0]                   lookup_key;
-  logic [CACHE_ADDR_BITS-1:0]            lookup_addr;
+  logic                                  stage_valid;
+  logic [INDEX_BITS-1:0]                 stage_index;
+  logic [KEY_BITS-1:0]                   stage_key;
+  logic [CACHE_ADDR_BITS-1:0]            stage_addr;
   logic                                  lookup_hit;
   logic                                  lookup_invalid;
   logic                                  lookup_corrected;
   logic                                  insert_valid;
-  logic [INDEX_BITS-1:0]                 insert_index;
-  logic [KEY_BITS-1:0]                   insert_key;
-  logic [CACHE_ADDR_BITS-1:0]            insert_addr;
 
   logic                                  cpl_push;
   logic [CPL_USED_BITS-1:0]              cpl_word;
@@ -249,6 +249,7 @@ module mrx_rx
     .wbus_meta     (wbus_meta),
     .tracker_room  (tracker_room),
     .cpl_room      (cpl_room),
+    .pending_room  (pending_room),
     .replay_room   (replay_room),
     .cmd_pop       (cmd_pop),
     .cmd_cancel    (cmd_cancel),
@@ -262,19 +263,19 @@ module mrx_rx
     .deq_valid        (deq_valid),
     .deq_request      (deq_request),
     .tracker_room     (tracker_room),
+    .pending_room     (pending_room),
     .replay_room      (replay_room),
-    .pending_free     (pending_free),
+    .pending_count    (pending_count),
     .lookup_valid     (lookup_valid),
     .lookup_index     (lookup_index),
-    .lookup_key       (lookup_key),
-    .lookup_addr      (lookup_addr),
+    .stage_valid      (stage_valid),
+    .stage_index      (stage_index),
+    .stage_key        (stage_key),
+    .stage_addr       (stage_addr),
     .lookup_hit       (lookup_hit),
     .lookup_invalid   (lookup_invalid),
     .lookup_corrected (lookup_corrected),
     .insert_valid     (insert_valid),
-    .insert_index     (insert_index),
-    .insert_key       (insert_key),
-    .insert_addr      (insert_addr),
     .cpl_push         (cpl_push),
     .cpl_word         (cpl_word),
     .cpl_cancel       (cpl_cancel),
@@ -295,16 +296,15 @@ module mrx_rx
     .test_enable      (scan_en),
     .lookup_valid     (lookup_valid),
     .lookup_index     (lookup_index),
-    .lookup_key       (lookup_key),
-    .lookup_addr      (lookup_addr),
+    .stage_valid      (stage_valid),
+    .stage_index      (stage_index),
+    .stage_key        (stage_key),
+    .stage_addr       (stage_addr),
     .lookup_hit       (lookup_hit),
     .lookup_invalid   (lookup_invalid),
     .lookup_corrected (lookup_corrected),
     .insert_valid     (insert_valid),
-    .insert_index     (insert_index),
-    .insert_key       (insert_key),
-    .insert_addr      (insert_addr),
-    .pending_free     (pending_free),
+    .pending_count    (pending_count),
     .inject_bit_a     (inject_bit_a),
     .inject_bit_b     (inject_bit_b),
     .inject_arm_a     (inject_arm_a),
