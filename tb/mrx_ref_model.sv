@@ -654,13 +654,6 @@ package mrx_ref_pkg;
                        tally[OUTCOME_NEW_WRITE], tally[OUTCOME_READ], tally[OUTCOME_ERROR], tally[OUTCOME_DROP],
                        tally[OUTCOME_REPLAYED], tally[OUTCOME_REFUSED]);
     endfunction
-
-    function int unsigned outstanding_writes();
-      int unsigned total = 0;
-      foreach (pending[slot])
-        total += pending[slot].is_write;
-      return total;
-    endfunction
   endclass
 
 endpackage

@@ -191,14 +191,12 @@ module mrx_tb;
   // link layer
   mrx_request link_queue[$];
   int link_credits = 0;
-  bit link_enable = 1;
   bit link_junk = 0;
   longint link_last_send = -10;
   int link_sent = 0;
   bit expect_pool = 1;
   longint pool_cycle = 0;
   longint last_credit_cycle = 0;
-  int credits_returned = 0;
   longint window_start = 0;
   longint window_length = 0;
   int window_requests = 0;
@@ -208,8 +206,6 @@ module mrx_tb;
   int cpl_ready_percent = 100;
   bit cpl_waiting = 0;
   logic [127:0] cpl_held = '0;
-  int cpl_count = 0;
-  longint last_cpl_cycle = 0;
   logic [127:0] watch_word = '0;
   longint watch_cycle = -1;
 
@@ -223,7 +219,7 @@ module mrx_tb;
   ack_queue_t acks[4];
   bit hold_pulls[4] = '{default: 0};
   int pull_gap[4] = '{default: 2};
-  int pull_limit = 8;
+  localparam int PULL_LIMIT = 8;
   int pull_delay = 1;
   longint last_pull[4] = '{default: -10};
   longint last_pull_done = -10;
@@ -236,10 +232,8 @@ module mrx_tb;
   bit handle_busy[2048];
   bit entry_busy[256];
   int lines_pulled = 0;
-  int reads_acked = 0;
   int pull_latency_max = 0;
   bit latency_seen[4][8];
-  longint last_port_activity = 0;
 
   // control master
   bit axi_abandon = 0;
@@ -416,7 +410,6 @@ module mrx_tb;
     end else if ((rx_credit & 16'hFFFE) !== '0)
       fail($sformatf("credit return %h uses more than rx_credit[0]", rx_credit));
     link_credits += returned;
-    credits_returned += returned;
     if (returned > 0)
       last_credit_cycle = now;
     if (link_credits > 16)
@@ -434,7 +427,7 @@ module mrx_tb;
       next_rx_sb = '0;
       next_rx_data = '0;
     end
-    if (link_queue.size() > 0 && link_enable && rst_n) begin
+    if (link_queue.size() > 0 && rst_n) begin
       mrx_request request = link_queue[0];
       longint arrival = now + 1;
       bit timed = request.send_at != 0;
@@ -476,8 +469,6 @@ module mrx_tb;
     if (cpl_valid === 1 && cpl_data === watch_word && watch_cycle < 0)
       watch_cycle = now;
     if (cpl_valid === 1 && cpl_ready === 1) begin
-      cpl_count++;
-      last_cpl_cycle = now;
       model.observe_cpl(cpl_data, now);
     end
     cpl_waiting = cpl_valid === 1 && cpl_ready !== 1;
@@ -486,7 +477,6 @@ module mrx_tb;
 
   function automatic void take_cmd(int port, logic [95:0] word, longint now);
     logic [10:0] id = word[11:1];
-    last_port_activity = now;
     if (word[95:84] !== '0)
       fail($sformatf("port %0d command %024h has reserved bits set", port, word));
     if (word[13:12] !== port[1:0])
@@ -515,7 +505,6 @@ module mrx_tb;
 
   function automatic void take_beat(int port, longint now);
     pull_job job;
-    last_port_activity = now;
     if (outstanding[port].size() == 0 || outstanding[port][0].sample >= now) begin
       fail($sformatf("port %0d beat with no pull outstanding", port));
       return;
@@ -586,7 +575,7 @@ module mrx_tb;
   endfunction
 
   function automatic bit pull_allowed(int port, longint arrival);
-    return arrival - last_pull[port] >= pull_gap[port] && outstanding[port].size() < pull_limit;
+    return arrival - last_pull[port] >= pull_gap[port] && outstanding[port].size() < PULL_LIMIT;
   endfunction
 
   function automatic void issue_pull(int port, pull_job job, longint arrival);
@@ -628,10 +617,8 @@ module mrx_tb;
         next_ack_valid[port] = 1;
         next_ack_read[port] = ack.read;
         next_ack_id[port] = ack.id;
-        if (ack.read && entry_busy[ack.id[7:0]]) begin
+        if (ack.read)
           entry_busy[ack.id[7:0]] = 0;
-          reads_acked++;
-        end
         if (!ack.read)
           handle_busy[ack.id] = 0;
         acks[port].delete(slot);
