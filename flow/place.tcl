@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_stage 3_pdn
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
+set_effort $place_effort
 
 # global placement and repair
 global_placement -timing_driven -density $place_density

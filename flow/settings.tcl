@@ -18,8 +18,10 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 set macro_libs [lmap name $macro_masters { string cat $platform/lib/NLDM/$name.lib }]
-# flops stay the swapped SDFH in LVT, and repairs may size them but not change their kind
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* SDFH*_R SDFH*_SL DHL* DLL*}
+# Flops stay the swapped SDFH in LVT, and repairs may size them but not change their kind.
+# Repairs keep to LVT and SLVT as synthesis does: with RVT open they built the tracker's key
+# fan-out from slow RVT buffers, and placed slack was 100 ps worse.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFF* SDFL* SDFH*_SL DHL* DLL*}
 
 # floorplan
 set site asap7sc7p5t
@@ -48,6 +50,7 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.60
+set place_effort high
 
 proc read_libraries {} {
   foreach lib [concat $::slow_libs $::macro_libs] {
