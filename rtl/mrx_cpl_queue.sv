@@ -31,6 +31,7 @@ module mrx_cpl_queue
   logic                     from_store;
   logic                     store_write;
   logic                     store_read;
+  logic [CPL_USED_BITS-1:0] store_head;
 
   // slots reserved as headers leave the ingress queue
   assign take = out_valid && cpl_ready;
@@ -74,6 +75,16 @@ module mrx_cpl_queue
     end
   end
 
+  // read by compare rather than by index, so that no pointer value reads past the last entry
+  always_comb begin
+    store_head = '0;
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      if (read_ptr == 4'(e)) begin
+        store_head = store[e];
+      end
+    end
+  end
+
   // output register at the north edge
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,7 +96,7 @@ module mrx_cpl_queue
 
   always_ff @(posedge clk) begin
     if (out_load && (from_store || push)) begin
-      out_data <= from_store ? store[read_ptr] : push_data;
+      out_data <= from_store ? store_head : push_data;
     end
   end
 

@@ -47,6 +47,7 @@ module mrx_csr
   localparam logic [2:0] RESPOND = 3'd4;
 
   logic [2:0]  state;
+  logic        core_resetting;
   logic        access_write;
   logic [9:0]  access_word;
   logic [31:0] access_data;
@@ -79,6 +80,14 @@ module mrx_csr
 
   logic [15:0] counter [COUNTERS];
 
+  // The control domain sees the core reset through a core flop, not the
+  // reset net itself. A reset net that another clock domain reads is no
+  // longer taken as a reset by synthesis, which then leaves every register
+  // that it resets without a clock gate.
+  always_ff @(posedge clk) begin
+    core_resetting <= rst;
+  end
+
   // control domain: AXI4-Lite slave
   // Ready is raised one cycle after both halves of a write (or a read) are
   // seen, so that no AXI input reaches an AXI output within one control cycle.
@@ -89,10 +98,10 @@ module mrx_csr
     end else begin
       case (state)
         IDLE: begin
-          if (!rst && s_axi_awvalid && s_axi_wvalid) begin
+          if (!core_resetting && s_axi_awvalid && s_axi_wvalid) begin
             state <= ACCEPT;
             access_write <= 1'b1;
-          end else if (!rst && s_axi_arvalid) begin
+          end else if (!core_resetting && s_axi_arvalid) begin
             state <= ACCEPT;
             access_write <= 1'b0;
           end
