@@ -233,18 +233,16 @@ module mrx_cpl_cache
     always_comb begin
       if (clearing) begin
         macro_addr[i] = clear_row;
-        macro_wdata[i] = '0;
       end else if (lookup_here) begin
         macro_addr[i] = lookup_index[INDEX_BITS-1:2];
-        macro_wdata[i] = insert_word;
       end else if (drain_here) begin
         macro_addr[i] = drain_row;
-        macro_wdata[i] = drain_word;
       end else begin
         macro_addr[i] = insert_index[INDEX_BITS-1:2];
-        macro_wdata[i] = insert_word;
       end
     end
+
+    assign macro_wdata[i] = clearing ? '0 : drain_here ? drain_word : insert_word;
 
     assign drain_pick[i] = drain_here ? oldest : '0;
 

@@ -105,6 +105,12 @@ module mrx_ingress
       pin_replay <= rx_sb[SB_REPLAY];
       pin_poison <= rx_sb[SB_POISON];
       pin_seq <= rx_sb[SB_SEQ_LSB +: SEQ_BITS];
+    end
+  end
+
+  // only a write's line is taken
+  always_ff @(posedge clk) begin
+    if (rx_valid && (rx_hdr[3:0] == OP_MEM_WR || rx_hdr[3:0] == OP_MEM_WR_PTL)) begin
       pin_data <= rx_data;
     end
   end
