@@ -1689,6 +1689,16 @@ module mrx_tb;
     csr_read(12'h004, status);
     if (status[12:8] !== 5'(16 - link_credits))
       fail($sformatf("STATUS shows %0d headers queued, the link layer has %0d credits", status[12:8], link_credits));
+
+    // a header sent with no credit held is ignored, and returns no credit
+    if (link_credits == 0) begin
+      mrx_request extra = make_write(4'h1, fresh_tag(), port_addr(1));
+      extra.no_credit = 1;
+      extra.send_at = cycle + 3;
+      link_queue.push_front(extra);
+    end else
+      fail("link layer still holds credits while the commands of port 0 wait");
+    cycles(20);
     cmd_ready_percent[0] = 100;
 
     // and with the completion stream stopped
@@ -1698,6 +1708,8 @@ module mrx_tb;
     wait_credits_stop(100, 200);
     cpl_ready_percent = 100;
     wait_quiet();
+    if (link_credits != 16)
+      fail($sformatf("link layer holds %0d credits once the block is idle, not the pool", link_credits));
 
     // the tracker full of reads
     hold_read_acks = 1;
