@@ -3,6 +3,9 @@ read_stage 3_pdn
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 set_effort $place_effort
+# Repairs keep each cell's threshold voltage as synthesis chose it. With swaps open, high
+# effort raised SLVT to 27% of cells, over the 25% cap, for no better slack.
+set_opt_config -keep_sizing_vt 1
 
 # global placement and repair
 global_placement -timing_driven -density $place_density
