@@ -7,9 +7,10 @@ NETLIST ?= build/synth/mrx_rx.v
 SDC ?= constraints/mrx_rx_func.sdc
 PNR ?= laypnr
 OPENROAD ?= openroad
+FLOW_HOOKS ?= tools/laypnr_hooks.tcl
 export FLOW_BUILD NETLIST SDC
 
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_HOOKS)
 FLOW_PINS := $(wildcard flow/pins/*.txt)
 
 # $(1) stage name, $(2) script
@@ -17,7 +18,7 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)
 	@echo "laypnr $(2) -> $(FLOW_BUILD)/$(1).odb"
 	@start=$$(date +%s); \
-	$(PNR) -exit $(2) > $(FLOW_BUILD)/$(1).log 2>&1; status=$$?; \
+	FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) -exit $(2) > $(FLOW_BUILD)/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_BUILD)/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/$(1).log; exit 1; fi
 endef
