@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_stage 3_pdn
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
-set_effort $place_effort
+hook place_start
 # Repairs keep each cell's threshold voltage as synthesis chose it. With swaps open, high
 # effort raised SLVT to 27% of cells, over the 25% cap, for no better slack.
 set_opt_config -keep_sizing_vt 1
@@ -29,7 +29,6 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
-report_failing_paths -format tsv -max_count 2000 -file $build_dir/4_place.failing.tsv
 report_design_area
 
 # failing paths by unit
@@ -43,26 +42,28 @@ proc unit_of {name} {
 }
 
 set block [ord::get_db_block]
-set handle [open $build_dir/4_place.failing.tsv]
-set columns [split [gets $handle] "\t"]
 set units {}
-while {[gets $handle line] >= 0} {
-  set fields [split $line "\t"]
-  foreach column {start end slack} {
-    set $column [lindex $fields [lsearch $columns $column]]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![sta::is_clock $pin]} {
+      set start [get_full_name $pin]
+      break
+    }
   }
+  set end [get_full_name [$path_end pin]]
+  set slack [expr {[$path_end slack] * 1e12}]
   set key "[unit_of $start] -> [unit_of $end]"
-  if {![dict exists $units $key] || $slack < [lindex [dict get $units $key] 1]} {
-    set count [expr {[dict exists $units $key] ? [lindex [dict get $units $key] 0] : 0}]
-    dict set units $key [list $count $slack $start $end]
+  set count [expr {[dict exists $units $key] ? [lindex [dict get $units $key] 0] : 0}]
+  if {$count == 0 || $slack < [lindex [dict get $units $key] 1]} {
+    dict set units $key [list [incr count] $slack $start $end]
+  } else {
+    dict set units $key [lreplace [dict get $units $key] 0 0 [incr count]]
   }
-  dict set units $key [lreplace [dict get $units $key] 0 0 [expr {[lindex [dict get $units $key] 0] + 1}]]
 }
-close $handle
 set report [open $build_dir/4_place.units.txt w]
 foreach {key value} [lsort -stride 2 -index {1 1} -real $units] {
   lassign $value count worst start end
-  set line [format "%-40s %5d registers  worst %7.1f ps  %s -> %s" $key $count $worst $start $end]
+  set line [format "%-40s %5d ends  worst %7.1f ps  %s -> %s" $key $count $worst $start $end]
   puts $report $line
   puts $line
 }
@@ -81,8 +82,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
-# congestion
-check_routability -report_file $build_dir/4_place.congestion.rpt
+hook place_end
 
 # drop estimate at the bumps
 # Every net is charged one toggle in five cycles. Activity propagated from the inputs

@@ -50,7 +50,18 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.60
-set place_effort high
+
+# tool hooks
+# A stage calls hook NAME at fixed points, and a file named by FLOW_HOOKS may define
+# hook_NAME with the steps that only one tool has.
+proc hook {name} {
+  if {[info commands ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
 
 proc read_libraries {} {
   foreach lib [concat $::slow_libs $::macro_libs] {
