@@ -81,8 +81,9 @@ module mrx_cpl_cache
   data_t                            corrected;
   logic                             uncorrectable;
 
-  // (64,57) extended Hamming code: bit 0 is the overall parity, check bit k
-  // sits at position 2^k, and the data bits fill the other positions in order
+  // In the (64,57) extended Hamming code bit 0 is the overall parity, check
+  // bit k sits at position 2^k, and the data bits fill the other positions
+  // in order.
   function automatic word_t encode(input data_t data);
     word_t word;
     int    j;
@@ -184,8 +185,9 @@ module mrx_cpl_cache
     end
   end
 
-  // macro access: a lookup, then the oldest pending entry of the macro, then
-  // the insert, which goes to the pending buffer if anything is ahead of it
+  // Each macro serves a lookup first, then its oldest pending entry, then
+  // the insert. An insert goes to the pending buffer if anything is ahead of
+  // it, so it never passes an older completion of its own index.
   assign inject_mask = (inject_arm_a ? word_t'(1) << inject_bit_a : '0) ^ (inject_arm_b ? word_t'(1) << inject_bit_b : '0);
   assign insert_word = insert_code ^ inject_mask;
   assign inject_taken = insert_valid;
@@ -258,8 +260,8 @@ module mrx_cpl_cache
   end
 
   // pending buffer update
-  // An insert may take a slot drained in the same cycle; the dequeue rule
-  // for replays counts on that.
+  // An insert may take a slot drained in the same cycle, which the dequeue
+  // rule for replays counts on.
   always_comb begin
     drained = '0;
     for (int i = 0; i < MACROS; i++) begin
@@ -315,7 +317,7 @@ module mrx_cpl_cache
     end
   end
 
-  // lookup: pending hit carried from cycle 2, array word read in cycle 3
+  // lookup, pending hit carried from cycle 2
   always_ff @(posedge clk) begin
     if (rst) begin
       l3_valid <= 1'b0;
@@ -342,8 +344,8 @@ module mrx_cpl_cache
     end
   end
 
-  // cycle 4: a parity error is a single-bit error, a syndrome without one a
-  // double-bit error
+  // An overall parity error marks a single-bit error, and a syndrome
+  // without one a double-bit error.
   assign l4_flip = flip_of(l4_syndrome);
   assign corrected = l4_parity ? l4_data ^ l4_flip : l4_data;
   assign uncorrectable = !l4_parity && l4_syndrome != '0;

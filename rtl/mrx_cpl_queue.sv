@@ -75,7 +75,7 @@ module mrx_cpl_queue
     end
   end
 
-  // read by compare rather than by index, so that no pointer value reads past the last entry
+  // read by compare, so that no pointer value reads past the last entry
   always_comb begin
     store_head = '0;
     for (int e = 0; e < STORE_DEPTH; e++) begin

@@ -88,7 +88,7 @@ module mrx_csr
     core_resetting <= rst;
   end
 
-  // control domain: AXI4-Lite slave
+  // AXI4-Lite slave on the control clock
   // Ready is raised one cycle after both halves of a write (or a read) are
   // seen, so that no AXI input reaches an AXI output within one control cycle.
   always_ff @(posedge ctl_clk) begin
@@ -154,7 +154,7 @@ module mrx_csr
   assign s_axi_rresp = {response_error, 1'b0};
   assign s_axi_rdata = response_data;
 
-  // core domain: take each request once
+  // requests in the core domain
   // The request is copied into core flops first, so that every register
   // enable below starts in the core domain. request_seen and request_taken
   // reset to 1, so that a request that straddles the end of a core reset is

@@ -148,7 +148,7 @@ module mrx_ingress
   // received sequence numbers
   // The table is kept in rows of eight entries. A row is written back whole
   // from the read port, so that each row loads under one enable and gets a
-  // clock gate; entries written one by one would form sets too small to gate.
+  // clock gate. Entries written one by one would form sets too small to gate.
   assign seen_row = pin_seq[9:3];
   assign seen_slot = pin_seq[2:0];
   assign seen_current = seen_rows[seen_row];

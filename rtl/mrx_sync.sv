@@ -8,7 +8,7 @@ module mrx_sync #(
 
   logic [WIDTH-1:0] meta;
 
-  // two stages, no reset: the input may change at any time
+  // two stages
   always_ff @(posedge clk) begin
     meta <= d;
     q <= meta;

@@ -157,8 +157,8 @@ module mrx_tracker
   end
 
   // match and allocation
-  // A dropped duplicate took an entry with the target bit of a new write;
-  // it is kept out of the match in cycles 3 and 4, until it is freed. A
+  // A dropped duplicate took an entry with the target bit of a new write,
+  // so it is kept out of the match in cycles 3 and 4, until it is freed. A
   // replay that cycle 4 makes a new write is a target in cycle 5 only,
   // which is the last cycle of its entry.
   for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_entry
@@ -340,7 +340,7 @@ module mrx_tracker
     end
   end
 
-  // cycle 5: completion, command, line release and cache insert
+  // cycle 5 outputs
   assign cpl_push = s5_valid && s5_completion;
   assign cpl_cancel = s5_valid && !s5_completion;
   assign cpl_word = {s5_seq, s5_addr, s5_read, s5_code, s5_tag, s5_ld_id, s5_kind};
