@@ -44,7 +44,9 @@ synth-units: $(STAMPS)/synth.sha
 
 # equivalence
 # The checker refuses paths through a link and inputs in its working folder, so each job runs in the real folder
-# with its inputs in in/. The scan outputs are taken off both sides, and scan_en is held at 0.
+# with its inputs in in/. The scan outputs are taken off both sides, and scan_en is held at 0. Where the reference
+# holds an x (a read past the end of an array, say), the netlist may take any value there. The keys that the
+# hints ask for (clock gates as enables) are added to the job.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
 EQ_DIR = $(realpath $(BUILD))/eq/$(EQ_NAME)
@@ -67,7 +69,9 @@ $(BUILD)/eq/$(EQ_NAME)/passed: $(STAMPS)/eq_$(EQ_NAME).sha
 	  echo "verilog_design2_top: 'mrx_rx'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' $(EQ_DIR)/in/ref.found; \
+	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  sed -n 's/^# the job needs //p' $(EQ_DIR)/in/hints/hints.lec; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ctl_clk']"; \
 	  echo "hints: ['in/hints']"; \
