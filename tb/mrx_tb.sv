@@ -34,6 +34,7 @@ module mrx_tb;
     longint due;
     bit read;
     logic [10:0] id;
+    bit forced;
   } ack_t;
 
   typedef pull_job pull_queue_t[$];
@@ -357,6 +358,12 @@ module mrx_tb;
     return addr;
   endfunction
 
+  function automatic logic [39:0] lower_addr(int port);
+    logic [39:0] addr = port_addr(port);
+    addr[39] = 0;
+    return addr;
+  endfunction
+
   // a tag whose key has the cache index wanted
   function automatic logic [15:0] tag_for_index(logic [3:0] ld_id, logic [5:0] upper, logic [9:0] index);
     return {upper, index ^ {ld_id, upper}};
@@ -498,7 +505,7 @@ module mrx_tb;
       else if (entry_busy[id[7:0]])
         fail($sformatf("port %0d read command names entry %0d, which holds another read", port, id));
       entry_busy[id[7:0]] = 1;
-      acks[port].push_back('{now + random_range(read_ack_min, read_ack_max), 1, id});
+      acks[port].push_back('{now + random_range(read_ack_min, read_ack_max), 1, id, 0});
     end
     model.observe_cmd(port, word, now);
   endfunction
@@ -548,7 +555,7 @@ module mrx_tb;
     last_pull_done = now;
     if (job.request != null) begin
       lines_pulled++;
-      acks[port].push_back('{now + random_range(write_ack_min, write_ack_max), 0, job.handle});
+      acks[port].push_back('{now + random_range(write_ack_min, write_ack_max), 0, job.handle, 0});
     end
   endfunction
 
@@ -613,7 +620,7 @@ module mrx_tb;
     next_ack_id[port] = '0;
     for (int slot = 0; slot < acks[port].size(); slot++) begin
       ack_t ack = acks[port][slot];
-      if (ack.due <= arrival && !(ack.read ? hold_read_acks : hold_write_acks)) begin
+      if (ack.due <= arrival && (ack.forced || !(ack.read ? hold_read_acks : hold_write_acks))) begin
         next_ack_valid[port] = 1;
         next_ack_read[port] = ack.read;
         next_ack_id[port] = ack.id;
@@ -726,7 +733,7 @@ module mrx_tb;
       if (!hold_pulls[port] && to_pull[port].size() > 0)
         return 0;
       for (int slot = 0; slot < acks[port].size(); slot++)
-        if (!(acks[port][slot].read ? hold_read_acks : hold_write_acks))
+        if (acks[port][slot].forced || !(acks[port][slot].read ? hold_read_acks : hold_write_acks))
           return 0;
     end
     return 1;
@@ -1048,6 +1055,17 @@ module mrx_tb;
       fail($sformatf("after %0d writes the lines held do not cover every port and bank", sent));
   endtask
 
+  // lets one withheld read acknowledge of the port go, and says whether there was one
+  function automatic bit release_read(int port);
+    for (int slot = 0; slot < acks[port].size(); slot++)
+      if (acks[port][slot].read && !acks[port][slot].forced) begin
+        acks[port][slot].forced = 1;
+        acks[port][slot].due = cycle;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   task automatic release_pulls();
     for (int port = 0; port < 4; port++)
       hold_pulls[port] = 0;
@@ -1076,6 +1094,42 @@ module mrx_tb;
         break;
       end
     end
+  endtask
+
+  // Makes every counter count. Leaves LD-ID 15 disabled and range 0 over the
+  // lower half of the address space.
+  task automatic touch_every_counter();
+    mrx_request first;
+    mrx_request second;
+    csr_write(12'h008, 32'h0000_7FFF);
+    set_range(0, '0, 40'h7F_FFFF_FFFF, 1);
+    send(make_request(4'hF, 4'h1, fresh_tag(), lower_addr(0)));
+    send(make_write(4'hF, fresh_tag(), lower_addr(1)));
+    send(make_request(4'h2, 4'h1, fresh_tag(), lower_addr(2), '1, 1));
+    send(make_read(4'h1, fresh_tag(), 40'hF0_0000_0000));
+    first = make_write(4'h2, tag_for_index(4'h2, 6'h21, 10'h0F1), lower_addr(3));
+    send(first);
+    send(make_retry(first), 1);
+    wait_quiet();
+    send(make_retry(first));
+    wait_quiet();
+    second = make_write(4'h2, tag_for_index(4'h2, 6'h22, 10'h0F1), lower_addr(0));
+    send(second);
+    wait_quiet();
+    send(make_retry(first));
+    csr_write(12'h00C, 32'h0001_0009);
+    first = make_write(4'h3, fresh_tag(), lower_addr(1));
+    send(first);
+    wait_quiet();
+    send(make_retry(first));
+    first = with_seq(make_write(4'h3, fresh_tag(), lower_addr(2)), skip_seq());
+    first.sb[0] = 1;
+    first.replay = 1;
+    send(first);
+    wait_quiet();
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (model.count_low[counter] == 0)
+        fail($sformatf("counter %0d did not count", counter));
   endtask
 
   // replay counterexamples, each from a core reset with LD-ID 0 and lines 0x100 to 0x1FF open
@@ -1465,6 +1519,28 @@ module mrx_tb;
         expect_outcome(twin, OUTCOME_DROP, OUTCOME_REPLAYED, 1);
       end
 
+    // a stream of writes, each followed 1 to 3 headers later by its retry or a reused tag
+    begin
+      mrx_request later[$];
+      int due[$];
+      for (int number = 0; number < 300; number++) begin
+        mrx_request request = make_write(4'(number % 8), fresh_tag(), port_addr(random_range(0, 3)));
+        send(request, 1);
+        later.push_back(chance(75) ? make_retry(request) : make_write(request.ld_id, request.tag, port_addr(random_range(0, 3))));
+        due.push_back(number + random_range(1, 3));
+        for (int slot = 0; slot < due.size(); slot++)
+          if (due[slot] <= number) begin
+            send(later[slot], 1);
+            later.delete(slot);
+            due.delete(slot);
+            slot--;
+          end
+      end
+      foreach (later[slot])
+        send(later[slot], 1);
+      wait_quiet();
+    end
+
     // reads re-execute, and a write is not a duplicate of a read
     original = make_read(4'h6, fresh_tag(), port_addr(0));
     send(original);
@@ -1668,10 +1744,12 @@ module mrx_tb;
     check_counters();
 
     // a write clears one counter and leaves the others
-    csr_write(12'h014, 32'hFFFF_FFFF, 4'h1);
+    touch_every_counter();
     check_counters();
-    clear_counters();
-    check_counters();
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      csr_write(12'h010 + 12'(4 * counter), random32(), 4'(random_range(1, 15)));
+      check_counters();
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1728,31 +1806,49 @@ module mrx_tb;
     hold_read_acks = 0;
     wait_quiet();
 
-    // write acknowledges withheld while the lines of one slot phase run out
-    hold_write_acks = 1;
-    for (int number = 0; number < 1100; number++) begin
-      mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(number % 4));
-      request.send_parity = 0;
-      send(request);
+    // the tracker full of reads again, then one acknowledge on each port in turn
+    hold_read_acks = 1;
+    for (int number = 0; number < mrx_pkg::TRACKER_DEPTH; number++)
+      send(make_read(4'(number % 4), fresh_tag(), port_addr(number % 4)));
+    wait_sent();
+    cycles(40);
+    for (int port = 0; port < 4; port++) begin
+      if (!release_read(port))
+        fail($sformatf("no read waits for its acknowledge on port %0d", port));
+      cycles(12);
+      csr_read(12'h004, status);
+      if (status[23:16] !== 8'(mrx_pkg::TRACKER_DEPTH - port - 1))
+        fail($sformatf("STATUS shows %0d tracker entries in use after %0d read acknowledges, expected %0d", status[23:16],
+                       port + 1, mrx_pkg::TRACKER_DEPTH - port - 1));
     end
-    cycles(1200);
-    wait_credits_stop(100, 2000);
-    begin
-      int even = 0;
-      int odd = 0;
-      for (int handle = 0; handle < 2048; handle++)
-        if (handle_busy[handle]) begin
-          if (handle[8])
-            odd++;
-          else
-            even++;
-        end
-      $display("lines held with acknowledges withheld: %0d in even banks, %0d in odd banks", even, odd);
-      if (even + odd < 1024 - 16)
-        fail($sformatf("credits stopped with only %0d lines held", even + odd));
-    end
-    hold_write_acks = 0;
+    hold_read_acks = 0;
     wait_quiet();
+
+    // Write acknowledges withheld while writes of one slot phase fill it.
+    // Credits must stop only once nearly every line of that phase is taken.
+    // Each phase is filled twice, so that the second fill finds every line
+    // released once.
+    for (int round = 0; round < 4; round++) begin
+      int count[2] = '{0, 0};
+      int full;
+      hold_write_acks = 1;
+      for (int number = 0; number < 1100; number++) begin
+        mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(random_range(0, 3)));
+        request.send_parity = round % 2;
+        send(request);
+      end
+      cycles(1500);
+      wait_credits_stop(100, 2000);
+      for (int handle = 0; handle < 2048; handle++)
+        if (handle_busy[handle])
+          count[handle[8]]++;
+      full = count[0] > count[1] ? 0 : 1;
+      $display("lines held with write acknowledges withheld: %0d in even banks, %0d in odd banks", count[0], count[1]);
+      if (count[full] < 1020 || count[1 - full] != 0)
+        fail($sformatf("credits stopped with %0d and %0d lines held in the two phases, not 1,024 in one", count[0], count[1]));
+      hold_write_acks = 0;
+      wait_quiet();
+    end
 
     // Replay writes of different keys on one cache macro, in several
     // patterns with new writes whose inserts go to the same macro, then a
@@ -1852,8 +1948,8 @@ module mrx_tb;
     at = cycle + 3;
     job = new(11'h7F3, null);
     manual_pull(2, job, at);
-    acks[3].push_back('{at, 0, 11'h456});
-    acks[1].push_back('{at, 1, 11'h011});
+    acks[3].push_back('{at, 0, 11'h456, 0});
+    acks[1].push_back('{at, 1, 11'h011, 0});
     wait_pulls_done();
     hold_read_acks = 1;
     for (int number = 0; number < 20; number++)
@@ -1868,7 +1964,7 @@ module mrx_tb;
         if (!entry_busy[entry] && free_entry < 0 && entry < mrx_pkg::TRACKER_DEPTH)
           free_entry = entry;
       end
-      acks[0].push_back('{cycle + 2, 1, 11'(free_entry)});
+      acks[0].push_back('{cycle + 2, 1, 11'(free_entry), 0});
       cycles(20);
       csr_read(12'h004, status);
       if (status[23:16] !== 8'(busy_before))
@@ -1918,6 +2014,12 @@ module mrx_tb;
     csr_write(12'h004, 32'hFFFF_FFFF);
     check_status_idle();
     csr_write(12'h00C, 32'h0);
+
+    // range registers written from the last to the first, then read back
+    for (int word = 15; word >= 0; word--)
+      csr_write(12'h100 + 12'(4 * word), random32());
+    for (int word = 0; word < 16; word++)
+      csr_check(12'h100 + 12'(4 * word));
 
     // byte lanes and the ignored low address bits
     csr_write(12'h100, 32'h1122_3344);
@@ -2039,7 +2141,10 @@ module mrx_tb;
     send(cached);
     wait_quiet();
 
-    // core reset alone in mid-traffic
+    // core reset alone in mid-traffic, with every counter counting
+    touch_every_counter();
+    check_counters();
+    open_all(16'h000F);
     cpl_ready_percent = 80;
     for (int port = 0; port < 4; port++)
       cmd_ready_percent[port] = 85;
@@ -2065,7 +2170,7 @@ module mrx_tb;
     for (int port = 0; port < 4; port++) begin
       pull_job job = new(11'({port[2:0] * 2, 8'h21}), null);
       manual_pull(port, job, first);
-      acks[port].push_back('{first, port[0], 11'(port * 3 + 1)});
+      acks[port].push_back('{first, port[0], 11'(port * 3 + 1), 0});
       cmd_ready_percent[port] = 100;
     end
     cpl_ready_percent = 100;
@@ -2282,6 +2387,9 @@ module mrx_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_quiet();
+    check_status_idle();
+    if (link_credits != 16)
+      fail($sformatf("link layer holds %0d credits at the end, not the pool", link_credits));
     errors += model.errors;
     $display("%s", model.summary());
     $display("FIGURE cycles %0d", cycle);
