@@ -1,7 +1,7 @@
 package mrx_pkg;
 
   // sizing
-  parameter int TRACKER_DEPTH = 192;
+  parameter int TRACKER_DEPTH = 72;
   parameter int ENTRY_BITS = 8;
   parameter int CREDITS = 16;
   parameter int CPLQ_DEPTH = 16;
