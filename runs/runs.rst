@@ -1,16 +1,20 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Times are at the slow corner. Synthesis slack is the
-synthesis estimate (ideal clocks, wires by fan-out, before repair). Area is the standard-cell area, without the
-macros. A dash marks a figure the run did not reach. Each record named in the first column gives the paths,
-diagnosis and fix.
+Each row is one run of the flow that decided something. Times are at the slow corner. Synthesis slack is that of
+the netlist as written, with ideal clocks and wires by fan-out, before the buffering and repair of placement. Area
+is the standard-cell area, without the macros. A dash marks a figure the run did not reach. Each record named in
+the first column gives the paths, diagnosis and fix.
 
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 run                        stage reached         WNS (ps)   TNS (ns)   hold   overflow DRC   area (um2)   commit
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 `synth_partial`_           synthesis, 2 units    -206       -22.3      --     --       --    13,735       86ef760
                            as black boxes
+`synth_first`_             synthesis             -674       -2,175     --     --       --    15,736       82a0f68
+`tracker_depth`_           synthesis, depth 72   -661       -2,004     --     --       --    14,078       bc2129b
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
+.. _synth_first: synth_first.rst
+.. _tracker_depth: tracker_depth.rst
