@@ -1519,11 +1519,17 @@ module mrx_tb;
         expect_outcome(twin, OUTCOME_DROP, OUTCOME_REPLAYED, 1);
       end
 
-    // a stream of writes, each followed 1 to 3 headers later by its retry or a reused tag
-    begin
+    // Streams of writes, each followed 1 to 3 headers later by its retry or
+    // a reused tag, while a growing number of reads holds tracker entries,
+    // so that the writes meet their duplicates in entries all over the
+    // tracker.
+    hold_read_acks = 1;
+    for (int backlog = 0; backlog < mrx_pkg::TRACKER_DEPTH - 8; backlog += 8) begin
       mrx_request later[$];
       int due[$];
-      for (int number = 0; number < 300; number++) begin
+      for (int number = 0; number < 8; number++)
+        send(make_read(4'h7, fresh_tag(), port_addr(number % 4)));
+      for (int number = 0; number < 24; number++) begin
         mrx_request request = make_write(4'(number % 8), fresh_tag(), port_addr(random_range(0, 3)));
         send(request, 1);
         later.push_back(chance(75) ? make_retry(request) : make_write(request.ld_id, request.tag, port_addr(random_range(0, 3))));
@@ -1540,6 +1546,8 @@ module mrx_tb;
         send(later[slot], 1);
       wait_quiet();
     end
+    hold_read_acks = 0;
+    wait_quiet();
 
     // reads re-execute, and a write is not a duplicate of a read
     original = make_read(4'h6, fresh_tag(), port_addr(0));
@@ -1824,32 +1832,6 @@ module mrx_tb;
     hold_read_acks = 0;
     wait_quiet();
 
-    // Write acknowledges withheld while writes of one slot phase fill it.
-    // Credits must stop only once nearly every line of that phase is taken.
-    // Each phase is filled twice, so that the second fill finds every line
-    // released once.
-    for (int round = 0; round < 4; round++) begin
-      int count[2] = '{0, 0};
-      int full;
-      hold_write_acks = 1;
-      for (int number = 0; number < 1100; number++) begin
-        mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(random_range(0, 3)));
-        request.send_parity = round % 2;
-        send(request);
-      end
-      cycles(1500);
-      wait_credits_stop(100, 2000);
-      for (int handle = 0; handle < 2048; handle++)
-        if (handle_busy[handle])
-          count[handle[8]]++;
-      full = count[0] > count[1] ? 0 : 1;
-      $display("lines held with write acknowledges withheld: %0d in even banks, %0d in odd banks", count[0], count[1]);
-      if (count[full] < 1020 || count[1 - full] != 0)
-        fail($sformatf("credits stopped with %0d and %0d lines held in the two phases, not 1,024 in one", count[0], count[1]));
-      hold_write_acks = 0;
-      wait_quiet();
-    end
-
     // Replay writes of different keys on one cache macro, in several
     // patterns with new writes whose inserts go to the same macro, then a
     // replay of every new write to show that its insert was kept.
@@ -1883,6 +1865,34 @@ module mrx_tb;
         send(make_retry(cached[number]), 1);
       wait_quiet();
     end
+
+    // Write acknowledges withheld while writes of one slot phase fill it.
+    // Credits must stop only once every line of that phase is taken. Each
+    // phase is filled twice, so that the second fill finds every line
+    // released once, and the fills follow the replays above, whose lines
+    // were released without an acknowledge.
+    for (int round = 0; round < 4; round++) begin
+      int count[2] = '{0, 0};
+      int full;
+      hold_write_acks = 1;
+      for (int number = 0; number < 1100; number++) begin
+        mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(random_range(0, 3)));
+        request.send_parity = round % 2;
+        send(request);
+      end
+      cycles(1500);
+      wait_credits_stop(100, 2000);
+      for (int handle = 0; handle < 2048; handle++)
+        if (handle_busy[handle])
+          count[handle[8]]++;
+      full = count[0] > count[1] ? 0 : 1;
+      $display("lines held with write acknowledges withheld: %0d in even banks, %0d in odd banks", count[0], count[1]);
+      if (count[full] != 1024 || count[1 - full] != 0)
+        fail($sformatf("credits stopped with %0d and %0d lines held in the two phases, not 1,024 in one", count[0], count[1]));
+      hold_write_acks = 0;
+      wait_quiet();
+    end
+
     check_counters();
     counterexample_dequeue_rule();
   endtask
