@@ -591,9 +591,10 @@ module mrx_tb;
     next_pull_valid[port] = 1;
     next_pull_handle[port] = job.handle;
     job.sample = arrival;
-    last_pull[port] = arrival;
-    if (!job.ignored)
+    if (!job.ignored) begin
+      last_pull[port] = arrival;
       outstanding[port].push_back(job);
+    end
   endfunction
 
   function automatic void drive_port(int port, longint now);
