@@ -26,6 +26,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = [
+    "cpl_data[81]", "cpl_data[82]", "cpl_data[83]", "cpl_data[84]", "cpl_data[85]", "cpl_data[86]",
+    "cpl_data[87]", "cpl_data[88]", "cpl_data[89]", "cpl_data[90]", "cpl_data[91]", "cpl_data[92]",
+    "cpl_data[93]", "cpl_data[94]", "cpl_data[95]", "cpl_data[96]", "cpl_data[97]", "cpl_data[98]",
+    "cpl_data[99]", "cpl_data[100]", "cpl_data[101]", "cpl_data[102]", "cpl_data[103]", "cpl_data[104]",
+    "cpl_data[105]", "cpl_data[106]", "cpl_data[107]", "cpl_data[108]", "cpl_data[109]", "cpl_data[110]",
+    "cpl_data[111]", "cpl_data[112]", "cpl_data[113]", "cpl_data[114]", "cpl_data[115]", "cpl_data[116]",
+    "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[120]", "cpl_data[121]", "cpl_data[122]",
+    "cpl_data[123]", "cpl_data[124]", "cpl_data[125]", "cpl_data[126]", "cpl_data[127]"
+]
+reason = "cpl_data[127:81] is reserved and always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "rx_sb[2]", "rx_sb[3]", "rx_sb[4]", "rx_sb[5]", "rx_sb[6]", "rx_sb[7]", "rx_sb[8]", "rx_sb[9]",
+    "rx_sb[10]", "rx_sb[11]", "rx_sb[12]", "rx_sb[13]", "rx_sb[14]", "rx_sb[15]", "rx_sb[28]", "rx_sb[29]",
+    "rx_sb[30]", "rx_sb[31]"
+]
+reason = "rx_sb[15:2] and rx_sb[31:28] are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and the slave ignores address bits [1:0]"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
