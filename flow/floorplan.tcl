@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # outline
-set core_width 450.0
-set core_height 300.0
+# Fixed at RTL freeze from the placed design at 62% utilization and 1.5:1, on the site
+# and row grid: 18,392 um2 of cells and taps and 58,988 um2 of macros.
+set core_width 432.972
+set core_height 288.36
 set core_margin 2.16
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -77,7 +79,8 @@ if {[dict size $cache_macros] != 4} {
 set bank_master [[dict get $bank_macros 0 0] getMaster]
 set macro_width [expr {[$bank_master getWidth] / double($dbu)}]
 set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
-set channel 6.48
+# channels of 5.94 um leave gaps of 19.4 um at the row ends on the fixed core
+set channel 5.94
 set inner_step [snap [expr {$macro_width + $channel}] $site_width 0.0 ceil]
 set pair_step [expr {$inner_step + [snap $macro_width $site_width 0.0 ceil]}]
 set row_width [expr {10 * $pair_step - ($pair_step - $inner_step - $macro_width)}]

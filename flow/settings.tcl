@@ -32,7 +32,7 @@ set top_signal_layer M7
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 1.08
-set outline_fixed 0
+set outline_fixed 1
 
 # power grid
 set supply_volts 0.63

@@ -13,8 +13,11 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            as black boxes
 `synth_first`_             synthesis             -674       -2,175     --     --       --    15,736       82a0f68
 `tracker_depth`_           synthesis, depth 72   -661       -2,004     --     --       --    14,078       bc2129b
+`outline`_                 placement, fixed      +3.8       0.000      --     --       --    18,280       
+                           outline
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
 .. _synth_first: synth_first.rst
 .. _tracker_depth: tracker_depth.rst
+.. _outline: outline.rst

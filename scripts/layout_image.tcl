@@ -14,10 +14,9 @@ foreach {control visible} {
   "Nets/Power" false
   "Nets/Ground" false
   "Misc/Scale bar" true
-  "Heat Maps/Placement Density" true
+  "Nets/Signal" false
+  "Nets/Clock" false
 } {
   lappend options -display_option [list $control $visible]
 }
-# the density map fills only while the first image is drawn, so draw it twice
-save_image -width 1000 {*}$options $image_file
-save_image -width 1000 {*}$options $image_file
+save_image -resolution 0.2 {*}$options $image_file
