@@ -9,6 +9,7 @@ set_opt_config -keep_sizing_vt 1
 
 # global placement and repair
 global_placement -timing_driven -density $place_density
+source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -231,5 +231,128 @@ verdict routing-layers [expr {$setting_ok && $high_wires == 0 && $high_pins == 0
 # scan flops
 verdict scan-flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
 
+# scan chains
+# Each chain is followed from scan_in[i] through buffers and inverters to the SI pin of the
+# next flop, and on from its QN, until it reaches scan_out[i]. Clock domains are found by
+# following each flop's clock back through buffers and gates to a clock port.
+proc chain_successors {net} {
+  set found {}
+  set nets [list $net]
+  set depth 0
+  while {[llength $nets] > 0 && $depth < 40} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return $found
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set chain_faults {}
+set chained 0
+set lengths {}
+for {set index 0} {$index < 16} {incr index} {
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$index\] drives nothing"
+    continue
+  }
+  set net [$in_port getNet]
+  set length 0
+  set roots {}
+  set last ""
+  while 1 {
+    set successors [chain_successors $net]
+    if {[llength $successors] != 1} {
+      lappend chain_faults "chain $index forks or breaks after $length flops"
+      break
+    }
+    lassign [lindex $successors 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$index\]"} {
+        lappend chain_faults "chain $index ends at $target"
+      }
+      break
+    }
+    incr length
+    dict set roots [clock_root $target] 1
+    set last $target
+    set net [[$target findITerm QN] getNet]
+    if {$length > $scan_flops} {
+      lappend chain_faults "chain $index loops"
+      break
+    }
+  }
+  if {[dict size $roots] != 1} {
+    lappend chain_faults "chain $index has flops of clocks [dict keys $roots]"
+  }
+  if {$last ne "" && [regexp {sync\W*\.meta\W} [$last getName]]} {
+    lappend chain_faults "chain $index ends on [$last getName]"
+  }
+  dict set lengths [lindex [dict keys $roots] 0] $index $length
+  incr chained $length
+}
+if {$chained != $scan_flops} {
+  lappend chain_faults "$chained of $scan_flops scan flops on chains"
+}
+set spread {}
+dict for {root chains} $lengths {
+  set low [tcl::mathfunc::min {*}[dict values $chains]]
+  set high [tcl::mathfunc::max {*}[dict values $chains]]
+  lappend spread "$root [dict size $chains] x $low to $high"
+  if {$high - $low > 0.02 * $high} {
+    lappend chain_faults "chains of $root range from $low to $high flops"
+  }
+}
+verdict scan-chains [expr {[llength $chain_faults] == 0}] \
+  "$chained flops on 16 chains ([join $spread {, }]) [lrange $chain_faults 0 2]"
+
 puts "floorplan check: $failures failed"
 exit [expr {$failures > 0}]

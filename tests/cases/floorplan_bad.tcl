@@ -1,5 +1,5 @@
-# a placed design with three floorplan faults: a turned macro, a macro in the wrong
-# row and a media pin on the west edge; the floorplan check must fail on each
+# a placed design with four floorplan faults: a turned macro, a macro in the wrong
+# row, a media pin on the west edge and a broken chain; the check must fail on each
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -26,3 +26,10 @@ set height [$box getDY]
 set y [$box yMin]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin [$tech findLayer M4] 0 $y $width [expr {$y + $height}]
+
+# a broken scan chain: the first flop of chain 0 loses its scan input
+foreach iterm [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    $iterm disconnect
+  }
+}
