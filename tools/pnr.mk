@@ -32,7 +32,7 @@ $(FLOW_BUILD)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)
 $(FLOW_BUILD)/3_pdn.odb: flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/2_scan_swap.odb
 	$(call run_stage,3_pdn,flow/pdn.tcl)
 
-$(FLOW_BUILD)/4_place.odb: flow/place.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/3_pdn.odb
+$(FLOW_BUILD)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/3_pdn.odb
 	$(call run_stage,4_place,flow/place.tcl)
 
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
