@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mrx_rx.v"
-def = "build/flow/4_place.def"
+def = "build/flow/7_eco.def"
 gds = "build/flow/mrx_rx.gds"
 
 [[mode]]
@@ -59,20 +59,18 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, and the slave ignores address bits [1:0]"
 
+# sign-off searches no crossing in scan shift, which only shifts the chains, so the resets need no entry there
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and enter their domains through mrx_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchroniser flops are chain links and the tester holds both resets still"
-
 # the workload's sustained window, as the bench prints it
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+# bump points on the M9 straps, 50 um apart for each rail, as flow/pdn.tcl writes them
+sources.VDD = [["M9", 389.660, 14.660], ["M9", 389.660, 64.660], ["M9", 389.660, 114.660], ["M9", 389.660, 164.660], ["M9", 389.660, 214.660], ["M9", 389.660, 264.660], ["M9", 339.660, 14.660], ["M9", 339.660, 64.660], ["M9", 339.660, 114.660], ["M9", 339.660, 164.660], ["M9", 339.660, 214.660], ["M9", 339.660, 264.660], ["M9", 289.660, 14.660], ["M9", 289.660, 64.660], ["M9", 289.660, 114.660], ["M9", 289.660, 164.660], ["M9", 289.660, 214.660], ["M9", 289.660, 264.660], ["M9", 239.660, 14.660], ["M9", 239.660, 64.660], ["M9", 239.660, 114.660], ["M9", 239.660, 164.660], ["M9", 239.660, 214.660], ["M9", 239.660, 264.660], ["M9", 189.660, 14.660], ["M9", 189.660, 64.660], ["M9", 189.660, 114.660], ["M9", 189.660, 164.660], ["M9", 189.660, 214.660], ["M9", 189.660, 264.660], ["M9", 139.660, 14.660], ["M9", 139.660, 64.660], ["M9", 139.660, 114.660], ["M9", 139.660, 164.660], ["M9", 139.660, 214.660], ["M9", 139.660, 264.660], ["M9", 89.660, 14.660], ["M9", 89.660, 64.660], ["M9", 89.660, 114.660], ["M9", 89.660, 164.660], ["M9", 89.660, 214.660], ["M9", 89.660, 264.660], ["M9", 39.660, 14.660], ["M9", 39.660, 64.660], ["M9", 39.660, 114.660], ["M9", 39.660, 164.660], ["M9", 39.660, 214.660], ["M9", 39.660, 264.660]]
+sources.VSS = [["M9", 414.660, 39.660], ["M9", 414.660, 89.660], ["M9", 414.660, 139.660], ["M9", 414.660, 189.660], ["M9", 414.660, 239.660], ["M9", 414.660, 289.660], ["M9", 364.660, 39.660], ["M9", 364.660, 89.660], ["M9", 364.660, 139.660], ["M9", 364.660, 189.660], ["M9", 364.660, 239.660], ["M9", 364.660, 289.660], ["M9", 314.660, 39.660], ["M9", 314.660, 89.660], ["M9", 314.660, 139.660], ["M9", 314.660, 189.660], ["M9", 314.660, 239.660], ["M9", 314.660, 289.660], ["M9", 264.660, 39.660], ["M9", 264.660, 89.660], ["M9", 264.660, 139.660], ["M9", 264.660, 189.660], ["M9", 264.660, 239.660], ["M9", 264.660, 289.660], ["M9", 214.660, 39.660], ["M9", 214.660, 89.660], ["M9", 214.660, 139.660], ["M9", 214.660, 189.660], ["M9", 214.660, 239.660], ["M9", 214.660, 289.660], ["M9", 164.660, 39.660], ["M9", 164.660, 89.660], ["M9", 164.660, 139.660], ["M9", 164.660, 189.660], ["M9", 164.660, 239.660], ["M9", 164.660, 289.660], ["M9", 114.660, 39.660], ["M9", 114.660, 89.660], ["M9", 114.660, 139.660], ["M9", 114.660, 189.660], ["M9", 114.660, 239.660], ["M9", 114.660, 289.660], ["M9", 64.660, 39.660], ["M9", 64.660, 89.660], ["M9", 64.660, 139.660], ["M9", 64.660, 189.660], ["M9", 64.660, 239.660], ["M9", 64.660, 289.660], ["M9", 14.660, 39.660], ["M9", 14.660, 89.660], ["M9", 14.660, 139.660], ["M9", 14.660, 189.660], ["M9", 14.660, 239.660], ["M9", 14.660, 289.660]]
