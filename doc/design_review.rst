@@ -6,15 +6,23 @@ requirements and the plan and took no part in writing it. They worked
 concrete cases through it, recomputed its budgets and reported only the
 faults that they could show with a failing case. Those are R1 to R11 below,
 and the plan was fixed for each before design work began. The fixed plan
-was reviewed again in the same way, which gave S1 to S5.
+was reviewed again in the same way, which gave S1 to S5. T1 was found while
+the tracker was written, after the protocol models had been run, and the
+models do not cover it.
 
 Each row names the testbench run (``test=NAME``), the protocol model run by
 ``make model``, or the layout run that covers the fix. The status column
-records whether that run has been made and passed.
+records whether that run has been made and passed. The eleven testbench runs
+were made with ``make sim`` (the four-state simulator) and
+``make sim-verilator`` at commit bc2129b, tracker depth 72, and at commit
+82a0f68, tracker depth 192, and every run passed in both simulators at both
+commits. ``make model`` was run at commit bc2129b, with every fixed model
+passing and every model with a fix taken out refuted. The layout runs have
+no record in runs/ yet, and the four-state reset check is not yet written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 19 8
+   :widths: 5 28 7 28 18 14
 
    * - id
      - failing case
@@ -37,7 +45,7 @@ records whether that run has been made and passed.
      - ``test=workload`` with sequential tags of one LD-ID at one request
        per cycle (1,000 lines per 1,000 cycles); ``test=duplicates`` with a
        duplicate arriving in the cycle its original inserts
-     - not yet run
+     - passed
    * - R2
      - A pull waited 0 or 1 cycle for its bank's read slot. Two pulls of
        one port two cycles apart, to banks of opposite phase, drove the
@@ -46,14 +54,14 @@ records whether that run has been made and passed.
        apart, because the next cycle is the bank's write slot.
      - high
      - Every uncontended pull has one latency, with its first beat in cycle
-       6. A bank holds an early read and has a hold register for the second
-       half. A port pulls at most once per two cycles and its beats leave
-       in pull order. Pulls that meet at one bank are served two cycles
-       apart in port order.
+       6. A bank keeps an early read in its stash and reads the second half
+       in its next read slot. A port pulls at most once per two cycles and
+       its beats leave in pull order. Pulls that meet at one bank are served
+       two cycles apart in port order.
      - ``test=pulls`` (one port pulling every two cycles across both
        phases, two ports pulling one bank in one cycle and then another
        bank); ``test=latency`` over every bank and port
-     - not yet run
+     - passed
    * - R3
      - Credits counted only free lines. With ``mp0_cmd_ready`` low for 160
        cycles, or ``cpl_ready`` low for 20, the command or completion queue
@@ -66,7 +74,7 @@ records whether that run has been made and passed.
      - ``test=backpressure`` with ``cmd_ready`` low on one port for 200
        cycles and with ``cpl_ready`` low for 200 cycles under full write
        load, checking that nothing is lost and that credits stop
-     - not yet run
+     - passed
    * - R4
      - A replay whose cache entry had been overwritten by another key of
        the same index (tags 0x0001 and 0x0400 of one LD-ID fold to one
@@ -79,7 +87,7 @@ records whether that run has been made and passed.
      - ``test=replay_refused`` with a colliding key pair whose first
        completion is lost and then replayed, and with a double-bit error
        injected
-     - not yet run
+     - passed
    * - R5
      - A core reset alone dropped queued headers and their credits, and
        cleared the free-line bitmaps while controllers still held handles.
@@ -93,7 +101,7 @@ records whether that run has been made and passed.
      - ``test=reset_core``, a core reset alone in mid-traffic with the link
        and controller models reset with it, then an access on every port in
        the first cycle after it ends
-     - not yet run
+     - passed
    * - R6
      - The completion cache was never cleared. After a core reset a replay
        could match an entry from before the reset and skip its media write.
@@ -105,7 +113,7 @@ records whether that run has been made and passed.
        cycles, and no credit is returned before that ends.
      - ``test=reset_core`` with a replay whose key was cached before the
        reset; the four-state reset check
-     - not yet run
+     - test=reset_core passed; the four-state check is not yet written
    * - R7
      - Credits counted free lines in all banks, but a line can land only in
        a bank whose write slot matches its arrival cycle. With the free
@@ -116,7 +124,7 @@ records whether that run has been made and passed.
        line for every credit that the link layer holds.
      - ``test=backpressure`` with acknowledges withheld until the buffer is
        nearly full and its free lines lie in one phase
-     - not yet run
+     - passed
    * - R8
      - The SRAM Liberty charges 1.345 pJ on each clock edge whether the
        macro is enabled or not, and sign-off adds 1.1 or 0.6 mW per macro.
@@ -138,7 +146,7 @@ records whether that run has been made and passed.
        and the rows leave gaps of about 25 um at each end.
      - global route of the trial floorplan, with the congestion map read;
        the floorplan check in CI
-     - not yet run
+     - no record yet
    * - R10
      - A cache lookup launched before the ingress queue read stale state
        when a duplicate waited in the queue behind its original. The
@@ -149,7 +157,7 @@ records whether that run has been made and passed.
        queue, in order with the match.
      - ``test=duplicates`` with ``cpl_ready`` low so that the ingress queue
        backs up, and an original and its duplicate queued together
-     - not yet run
+     - passed
    * - R11
      - The one-cycle match of a 20-bit key against 192 entries, with the
        allocation, came to about 866 ps at SS in LVT against about 808 ps
@@ -160,7 +168,7 @@ records whether that run has been made and passed.
        with the key registered near the entries.
      - placement at the trial floorplan with the trial netlist, with the
        placed timing at SS and the SLVT share measured
-     - not yet run
+     - SLVT 8.9% at synthesis; placed timing has no record yet
    * - S1
      - A write sent again by retry whose first copy never reached the block
        was completed falsely when an old cached completion of a reused key
@@ -171,7 +179,7 @@ records whether that run has been made and passed.
        1,024-entry table records the numbers received. A replay whose
        number never arrived executes as a new write.
      - ``test=replay_refused``; ``make model`` (model/replay_messages.m)
-     - not yet run
+     - passed, and make model passed
    * - S2
      - A lookup could miss a completion that moved from the pending buffer
        to the array between the lookup's launch and its compare. The replay
@@ -181,7 +189,7 @@ records whether that run has been made and passed.
        hit is carried to the compare, with the moves in between taken into
        account, so the completion is found in one place or the other.
      - ``test=duplicates``; ``make model`` (model/replay_pipeline.m)
-     - not yet run
+     - passed, and make model passed
    * - S3
      - Media pulls had no limit on the number outstanding. With several
        ports pulling one bank, which serves one pull per two cycles, the
@@ -191,7 +199,7 @@ records whether that run has been made and passed.
        eight, and pulls beyond that are ignored.
      - ``test=pulls`` with four ports pulling one bank at eight outstanding
        each
-     - not yet run
+     - passed
    * - S4
      - The four-entry pending buffer could overflow, because replay headers
        stopped only once it was full, while writes already past the ingress
@@ -200,7 +208,7 @@ records whether that run has been made and passed.
      - A replay header leaves the ingress queue only while the free pending
        entries outnumber the writes past the queue that may still insert.
      - ``test=backpressure``; ``make model`` (model/replay_pipeline.m)
-     - not yet run
+     - passed, and make model passed
    * - S5
      - A core reset alone could leave an AXI access that had been accepted
        without a response, and the fabric waited for it forever.
@@ -209,4 +217,21 @@ records whether that run has been made and passed.
        reset cuts off with SLVERR.
      - ``test=reset_core`` with a core reset at each stage of a read and of
        a write
-     - not yet run
+     - passed
+   * - T1
+     - Two copies of the retry of a write whose first copy failed the poison
+       check, one or two cycles apart. The first copy finds its cache index
+       invalid and becomes a new write in cycle 4 (step 7 of the replay
+       rules), but its tracker entry is a match target only in cycle 5. The
+       second copy matched nothing in its cycle 2, and its lookup read the
+       index before the first copy's insert in cycle 5, so it too became a
+       new write and the media saw the write twice.
+     - high
+     - In cycle 4 a replay that looked up the cache is dropped when a header
+       one or two cycles ahead of it has its key and was made a new write
+       by step 7 (plan, section Replay protocol, rule found after model
+       checking). The models never reach step 7 and do not check the rule.
+     - ``test=replay_refused``, two copies of the retry of a poisoned write
+       1 to 3 cycles apart
+     - passed; with the cycle-4 check taken out, the copies 1 and 2 cycles
+       apart each gave a second media write and the run failed

@@ -46,9 +46,15 @@ returns the whole pool (``rx_credit`` = 16'hFFFF for one cycle) once the
 completion cache has been cleared. After that, one credit is returned
 (``rx_credit[0]``) in the cycle after each header leaves the ingress queue,
 and only while each write slot phase of the buffer has more free lines than
-there are credits held by the link layer. A header that arrives while the
-link layer holds no credit, as counted by the block, is ignored: it is not
-executed, gets no completion and returns no credit.
+there are credits held by the link layer. For this rule a line stops
+counting as free when its write arrives, but a released line counts again
+only after a delay: at most 18 cycles after the write acknowledge that frees
+it is sampled, or at most 21 cycles after a write that releases its line
+without a media write (failed, dropped, replayed or refused) leaves the
+ingress queue. A credit that the rule holds back is returned in a later
+cycle. A header that arrives while the link layer holds no credit, as
+counted by the block, is ignored: it is not executed, gets no completion and
+returns no credit.
 
 ``rx_hdr`` fields:
 
@@ -149,23 +155,24 @@ bits        field   meaning
 
 Pulls. A controller pulls the line of each write command once, after it has
 taken the command. Its pulls are at least two cycles apart, and at most
-eight are outstanding on one port; a pull is outstanding from the cycle in
-which ``pull_valid`` is sampled until its second beat. A pull sampled in
-cycle 0 with no other pull outstanding on any port gives its first beat in
-cycle 6 and its second in cycle 7, for every bank. ``beat_valid`` is high
-in both beat cycles. Beats of one port leave in the order of its pulls.
-Pulls from several ports that meet at one bank are served at that bank's
-successive read slots, two cycles apart, in order of arrival and then of
-port number, so a later pull of a port waits behind its delayed one. A pull
-sent less than two cycles after the previous pull of its port, or while
-eight are outstanding on it, is ignored. A pull of a line that holds no
+eight are outstanding on one port. A pull is outstanding from the cycle in
+which ``pull_valid`` is sampled up to and including the cycle of its second
+beat. A pull sampled in cycle 0 with no other pull outstanding on any port
+gives its first beat in cycle 6 and its second in cycle 7, for every bank.
+``beat_valid`` is high in both beat cycles. Beats of one port leave in the
+order of its pulls. Pulls from several ports that meet at one bank are
+served at that bank's successive read slots, two cycles apart, in order of
+arrival and then of port number, so a later pull of a port waits behind its
+delayed one. A pull sampled in the cycle after an accepted pull of its port,
+or while eight are outstanding on it, is ignored, and an ignored pull does
+not count for the spacing of the next one. A pull of a line that holds no
 buffered write returns two beats of unspecified data and mask.
 
 Acknowledges. A write is acknowledged only after its line has been pulled,
-and its line is free from the cycle after the acknowledge. An acknowledge
-of a line that is free, or a read acknowledge of an entry that holds no
-read, is ignored. Acknowledges on the four ports in one cycle are all
-taken.
+and its line is free again from the third cycle after the acknowledge. An
+acknowledge of a line that is free, or a read acknowledge of an entry that
+holds no read, is ignored. Acknowledges on the four ports in one cycle are
+all taken.
 
 Control (``s_axi_``, ``ctl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,11 +186,16 @@ AXI4-Lite slave with 32-bit data and 12-bit byte addresses: ``s_axi_awvalid``,
 ``s_axi_rresp[1:0]``. There is no ``prot`` signal.
 
 One access is served at a time. A write is accepted when address and data
-are both valid (``awready`` and ``wready`` rise together). A read and a write
-that are both waiting are served write first. Address bits [1:0] are
+are both valid (``awready`` and ``wready`` rise together). A read and a
+write that are both waiting are served write first. Address bits [1:0] are
 ignored, and ``wstrb`` selects the bytes written. A read of an offset that
 has no register returns 0, and a write to one is ignored; both answer OKAY.
-An access is answered within 8 ``ctl_clk`` cycles of its acceptance.
+The readies are registered. ``awready`` and ``wready``, or ``arready``, are
+high for one ``ctl_clk`` cycle, the cycle after the idle slave samples the
+request, and the access is accepted in that cycle. Its answer (``bvalid`` or
+``rvalid``) rises at the second ``ctl_clk`` edge after the edge that
+accepted it, so it is first sampled at the third, and is held until it is
+taken.
 
 Registers
 ---------
@@ -242,7 +254,7 @@ write  ``replay`` set, sequence number not received     new write, counted in UN
 write  ``replay`` set, cache holds key and address      replayed Cmp, line released, no media write, counted in REPLAYED
 write  ``replay`` set, cache index invalid              new write
 write  ``replay`` set, index holds another key or       error completion (code 5), line released, not executed, counted in
-       address, or an uncorrectable word               ERR_REPLAY
+       address, or an uncorrectable word                ERR_REPLAY
 read   passes the checks                                executed: read command to its media port (a duplicate re-executes)
 ====== ================================================ =============================================
 
@@ -250,11 +262,17 @@ A new write gets a media write command and a Cmp, and its completion is
 written into the completion cache. A write is in flight from its tracker
 allocation until its completion is in the cache (array or pending buffer),
 and only a write that may execute counts: a write with ``replay`` clear that
-matched nothing, or a replay that becomes a new write. A replay whose
-sequence number was received never counts as in flight, so a tag reused
-right after its Cmp is never dropped as its duplicate. A Cmp reaches
-``cpl_valid`` only after its write has left the in-flight set. A read holds
-its tracker entry until its read acknowledge.
+matched nothing, or a replay that becomes a new write. A replay that becomes
+a new write because its cache index is invalid is in flight from its
+allocation for a later replay of its key, but for a write with ``replay``
+clear only in the third cycle after it left the ingress queue, the last
+before its completion is in the cache. A write with ``replay`` clear and the
+same key that leaves the ingress queue one or two cycles after such a replay
+therefore executes as a new write. Any other replay whose sequence number
+was received never counts as in flight, so a tag reused right after its Cmp
+is never dropped as its duplicate. A Cmp reaches ``cpl_valid`` only after
+its write has left the in-flight set. A read holds its tracker entry until
+its read acknowledge.
 
 The completion cache has 1,024 entries. The index of key K is
 ``K[9:0] ^ K[19:10]``, its macro is index bits [1:0] and its row index bits
@@ -291,8 +309,10 @@ two keys with one cache index                            the later completion ov
 two ports pulling one bank in one cycle                  lower port number first, the other two cycles later
 a pull or acknowledge of a free handle                   pull: unspecified beats; acknowledge: ignored
 AXI read and write waiting together                      write first
-AXI access during a core reset                           not accepted (no ready); an access accepted before and not yet
-                                                         answered is answered with SLVERR
+AXI access during a core reset                           accepted only up to the third core cycle of the reset, and then
+                                                         answered with SLVERR. After that not accepted (no ready). An
+                                                         access accepted just before the reset may also be answered
+                                                         with SLVERR (section Resets)
 AXI access during a control reset                        not accepted; an access in progress is abandoned
 ======================================================== ===============================================================
 
@@ -305,17 +325,29 @@ cycles of its clock after the pin changes. Every register resets
 synchronously, so the clocks must run while a reset is asserted, and each
 reset must be held for at least two cycles of its own clock.
 
-While the core domain is in reset, no port accepts a transfer:
+While the core domain is in reset, no port accepts a transfer, except the
+AXI slave in the first three core cycles of the reset as given below.
 ``rx_credit`` is 0, ``cmd_valid``, ``beat_valid`` and ``cpl_valid`` are 0,
-pulls and acknowledges are ignored, and the AXI slave raises no ready. An
-AXI access that was accepted and not answered when the core reset begins is
-answered with SLVERR (``bresp`` or ``rresp`` 2'b10, ``rdata`` 0). The core
-reset empties every queue and frees every line and tracker entry, clears the
-received table and writes every completion cache entry invalid, so the link
-layer's credit count and the controllers' outstanding commands, pulls and
-acknowledges must be reset with it. A replay of a write from before the core
-reset therefore executes as a new write (counted in UNSEEN), which is the
-only case in which the media can see one write twice.
+and pulls and acknowledges are ignored.
+
+The core reset empties every queue and frees every line and tracker entry,
+clears the received table and writes every completion cache entry invalid,
+so the link layer's credit count and the controllers' outstanding commands,
+pulls and acknowledges must be reset with it. A replay of a write from
+before the core reset therefore executes as a new write (counted in UNSEEN),
+which is the only case in which the media can see one write twice.
+
+The AXI slave sees the core reset one ``clk`` cycle after the core domain
+does, and its readies are registered. Take ``clk`` edge 0 as the first
+rising edge of ``clk`` that samples ``rst_n`` low, so that the core domain
+is in reset from edge 2. The slave can still accept an access at a
+``ctl_clk`` edge up to ``clk`` edge 4, which is at edges 0, 2 and 4 or at
+edges 1 and 3 by the phase of ``ctl_clk``, and raises no ready after edge 4
+until the core reset has ended. Every access accepted at a ``ctl_clk`` edge
+from ``clk`` edge -1 to edge 4 is answered with SLVERR (``bresp`` or
+``rresp`` 2'b10, ``rdata`` 0) at the usual time. An access accepted at
+``clk`` edge -2 or earlier is executed and answered as usual, and the core
+reset then returns the registers to their reset values.
 
 While the control domain alone is in reset, the AXI slave raises no ready
 and no response, an access in progress is abandoned, and nothing else

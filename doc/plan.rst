@@ -33,9 +33,10 @@ module                           function
 ``mrx_cpl_queue``                completion queue and the ``cpl_`` stream
 ``mrx_wbuf_alloc``               free-line bitmaps of 2,048 lines, bank choice by write slot phase, free
                                  counts per phase, line release
-``mrx_wbuf_bank`` (8)            five 256x128 macros, slot control, write and read ports, output and hold
-                                 registers
-``mrx_xbar``                     pull routing to the banks, bank scheduling, the four eastbound read buses
+``mrx_wbuf_bank`` (8)            five 256x128 macros, slot control, write and read ports, output register,
+                                 stash and mask register
+``mrx_xbar``                     write bus register, pull routing to the banks, bank scheduling, the four
+                                 eastbound read buses
 ``mrx_media_port`` (4)           command queue, pull intake, beat output, acknowledge intake
 ``mrx_csr``                      AXI4-Lite slave on ``ctl_clk``, registers and counters on ``clk``
 ``mrx_sram_256x128``             SRAM wrapper of a 256x128 macro, with the macro's own clock gate
@@ -44,12 +45,13 @@ module                           function
 ``mrx_sync``                     two-stage synchronizer wrapper, used for the resets
 ================================ ===========================================================================
 
-The sizes are parameters in ``mrx_pkg``. Only the tracker depth is open.
+The sizes are parameters in ``mrx_pkg``. The tracker depth was the only
+open size, and the first full synthesis fixed it.
 
 ================= ============================================ ==================================================
 parameter         value                                        use
 ================= ============================================ ==================================================
-``TRACKER_DEPTH`` 192 until the first full synthesis           tracker entries D; 32 to 224 accepted
+``TRACKER_DEPTH`` 72                                           tracker entries D; 32 to 224 accepted
 ``CREDITS``       16                                           credit pool and ingress queue entries
 ``CPLQ_DEPTH``    16                                           completion queue entries
 ``CMDQ_DEPTH``    8                                            command queue entries of each media port
@@ -59,9 +61,12 @@ parameter         value                                        use
 ================= ============================================ ==================================================
 
 ``TRACKER_DEPTH`` moves the cell count more than any other size, because
-every entry adds a 20-bit comparator to the one-cycle match. It is set after
-the first full synthesis to the value in the accepted range that brings the
-synthesized count nearest 80,000.
+every entry adds a 20-bit comparator to the one-cycle match. It was planned
+at 192 and set after the first full synthesis to the depth in the accepted
+range whose synthesized count lies nearest 80,000. That depth is 72, with
+79,644 cells and about 90 cells for each entry (runs/tracker_depth.rst).
+The buffer side came out larger than its estimate, which left room for
+fewer entries than planned.
 
 Request flow
 ------------
@@ -102,13 +107,14 @@ cycle unit           header                                                     
 0     ingress        header and sideband sampled into the west-edge registers          line sampled into the west-edge registers
 1     ingress        checks, key fold, sequence number looked up in and entered into   line reserved in a bank whose write slot
                      the received table, header into the ingress queue                 matches its arrival, launched on the write bus
-2     tracker        key matched against all D entries and an entry allocated, and     carried along the spine, one register on the way
-                     for a replay the cache lookup launched and the pending buffer
+2     tracker        key matched against all D entries and an entry allocated, and     carried along the spine, through the write bus
+                     for a replay the cache lookup launched and the pending buffer     register in ``mrx_xbar``
                      searched
-3     cache          cache word read                                                   written into its bank in the bank's write slot
-4     cache, tracker word corrected and compared with key, address and pending hit,
-                     header classified, command pushed to its port's queue
-5     cpl queue      completion registered at the north edge, and a new write's
+3     cache          cache word read, or the pending word found in cycle 2 taken       written into its bank in the bank's write slot
+4     cache, tracker word corrected and compared with key and address, header
+                     classified
+5     tracker,       command pushed to its port's queue from the cycle-5 register,
+      cpl queue      completion registered at the north edge, and a new write's
                      completion inserted into the cache or the pending buffer, which
                      frees its tracker entry
 6                    ``cpl_valid`` at the pins
@@ -116,9 +122,9 @@ cycle unit           header                                                     
 
 An entry allocated in cycle 2 is matched by the next header in that header's
 own cycle 2, so back-to-back headers with one key are caught. A write command
-is pushed only after its line is written, so a pull never finds an empty
-line. The completion of a new write leaves after its line is buffered, in the
-order in which headers left the ingress queue.
+is pushed in cycle 5, two cycles after its line is written in cycle 3, so a
+pull never finds an empty line. The completion of a new write leaves after
+its line is buffered, in the order in which headers left the ingress queue.
 
 Classification
 --------------
@@ -160,6 +166,17 @@ banks 0, 2, 4 and 6 and another for banks 1, 3, 5 and 7, and credits stop
 while either count could be exhausted by the credits that the link layer
 holds.
 
+A line that is reserved leaves its count at once. Lines that are released
+come back through a sweep of the free map, which starts when the map gains
+a line and reads two 16-line rows of every bank in each cycle, eight cycles
+for the whole map. A reservation in a row that the running sweep has already
+counted is taken off its sum. The counts therefore never exceed the lines
+that are free, but they lag released lines. A line whose write acknowledge
+is sampled at the pins in cycle 0 is counted again from cycle 11 when no
+sweep is running. When a sweep is running it is counted by that sweep or by
+the next, from cycle 4 to cycle 18. The lag can only delay a credit, and
+only while a phase is nearly full.
+
 Write buffer
 ------------
 
@@ -170,10 +187,18 @@ macros are single-ported. Banks 0, 2, 4 and 6 write in even cycles and read
 in odd cycles, and banks 1, 3, 5 and 7 do the reverse, so every bank has one
 write slot and one read slot in each pair of cycles. A line is reserved in a
 bank whose write slot falls on the cycle in which the line reaches it, so a
-write never waits.
+write never waits. A line reserved in cycle T (``alloc_take``) is on the
+write bus in cycle T+1 and is written in cycle T+2, after the one register
+of the write bus, which sits in ``mrx_xbar`` midway along the spine.
 
 A line handle is {bank, index}, 11 bits. A line is released by its write
-acknowledge, or as soon as its write is dropped, replayed or refused.
+acknowledge, or as soon as its write is dropped, replayed or refused. A
+write acknowledge reaches the free map two cycles after it is sampled at the
+pins, one register in the media port and one in the allocator. A line that
+was free when it was acknowledged can be reserved again in those two cycles,
+so an acknowledge of a line reserved in the cycle of the acknowledge or the
+next is dropped at the map. Any other acknowledge of a free line leaves it
+free, as the interface requires.
 
 Pulls
 -----
@@ -187,19 +212,32 @@ cycle place               work
 ===== =================== ==========================================================
 0     media port (east)   pull sampled at the pins, registered
 1     spine               handle carried west, registered at its bank
-2, 3  bank                macro inputs latched in the bank's next read slot
-3, 4  bank                line and mask read, registered at the bank
-5     spine               first half carried east on the port's read bus, registered
-                          at the port
+2     bank                early read: first half and mask read from macros 0 and 1
+                          and the metadata macro, since this is a read slot
+3     bank                early read: first half and low mask bits into the stash,
+                          high mask bits into the mask register. On-time read:
+                          whole line read in this read slot.
+4     bank                early read: first half to the output register, second half
+                          read from macros 2 and 3 in this read slot. On-time read:
+                          first half to the output register, second half to the
+                          stash.
+5     spine               first half carried east on the port's read bus and
+                          registered at the port, second half to the output register
 6, 7  media port          first and second beat at the pins
 ===== =================== ==========================================================
 
-A bank whose read slot comes early holds the line for one cycle, so that the
-first beat always leaves in cycle 6. Each bank has a hold register for the
-second half, which keeps its next read slot free. Each media port has its own
-288-bit read bus (256 data and 32 byte-enable bits) running east along the
-spine, and every bank drives it through an AND-OR merge under a one-hot
-grant.
+A pull that reaches its bank in a read slot is read at once, a cycle early,
+and one that reaches it in a write slot is read in the next cycle. Both
+drive their first half onto the read bus in cycle 5, so the first beat
+always leaves in cycle 6. Each bank has a 288-bit output register that
+drives the read buses, one 288-bit stash and a 32-bit mask register. The
+stash holds the second half of a line read on time, or the first half of
+one read early until the cycle before it is due. An early read takes only
+the first half and the mask, and macros 2 and 3 are read for the second half
+in the bank's next read slot, while the mask register keeps the upper 32
+mask bits. Each media port has its own 288-bit read bus (256 data and 32
+byte-enable bits) running east along the spine, and every bank drives it
+through an AND-OR merge under a one-hot grant.
 
 A port pulls at most once per two cycles, so at most two lines per cycle
 leave the four ports. One line per cycle therefore needs writes spread over
@@ -213,7 +251,10 @@ The limit of eight outstanding pulls per port (interface specification,
 section Media ports) sizes each port's pull intake at eight entries. The
 intake then cannot overflow, even when all four ports pull one bank, which
 serves one pull every two cycles while up to two arrive in each cycle.
-Without the limit that case overflowed the intake and lost a pull.
+Without the limit that case overflowed the intake and lost a pull. A pull
+counts as outstanding up to and including the cycle of its second beat, and
+only a pull that the port accepted starts the two-cycle spacing, so a pull
+that is ignored does not hold back the next one.
 
 Commands and acknowledges
 -------------------------
@@ -245,8 +286,11 @@ uncorrectable word refuses the replay that reads it.
 Only a write with ``replay`` set reads the cache, and its lookup has priority
 over an insert to the same macro. An insert that loses waits in a four-entry
 pending buffer and moves to the array in a later cycle in which its macro is
-free. Every lookup searches the pending buffer when it is launched, and the
-hit is carried with the lookup to the compare. A completion that moves from
+free. A pending entry holds the full 64-bit encoded word, check bits and any
+bit inverted through INJECT included, so that a word read from it is decoded
+and corrected like an array word. Every lookup searches the pending
+buffer when it is launched, and the hit and the youngest matching word are
+carried with the lookup to the compare. A completion that moves from
 the pending buffer to the array between launch and compare is thus found in
 one of the two, never in neither. Without that, a replay could miss both
 and write media a second time.
@@ -286,13 +330,26 @@ Control and registers
 
 The AXI4-Lite slave runs on ``ctl_clk`` and the registers and counters on
 ``clk``. The slave serves one access at a time, passes it to the core domain
-and carries the answer back. The two clocks are
-synchronous (see Clocks), so the crossing needs no synchronizer, only the
-hold rule given there.
+and carries the answer back. Its ready is registered. It rises in the
+control cycle after the idle slave sees a request, so that no AXI input
+reaches an AXI output within one control cycle. In the next control cycle
+the access is copied into core flops and executed, and the core holds its
+acknowledge for two core cycles. The answer is registered and rises at the
+second ``ctl_clk`` edge after the edge that accepted the access. The two
+clocks are synchronous (see Clocks), so the crossing needs no synchronizer,
+only the hold rule given there.
 
-A core reset that begins while the slave holds an accepted access cuts that
-access off. The slave sees the core reset, answers the access with SLVERR
-and raises no ready until the core reset ends. Without this, a core reset
+A core reset cuts off every access whose acknowledge the slave has not yet
+sampled. The reset clears the acknowledge, and the core gives none while it
+is in reset, so the slave answers such an access with SLVERR at its usual
+time. The slave sees the core reset through a core flop, one core cycle
+after the core domain does, and raises no new ready from then until the core
+reset ends. A reset net read in another domain would no longer be taken as a
+reset by synthesis, which would then leave every register that it resets
+without a clock gate. Because ready is registered and the reset is seen one
+cycle late, an access can still be accepted in the first few core cycles of
+the core reset, and it is answered with SLVERR. The exact cycles are given
+in the interface specification (section Resets). Without this, a core reset
 alone could leave an accepted access without a response and stall the
 fabric.
 
@@ -439,14 +496,19 @@ trip, so D entries cap reads at D/160 per cycle.
 D      reads per cycle at most
 ====== ======================
 32     0.2
+72     0.45
 160    1.0
 192    1.2
 224    1.4
 ====== ======================
 
-At D = 192, reads at one per cycle are limited by the request rate rather
-than the tracker. The buffer holds 2,048 lines, 1,024 in each write phase,
-against about 160 lines waiting for their acknowledges at one line per cycle.
+The depth is 72 (see Units), so reads are capped at 72/160 = 0.45 per cycle,
+and a stream with a larger share of reads is limited by the tracker rather
+than by the request rate. Writes, which free their entries within a few
+cycles, still run at one per cycle. The planned depth of 192 would have
+carried reads at one per cycle. The buffer holds 2,048 lines, 1,024 in each
+write phase, against about 160 lines waiting for their acknowledges at one
+line per cycle.
 
 Macro area and core size
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,13 +577,15 @@ A replayed completion is on ``cpl_valid`` in cycle 6, one cycle inside the
 7-cycle bound. Its path stays at the west end of the spine and runs up
 through the north-west gap.
 
-The tag match fans the 20-bit key out to 192 entries and reduces it to a hit
-vector and a free entry in one cycle. It is estimated at about 866 ps at SS
-in LVT, against about 808 ps available. The cone is about 3,840 two-input
-comparisons with their reduction, fan-out and allocation logic, some 6,000
-cells or about 8% of the block. It is mapped to SLVT, well within the cap of
-25% of cells. The RTL keeps the match to one register-to-register stage with
-the key registered near the entries.
+The tag match fans the 20-bit key out to every entry and reduces it to a hit
+vector and a free entry in one cycle. At the planned 192 entries it was
+estimated at about 866 ps at SS in LVT, against about 808 ps available, with
+about 3,840 two-input comparisons and their reduction, fan-out and
+allocation logic, some 6,000 cells or about 8% of the block. It is mapped to
+SLVT, well within the cap of 25% of cells. The RTL keeps the match to one
+register-to-register stage with the key registered near the entries. At the
+chosen 72 entries the cone has 1,440 comparisons, and the first full
+synthesis at that depth gave 8.9% SLVT cells (runs/tracker_depth.rst).
 
 Macro power
 ~~~~~~~~~~~
@@ -598,18 +662,18 @@ signal                     from, to                   width   meaning
 ``alloc_handle``           alloc, ingress             11      a free line whose bank can take a line launched in this cycle
 ``alloc_ok``               alloc, ingress             1       ``alloc_handle`` is valid
 ``alloc_take``             ingress, alloc             1       the line ``alloc_handle`` is reserved in this cycle; only with ``alloc_ok``
-``free_even``              alloc, ingress             11      free, unreserved lines in banks 0, 2, 4 and 6
-``free_odd``               alloc, ingress             11      free, unreserved lines in banks 1, 3, 5 and 7
-``wbus_valid``             ingress, banks             1       registered in the cycle of ``alloc_take``: a line is on the write bus in the next cycle
-``wbus_handle``            ingress, banks             11      its handle
-``wbus_data``              ingress, banks             512     the line
-``wbus_meta``              ingress, banks             128     {mask[63:0], addr[39:0], tag[15:0], ld_id[3:0], 4'b0001}
+``free_even``              alloc, ingress             11      free, unreserved lines in banks 0, 2, 4 and 6, never more than are free
+``free_odd``               alloc, ingress             11      free, unreserved lines in banks 1, 3, 5 and 7, never more than are free
+``wbus_valid``             ingress, xbar              1       registered in the cycle of ``alloc_take``: a line is on the write bus in the next cycle
+``wbus_handle``            ingress, xbar              11      its handle
+``wbus_data``              ingress, xbar              512     the line
+``wbus_meta``              ingress, xbar              128     {mask[63:0], addr[39:0], tag[15:0], ld_id[3:0], 4'b0001}
 ``release_valid``          request side, alloc        1       the line ``release_handle`` is no longer needed (dropped, replayed or refused write)
 ``release_handle``         request side, alloc        11      its handle
 ``cmd_push``               request side, ports        4       one-hot: ``cmd_word`` enters port p's command queue
 ``cmd_word``               request side, ports        96      the ``mpN_cmd`` word
-``cmd_pop``                ports, request side        4       port p's command left on its pins (``cmd_valid`` and ``cmd_ready``)
-``read_ack_valid``         ports, tracker             4       port p has a read acknowledge
+``cmd_pop``                ports, request side        4       registered: port p's command left on its pins (``cmd_valid`` and ``cmd_ready``) in the cycle before
+``read_ack_valid``         ports, tracker             4       registered: port p took a read acknowledge at its pins in the cycle before
 ``read_ack_entry``         ports, tracker             4 x 8   its tracker entry
 ========================== ========================== ======= ====================================================================
 
@@ -618,11 +682,20 @@ header leaves the ingress queue, and keeps its own count of slots in use:
 one up at that reservation, one down for each ``cmd_pop``, and one down if
 the header issues no command. Port p's queue holds ``CMDQ_DEPTH`` commands.
 
-``wbus_*`` come straight from registers in ``mrx_ingress``. The buffer side
-writes the line into bank ``wbus_handle[10:8]`` at a fixed number of cycles
-after ``alloc_take``, and ``mrx_wbuf_alloc`` offers only lines of banks
-whose write slot falls on that cycle. A write command is pushed no earlier
-than three cycles after its ``alloc_take``, and the line is then written.
+``wbus_*`` come straight from registers in ``mrx_ingress``. ``mrx_xbar``
+registers them once more, midway along the spine, and the line is written
+into bank ``wbus_handle[10:8]`` two cycles after ``alloc_take``, so a line
+taken in cycle T is written in cycle T+2. ``mrx_wbuf_alloc`` offers only
+lines of banks whose write slot falls on that cycle. A write command is
+pushed no earlier than three cycles after its ``alloc_take``, and the line
+is then written. The tracker pushes it in the header's cycle 5 from its
+cycle-5 registers, at least four cycles after ``alloc_take``.
+
+``free_even`` and ``free_odd`` lower at once for a line taken and count a
+released line again only after a sweep of the free map, 4 to 18 cycles after
+its write acknowledge at the pins (see Credits). A write acknowledge reaches
+the free map two cycles after the pins, and ``cmd_pop`` and
+``read_ack_valid`` arrive one cycle after them.
 
 Replay protocol
 ---------------
@@ -671,25 +744,29 @@ Every header takes a tracker entry in cycle 2, but only some entries are
 match targets. An entry is a target when its header may execute: a write
 with ``replay`` clear that matched nothing, or a replay whose sequence number
 was not received. The entry of a replay whose number was received is not a
-target, because such a replay never executes (step 7 needs an index that
-was cleared after its number was recorded, which the core reset rules out by
-clearing both). The entry of a header that step 7 makes a new write becomes a
-target in cycle 4. A target entry is freed at the end of the cycle in which
-its completion is written into the array or enters the pending buffer
-(cycle 5), and every other entry is freed at the end of cycle 4.
+target when it is allocated, because such a replay can execute only by step
+7, which is decided in cycle 4. The entry of a header that step 7 makes a
+new write is a target in cycle 5 only, the last cycle of the entry, so it is
+matched by a header three cycles behind. Copies one or two cycles behind are
+covered by the rule found after model checking, below. A target entry is
+freed at the end of the cycle in which its completion is written into the
+array or enters the pending buffer (cycle 5), and every other entry is freed
+at the end of cycle 4.
 
 A replay write issues its cache lookup in cycle 2, whether or not it matches
 a tracker entry, because the match and the macro enable are in the same
 cycle. In the same cycle the pending buffer is searched for the youngest
-entry of the header's index, and the result (a hit bit and the 57-bit word)
-is carried to cycle 4. Cycle 4 compares the carried pending word if there is
-one, and otherwise the array word read in cycle 3. The pending buffer is not
-searched again in cycle 4. An insert of the same key between cycles 2 and 4
-cannot happen, because its write would still be a match target in the
-replay's cycle 2 and the replay would be dropped. An insert of another key of
-the same index in that window is not seen, so the replay is answered from the
-older word. That is allowed, because the completion was still cached when the
-lookup was issued.
+entry of the header's index, and the result (a hit bit and the 64-bit
+encoded word) is carried to cycle 4. Cycle 4 decodes, corrects and compares
+the carried pending word if there is one, and otherwise the array word read
+in cycle 3, in the same way. The pending buffer is not searched again in
+cycle 4. An insert of the same key between cycles 2 and 4 can come only from
+a write that step 7 made new one or two cycles ahead, which the rule below
+covers. Any other write of the key would still be a match target in the
+replay's cycle 2, and the replay would be dropped. An insert of another key
+of the same index in that window is not seen, so the replay is answered from
+the older word. That is allowed, because the completion was still cached
+when the lookup was issued.
 
 Each cache macro does one operation per cycle, in this order of priority: a
 lookup, then the oldest pending entry of that macro (drained into the array),
@@ -720,6 +797,39 @@ write, counted in UNSEEN, and the media can see that write a second time.
 This is the only case in which one write is executed twice. The block keeps
 no state across the reset that could tell whether the first copy reached the
 media, and the controllers' outstanding commands are reset with it.
+
+Rule found after model checking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule in this section was found while the tracker was written, after the
+models had been run, and the models do not check it. Step 7 is reached when
+the first copy of a write was received but left no completion in the cache,
+and no other key has filled the index since, for example when the first copy
+failed the poison check and its retry arrives clean. The models never reach
+step 7. In them every first copy executes and inserts its completion before
+its Cmp, and the core reset clears the sequence number table and the cache
+together.
+
+A header that step 7 makes a new write becomes a match target only in cycle
+5. A copy of it one or two cycles behind matches nothing in its own cycle 2,
+and its lookup, issued in that cycle, reads the index before the first
+copy's insert in cycle 5. Both copies would find the index invalid, and the
+write would reach the media twice. Cycle 4 therefore also compares the key
+of a replay that looked up the cache with the keys of the headers one and
+two cycles ahead of it that step 7 made new writes. On a match the replay is
+dropped as at step 3, with no completion, its line released and DUP_DROP
+counted. A copy three cycles behind matches the target entry in its own
+cycle 2, and a later copy looks up after the insert, finds the completion
+and is replayed.
+
+A write with ``replay`` clear and the same key one or two cycles behind such
+a write is not caught by this rule and executes as a new write. Two target
+entries then hold one key, which the models' ownership property would
+reject.
+
+The testbench covers the rule with two copies of the retry of a poisoned
+write, one to three cycles apart, in ``test=replay_refused``. The second
+copy must be dropped or replayed and never executed.
 
 Properties checked
 ~~~~~~~~~~~~~~~~~~
