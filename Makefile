@@ -18,7 +18,7 @@ comma := ,
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth eqcheck model sim floorplan place targets early early-synth early-place signoff ci
+.PHONY: FORCE synth eqcheck model sim floorplan place power-sources targets early early-synth early-place signoff ci
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
 # input and is rewritten only when that list changes, so a stage that depends on a stamp runs only then. A stamp
@@ -42,6 +42,11 @@ model:
 	$(MAKE) -C model model
 
 floorplan: flow-floorplan
+
+# the power grid writes its bump feed points, which sign-off reads from a committed copy
+power-sources: $(FLOW_BUILD)/3_pdn.odb
+	@cmp -s $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml \
+	  || { cp $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml; echo "signoff/power_sources.toml changed"; }
 
 place: flow-place
 

@@ -1,4 +1,5 @@
-include = "signoff/mrx_rx.limits.toml"
+# the bump feed points for power.sources are those the power grid script wrote, kept in step by [[rebuilt]]
+include = ["signoff/mrx_rx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -65,6 +66,10 @@ scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and enter their domains through mrx_sync"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"
 
 # the workload's sustained window, as the bench prints it
 [power]
