@@ -13,6 +13,8 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            as black boxes
 `synth_first`_             synthesis             -674       -2,175     --     --       --    15,736       82a0f68
 `tracker_depth`_           synthesis, depth 72   -661       -2,004     --     --       --    14,078       bc2129b
+`logic_placed`_            placement, structure  --         --         --     --       --    --           de242ec
+                           and crossings
 `outline`_                 placement, fixed      +3.8       0.000      --     --       --    18,280       
                            outline
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
@@ -20,4 +22,5 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _synth_partial: synth_partial.rst
 .. _synth_first: synth_first.rst
 .. _tracker_depth: tracker_depth.rst
+.. _logic_placed: logic_placed.rst
 .. _outline: outline.rst
