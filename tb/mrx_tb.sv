@@ -1835,7 +1835,9 @@ module mrx_tb;
 
     // Replay writes of different keys on one cache macro, in several
     // patterns with new writes whose inserts go to the same macro, then a
-    // replay of every new write to show that its insert was kept.
+    // replay of every new write to show that its insert was kept. The new
+    // writes keep their lines meanwhile, so that the replays take and
+    // release lines all over the buffer.
     begin
       mrx_request cached[$];
       int written = 24;
@@ -1845,6 +1847,7 @@ module mrx_tb;
         send(request);
       end
       wait_quiet();
+      hold_write_acks = 1;
       for (int pattern = 0; pattern < 4; pattern++)
         for (int number = 0; number < 96; number++) begin
           bit write;
@@ -1861,6 +1864,8 @@ module mrx_tb;
           end else
             send(make_retry(cached[random_range(0, written - 1)]), 1);
         end
+      wait_quiet();
+      hold_write_acks = 0;
       wait_quiet();
       for (int number = written; number < cached.size(); number++)
         send(make_retry(cached[number]), 1);
