@@ -12,9 +12,11 @@ set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set macro_lefs [lmap name $macro_masters { string cat $platform/lef/$name.lef }]
 set slow_libs {}
+set fast_libs {}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    lappend fast_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
   }
 }
 set macro_libs [lmap name $macro_masters { string cat $platform/lib/NLDM/$name.lib }]
@@ -51,6 +53,22 @@ set scan_enable_port scan_en
 # placement
 set place_density 0.60
 
+# clock tree
+# The tree is LVT like the flops. Skew is bounded so that the tree spends none on timing
+# beyond it, and the slew aim at SS keeps the typical corner under 60 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+set hold_margin 5
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance_step 15
+
+# routing
+# Decaps are left out of the fill after routing, where they can break spacing to wires.
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $platform/rcx_patterns.rules
+
 # tool hooks
 # A stage calls hook NAME at fixed points, and a file named by FLOW_HOOKS may define
 # hook_NAME with the steps that only one tool has.
@@ -63,18 +81,61 @@ if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
 
-proc read_libraries {} {
+# The macros have a typical view only, which both corners take.
+proc read_libraries {{corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
   }
 }
 
-proc read_stage {stage} {
-  read_libraries
+proc read_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db $::build_dir/$stage.odb
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
   set_thread_count $::threads
+}
+
+# constraints behind the tree
+# The port budgets count from the mean clock arrival, which exists only once the tree is built
+# and the parasitics are estimated. scan_en is set free in the layout's own sessions, so that
+# the chains' scan inputs get hold repair at both corners; its paths to the scan enables are
+# timed in shift mode, not here.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_false_path -setup -from [get_ports $::scan_enable_port]
+}
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts "$stage setup $corner"
+    report_checks -path_delay max -corner $corner -format slack_only
+    puts "$stage hold $corner"
+    report_checks -path_delay min -corner $corner -format slack_only
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach clock {clk ctl_clk} {
+    foreach corner {slow fast} {
+      puts [format "%s insertion delay %s %s %.1f ps" $stage $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+  }
+  report_clock_skew -setup
+  report_clock_skew -hold
 }
 
 proc save_stage {stage} {

@@ -15,8 +15,10 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `tracker_depth`_           synthesis, depth 72   -661       -2,004     --     --       --    14,078       bc2129b
 `logic_placed`_            placement, structure  --         --         --     --       --    --           de242ec
                            and crossings
-`outline`_                 placement, fixed      +3.8       0.000      --     --       --    18,280       
+`outline`_                 placement, fixed      +3.8       0.000      --     --       --    18,280       1bb4b55
                            outline
+`clock_tree`_              clock tree, repaired  -20.7      -1.86      +2.1   --       --    20,448       
+                           at SS and FF
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -24,3 +26,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _tracker_depth: tracker_depth.rst
 .. _logic_placed: logic_placed.rst
 .. _outline: outline.rst
+.. _clock_tree: clock_tree.rst
