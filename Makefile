@@ -69,21 +69,42 @@ signoff: $(SYNTH_NETLIST) $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
 	$(MAKE) targets TARGETS_NETLIST=$(PLACED_NETLIST)
 
-# Every step runs, and the target fails if any of them failed.
-CI_STEPS := ci-bench place early-place flow-check flow-check-bad ci-eqcheck
+# Every step runs, those that can side by side, and the target fails if any of them failed. A step that passes
+# leaves a marker in build/ci.
+CI := $(BUILD)/ci
+CI_STEPS := bench place early floorplan-check floorplan-check-bad eqcheck
 
 ci:
-	@failed=0; passed=0; \
+	@rm -rf $(CI) && mkdir -p $(CI)
+	-@$(MAKE) --no-print-directory -k -j 4 -O $(foreach step,$(CI_STEPS),$(CI)/$(step).passed)
+	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if [ -e $(CI)/$$step.passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench:
+$(CI)/bench.passed:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	@touch $@
 
-ci-eqcheck: $(PLACED_NETLIST)
+$(CI)/place.passed:
+	$(MAKE) --no-print-directory flow-place
+	@touch $@
+
+$(CI)/early.passed: $(CI)/place.passed
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_place
+	@touch $@
+
+$(CI)/floorplan-check.passed: $(CI)/place.passed
+	$(MAKE) --no-print-directory flow-check
+	@touch $@
+
+$(CI)/floorplan-check-bad.passed: $(CI)/place.passed
+	$(MAKE) --no-print-directory flow-check-bad
+	@touch $@
+
+$(CI)/eqcheck.passed: $(CI)/place.passed
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=place
+	@touch $@
