@@ -65,8 +65,12 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step 15
 
 # routing
-# Decaps are left out of the fill after routing, where they can break spacing to wires.
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decaps are left out of the fill after routing, where they can break spacing to wires. Each
+# threshold voltage needs its own fillers beside its cells.
+set fill_masters {}
+foreach vt {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set extraction_rules $platform/rcx_patterns.rules
 
 # tool hooks
