@@ -11,3 +11,9 @@ proc hook_place_end {} {
   report_failing_paths -format tsv -max_count 2000 -file $::build_dir/4_place.failing.tsv
   check_routability -report_file $::build_dir/4_place.congestion.rpt
 }
+
+# markers that the router leaves are mended on the routed design
+proc hook_detailed_route_end {} {
+  finish_route
+  check_wiring
+}

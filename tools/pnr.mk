@@ -35,13 +35,59 @@ $(FLOW_BUILD)/3_pdn.odb: flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/2_scan_swap
 $(FLOW_BUILD)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/3_pdn.odb
 	$(call run_stage,4_place,flow/place.tcl)
 
+$(FLOW_BUILD)/5_cts.odb: flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/4_place.odb
+	$(call run_stage,5_cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/6_route.odb: flow/route.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/5_cts.odb
+	$(call run_stage,6_route,flow/route.tcl)
+
+$(FLOW_BUILD)/7_eco.odb: flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/6_route.odb
+	$(call run_stage,7_eco,flow/eco.tcl)
+
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
-.PHONY: flow-floorplan flow-scan-swap flow-pdn flow-place flow-image flow-check flow-check-bad flow-clean
+# GDS merge in KLayout, from the last stage's DEF and the kit's cell layouts
+$(FLOW_BUILD)/mrx_rx.gds: $(FLOW_BUILD)/7_eco.def flow/merge_gds.py
+	klayout -zz -rd flow_home=$(FLOW_HOME) -rd design=mrx_rx -rd def_file=$< -rd out_file=$@ \
+	  -r flow/merge_gds.py > $(FLOW_BUILD)/merge_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/merge_gds.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/merge_gds.log
+
+.PHONY: flow-floorplan flow-scan-swap flow-pdn flow-place flow-cts flow-route flow-eco flow-gds flow-image flow-check flow-check-bad flow-clean handoff
 flow-floorplan: $(FLOW_BUILD)/1_floorplan.odb
 flow-scan-swap: $(FLOW_BUILD)/2_scan_swap.odb
 flow-pdn: $(FLOW_BUILD)/3_pdn.odb
 flow-place: $(FLOW_BUILD)/4_place.odb
+flow-cts: $(FLOW_BUILD)/5_cts.odb
+flow-route: $(FLOW_BUILD)/6_route.odb
+flow-eco: $(FLOW_BUILD)/7_eco.odb
+flow-gds: $(FLOW_BUILD)/mrx_rx.gds
+
+# hand-off views
+# Each corner's Liberty is written in a session of its own, from constraints without the
+# port drivers, which would otherwise be counted into every arc.
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/mrx_rx.gds $(HANDOFF)/mrx_rx.lef $(HANDOFF)/mrx_rx.v $(HANDOFF)/mrx_rx.spef \
+                 $(HANDOFF)/mrx_rx_slow.lib $(HANDOFF)/mrx_rx_fast.lib $(HANDOFF)/mrx_rx_func.sdc $(HANDOFF)/mrx_rx_shift.sdc
+
+$(HANDOFF)/mrx_rx.gds: $(FLOW_BUILD)/mrx_rx.gds
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/mrx_rx_%.sdc: constraints/mrx_rx_%.sdc
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/views.sdc: $(SDC)
+	@mkdir -p $(@D) && grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/mrx_rx.lef $(HANDOFF)/mrx_rx.v $(HANDOFF)/mrx_rx.spef &: $(FLOW_BUILD)/7_eco.odb flow/handoff.tcl $(HANDOFF)/views.sdc
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEWS=layout SDC=$(HANDOFF)/views.sdc FLOW_HOOKS=$(FLOW_HOOKS) \
+	  $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/layout.log 2>&1 || { tail -20 $(HANDOFF)/layout.log; exit 1; }
+
+$(HANDOFF)/mrx_rx_%.lib: $(FLOW_BUILD)/7_eco.odb flow/handoff.tcl $(HANDOFF)/views.sdc
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEWS=$* SDC=$(HANDOFF)/views.sdc FLOW_HOOKS=$(FLOW_HOOKS) \
+	  $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -20 $(HANDOFF)/$*.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
 
 # picture and floorplan check, in the open tools
 # Cells show only at a fine scale, so the image is drawn large and then reduced.
@@ -61,4 +107,4 @@ flow-check-bad: $(FLOW_BUILD)/4_place.def scripts/check_floorplan.tcl tests/case
 	@echo "floorplan check caught the broken design"
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.gds $(HANDOFF)
