@@ -19,6 +19,7 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            outline
 `clock_tree`_              clock tree, repaired  -20.7      -1.86      +2.1   --       --    20,448       
                            at SS and FF
+`ci_first`_                CI, placement         +3.8       0.000      -10.6  --       --    19,478       4eb6133
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -27,3 +28,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _logic_placed: logic_placed.rst
 .. _outline: outline.rst
 .. _clock_tree: clock_tree.rst
+.. _ci_first: ci_first.rst
