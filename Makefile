@@ -18,7 +18,8 @@ comma := ,
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth eqcheck model sim floorplan place power-sources targets early early-synth early-place signoff ci
+.PHONY: FORCE synth eqcheck model sim floorplan place power-sources targets early early-synth early-place signoff \
+        signoff-run signoff-targets ci
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
 # input and is rewritten only when that list changes, so a stage that depends on a stamp runs only then. A stamp
@@ -29,6 +30,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+include $(wildcard scripts/ownchecks.mk)
 include $(sort $(wildcard tools/*.mk))
 
 synth: $(SYNTH_NETLIST)
@@ -65,9 +67,26 @@ early-synth: $(SYNTH_NETLIST)
 early-place: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_place
 
-signoff: $(SYNTH_NETLIST) $(PLACED_DEF)
+# The whole sign-off rebuilds the layout to GDS, runs the command and then the project's own checks, and fails if
+# any of them failed.
+FINAL_NETLIST := $(FLOW_BUILD)/7_eco.v
+SIGNOFF_STEPS := signoff-run signoff-targets $(if $(wildcard scripts/ownchecks.mk),own-checks)
+
+signoff:
+	$(MAKE) --no-print-directory flow-gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
-	$(MAKE) targets TARGETS_NETLIST=$(PLACED_NETLIST)
+
+signoff-targets: $(FINAL_NETLIST)
+	python3 scripts/netlist_figures.py $(FINAL_NETLIST) --check
 
 # Every step runs, those that can side by side, and the target fails if any of them failed. A step that passes
 # leaves a marker in build/ci.
