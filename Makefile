@@ -19,7 +19,7 @@ comma := ,
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth eqcheck model sim floorplan place power-sources targets early early-synth early-place signoff \
-        signoff-run signoff-targets ci
+        signoff-run signoff-targets eqcheck-final ci
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
 # input and is rewritten only when that list changes, so a stage that depends on a stamp runs only then. A stamp
@@ -81,6 +81,10 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# equivalence of the routed netlist to the RTL
+eqcheck-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_NETLIST) EQ_NAME=final
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
