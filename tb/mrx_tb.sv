@@ -1067,6 +1067,30 @@ module mrx_tb;
     return 0;
   endfunction
 
+  // Lets the withheld write acknowledges go, on all four ports in one cycle
+  // where it can, with lines of one row of 16 together.
+  task automatic release_writes_by_row();
+    forever begin
+      int row = -1;
+      for (int port = 0; port < 4 && row < 0; port++)
+        for (int slot = 0; slot < acks[port].size(); slot++)
+          if (!acks[port][slot].read && !acks[port][slot].forced) begin
+            row = acks[port][slot].id[10:4];
+            break;
+          end
+      if (row < 0)
+        break;
+      for (int port = 0; port < 4; port++)
+        for (int slot = 0; slot < acks[port].size(); slot++)
+          if (!acks[port][slot].read && !acks[port][slot].forced && acks[port][slot].id[10:4] == row) begin
+            acks[port][slot].forced = 1;
+            acks[port][slot].due = cycle;
+            break;
+          end
+      cycles(1);
+    end
+  endtask
+
   task automatic release_pulls();
     for (int port = 0; port < 4; port++)
       hold_pulls[port] = 0;
@@ -1523,13 +1547,16 @@ module mrx_tb;
     // Streams of writes, each followed 1 to 3 headers later by its retry or
     // a reused tag, while a growing number of reads holds tracker entries,
     // so that the writes meet their duplicates in entries all over the
-    // tracker.
+    // tracker. Writes with the keys of the reads held are new writes.
     hold_read_acks = 1;
     for (int backlog = 0; backlog < mrx_pkg::TRACKER_DEPTH - 8; backlog += 8) begin
       mrx_request later[$];
+      mrx_request reads[$];
       int due[$];
-      for (int number = 0; number < 8; number++)
-        send(make_read(4'h7, fresh_tag(), port_addr(number % 4)));
+      for (int number = 0; number < 8; number++) begin
+        reads.push_back(make_read(4'h7, fresh_tag(), port_addr(number % 4)));
+        send(reads[number]);
+      end
       for (int number = 0; number < 24; number++) begin
         mrx_request request = make_write(4'(number % 8), fresh_tag(), port_addr(random_range(0, 3)));
         send(request, 1);
@@ -1545,7 +1572,13 @@ module mrx_tb;
       end
       foreach (later[slot])
         send(later[slot], 1);
+      foreach (reads[slot])
+        later.push_back(make_write(4'h7, reads[slot].tag, port_addr(slot % 4)));
+      for (int slot = 0; slot < 8; slot++)
+        send(later[later.size() - 8 + slot], 1);
       wait_quiet();
+      for (int slot = later.size() - 8; slot < later.size(); slot++)
+        expect_outcome(later[slot], OUTCOME_NEW_WRITE);
     end
     hold_read_acks = 0;
     wait_quiet();
@@ -1873,10 +1906,11 @@ module mrx_tb;
     end
 
     // Write acknowledges withheld while writes of one slot phase fill it.
-    // Credits must stop only once every line of that phase is taken. Each
-    // phase is filled twice, so that the second fill finds every line
-    // released once, and the fills follow the replays above, whose lines
-    // were released without an acknowledge.
+    // Credits must stop only once every line of that phase is taken. The
+    // acknowledges then go up to four in one cycle. Each phase is filled
+    // twice, so that the second fill finds every line released once, and
+    // the fills follow the replays above, whose lines were released without
+    // an acknowledge.
     for (int round = 0; round < 4; round++) begin
       int count[2] = '{0, 0};
       int full;
@@ -1895,6 +1929,7 @@ module mrx_tb;
       $display("lines held with write acknowledges withheld: %0d in even banks, %0d in odd banks", count[0], count[1]);
       if (count[full] != 1024 || count[1 - full] != 0)
         fail($sformatf("credits stopped with %0d and %0d lines held in the two phases, not 1,024 in one", count[0], count[1]));
+      release_writes_by_row();
       hold_write_acks = 0;
       wait_quiet();
     end
