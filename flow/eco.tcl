@@ -12,22 +12,12 @@ hook eco_start
 # repair round on the routed database
 # Fill comes out first so that new and resized cells find room, and the nets that the
 # repair touches are routed again from their new guides. Extraction drops the router's
-# patches from the session's copy, so a database that meets setup and hold at both corners
-# is passed on from its files, and a repaired one gets its patches back from the router's
-# closing check.
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-puts [format "7_eco before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  foreach kind {odb def} {
-    file copy -force $build_dir/6_route.$kind $build_dir/7_eco.$kind
-  }
-  write_verilog $build_dir/7_eco.v
-  exit
-}
-
+# patches from the session's copy, and the router's closing check puts them back.
+# Sign-off wants a buffer at every port, which placement did not yet give, so the ports
+# are buffered here too.
 remove_fillers
 global_route -start_incremental
+buffer_ports
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
