@@ -93,4 +93,11 @@ $(BUILD)/flow/%.v: $(BUILD)/flow/%.odb tools/write_netlist.tcl
 eqcheck: $(BUILD)/eq/$(EQ_NAME)/passed
 	@echo "equivalence of $(EQ_NETLIST) to the RTL proved"
 
-.PHONY: synth-units eqcheck
+# the tools that no package brings
+tools-present:
+	@for tool in signoff gatesyn laypnr eqcheck openroad; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME has no asap7 platform"; exit 1; }
+
+.PHONY: synth-units eqcheck tools-present
