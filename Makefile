@@ -19,7 +19,7 @@ comma := ,
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth eqcheck model sim floorplan place power-sources targets early early-synth early-place signoff \
-        signoff-run signoff-targets eqcheck-final ci
+        signoff-run signoff-targets equivalence-final ci
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
 # input and is rewritten only when that list changes, so a stage that depends on a stamp runs only then. A stamp
@@ -83,7 +83,7 @@ signoff:
 	test $$failed -eq 0
 
 # equivalence of the routed netlist to the RTL
-eqcheck-final: $(FINAL_NETLIST)
+equivalence-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_NETLIST) EQ_NAME=final
 
 signoff-run:
@@ -95,7 +95,7 @@ signoff-targets: $(FINAL_NETLIST)
 # Every step runs, those that can side by side, and the target fails if any of them failed. A step that passes
 # leaves a marker in build/ci.
 CI := $(BUILD)/ci
-CI_STEPS := bench place early floorplan-check floorplan-check-bad eqcheck
+CI_STEPS := bench place early floorplan-check floorplan-check-bad equivalence
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
@@ -128,6 +128,6 @@ $(CI)/floorplan-check-bad.passed: $(CI)/place.passed
 	$(MAKE) --no-print-directory flow-check-bad
 	@touch $@
 
-$(CI)/eqcheck.passed: $(CI)/place.passed
+$(CI)/equivalence.passed: $(CI)/place.passed
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=place
 	@touch $@

@@ -61,7 +61,7 @@ each entry costs about 77 cells over the whole range. The sweep that set the dep
 Checks
 ------
 
-``make eqcheck`` proved the netlist equal to the RTL in 1 min 42 s. The first attempt ran 27 minutes to no answer,
+The equivalence checker proved the netlist equal to the RTL in 1 min 42 s. The first attempt ran 27 minutes to no answer,
 because the job lacked two keys: the hints ask for the inferred clock gates to be read as enables, and the
 reference holds an x where ``mrx_cpl_queue`` and ``mrx_media_port`` read past the end of arrays of 15 and 7
 entries. The rule now adds both.
