@@ -20,6 +20,7 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `clock_tree`_              clock tree, repaired  -20.7      -1.86      +2.1   --       --    20,448       
                            at SS and FF
 `ci_first`_                CI, placement         +3.8       0.000      -10.6  --       --    19,478       4eb6133
+`route_equivalence`_       routed netlist proved --         --         --     --       19    --           aa7336b
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -29,3 +30,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _outline: outline.rst
 .. _clock_tree: clock_tree.rst
 .. _ci_first: ci_first.rst
+.. _route_equivalence: route_equivalence.rst
