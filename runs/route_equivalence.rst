@@ -22,4 +22,5 @@ flops behind clock gates    98.88%
 SLVT share                  7.40%
 =========================== ==========
 
-Against synthesis, the layout added about 29,000 buffers and 12,000 inverters, and SLVT rose from 6.46% to 7.40%, within the 25% cap.
+Against synthesis, the layout added about 29,000 buffers and 12,000 inverters, and SLVT rose from 6.46% to
+7.40%, within the 25% cap.
