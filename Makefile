@@ -93,8 +93,10 @@ signoff-targets: $(FINAL_NETLIST)
 	python3 scripts/netlist_figures.py $(FINAL_NETLIST) --check
 
 # Every step runs, those that can side by side, and the target fails if any of them failed. A step that passes
-# leaves a marker in build/ci.
+# leaves a marker in build/ci. CI_LAYOUT is the last stage that CI builds, and its netlist is proved against the
+# RTL.
 CI := $(BUILD)/ci
+CI_LAYOUT := $(FLOW_BUILD)/4_place
 CI_STEPS := bench place early floorplan-check floorplan-check-bad equivalence
 
 ci:
@@ -113,7 +115,7 @@ $(CI)/bench.passed:
 	@touch $@
 
 $(CI)/place.passed:
-	$(MAKE) --no-print-directory flow-place
+	$(MAKE) --no-print-directory $(CI_LAYOUT).odb
 	@touch $@
 
 $(CI)/early.passed: $(CI)/place.passed
@@ -129,5 +131,5 @@ $(CI)/floorplan-check-bad.passed: $(CI)/place.passed
 	@touch $@
 
 $(CI)/equivalence.passed: $(CI)/place.passed
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=place
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_LAYOUT).v EQ_NAME=ci
 	@touch $@
