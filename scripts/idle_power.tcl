@@ -46,7 +46,7 @@ proc window_power {name saif} {
     source $::env(BREAK)
   }
   set report [file rootname $saif].power.json
-  report_power -format json > $report
+  report_power -format json -digits 6 > $report
   set handle [open $report]
   set power [json::json2dict [read $handle]]
   close $handle
