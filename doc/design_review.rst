@@ -235,3 +235,17 @@ no record in runs/ yet, and the four-state reset check is not yet written.
        1 to 3 cycles apart
      - passed; with the cycle-4 check taken out, the copies 1 and 2 cycles
        apart each gave a second media write and the run failed
+   * - T2
+     - The AXI slave read the core reset one core cycle after the core
+       registers did, and its readies are registered, so an access could
+       still be accepted in the first three core cycles of a core reset,
+       while the registers behind it were already in reset.
+     - medium
+     - The core reset passes three more flops after its synchroniser, and
+       the slave takes the synchroniser's output, so it raises its last
+       ready one cycle before the core registers enter reset.
+     - ``test=reset_core``, core reset at each stage of a read and of a
+       write, with no ready allowed from the cycle the core registers see
+       the reset
+     - passed in Verilator and the simulator at the commit that moved the
+       reset

@@ -309,24 +309,25 @@ two keys with one cache index                            the later completion ov
 two ports pulling one bank in one cycle                  lower port number first, the other two cycles later
 a pull or acknowledge of a free handle                   pull: unspecified beats; acknowledge: ignored
 AXI read and write waiting together                      write first
-AXI access during a core reset                           accepted only up to the third core cycle of the reset, and then
-                                                         answered with SLVERR. After that not accepted (no ready). An
-                                                         access accepted just before the reset may also be answered
-                                                         with SLVERR (section Resets)
+AXI access during a core reset                           not accepted (no ready); an access accepted before the reset
+                                                         and cut off by it is answered with SLVERR (section Resets)
 AXI access during a control reset                        not accepted; an access in progress is abandoned
 ======================================================== ===============================================================
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each
-is synchronised in its own domain, so the domain enters and leaves reset two
-cycles of its clock after the pin changes. Every register resets
-synchronously, so the clocks must run while a reset is asserted, and each
-reset must be held for at least two cycles of its own clock.
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Take
+edge 0 as the first rising edge of a domain's clock that samples its reset
+pin changed. The control domain enters or leaves reset at ``ctl_clk`` edge
+2, through a two-stage synchroniser. The core domain enters or leaves reset
+at ``clk`` edge 5, because three more stages follow its synchroniser, so
+that the AXI slave sees a core reset coming before the registers behind it
+are reset. Every register resets synchronously, so the clocks must run while
+a reset is asserted, and each reset must be held for at least two cycles of
+its own clock.
 
-While the core domain is in reset, no port accepts a transfer, except the
-AXI slave in the first three core cycles of the reset as given below.
+While the core domain is in reset, no port accepts a transfer.
 ``rx_credit`` is 0, ``cmd_valid``, ``beat_valid`` and ``cpl_valid`` are 0,
 and pulls and acknowledges are ignored.
 
@@ -337,17 +338,14 @@ pulls and acknowledges must be reset with it. A replay of a write from
 before the core reset therefore executes as a new write (counted in UNSEEN),
 which is the only case in which the media can see one write twice.
 
-The AXI slave sees the core reset one ``clk`` cycle after the core domain
-does, and its readies are registered. Take ``clk`` edge 0 as the first
-rising edge of ``clk`` that samples ``rst_n`` low, so that the core domain
-is in reset from edge 2. The slave can still accept an access at a
-``ctl_clk`` edge up to ``clk`` edge 4, which is at edges 0, 2 and 4 or at
-edges 1 and 3 by the phase of ``ctl_clk``, and raises no ready after edge 4
-until the core reset has ended. Every access accepted at a ``ctl_clk`` edge
-from ``clk`` edge -1 to edge 4 is answered with SLVERR (``bresp`` or
-``rresp`` 2'b10, ``rdata`` 0) at the usual time. An access accepted at
-``clk`` edge -2 or earlier is executed and answered as usual, and the core
-reset then returns the registers to their reset values.
+The AXI slave takes the core reset from the synchroniser's output, three
+``clk`` cycles ahead of the core registers, and its readies are registered.
+It accepts no access after ``clk`` edge 4, and raises no ready from edge 5
+until the core reset has ended. An
+access accepted before the core reset that the reset cuts off is answered
+with SLVERR (``bresp`` or ``rresp`` 2'b10, ``rdata`` 0) at the usual time.
+An access that completes before edge 5 is executed and answered as usual,
+and the core reset then returns the registers to their reset values.
 
 While the control domain alone is in reset, the AXI slave raises no ready
 and no response, an access in progress is abandoned, and nothing else

@@ -342,14 +342,14 @@ only the hold rule given there.
 A core reset cuts off every access whose acknowledge the slave has not yet
 sampled. The reset clears the acknowledge, and the core gives none while it
 is in reset, so the slave answers such an access with SLVERR at its usual
-time. The slave sees the core reset through a core flop, one core cycle
-after the core domain does, and raises no new ready from then until the core
-reset ends. A reset net read in another domain would no longer be taken as a
-reset by synthesis, which would then leave every register that it resets
-without a clock gate. Because ready is registered and the reset is seen one
-cycle late, an access can still be accepted in the first few core cycles of
-the core reset, and it is answered with SLVERR. The exact cycles are given
-in the interface specification (section Resets). Without this, a core reset
+time. The slave sees the core reset through a core flop fed by the
+synchroniser's output, and the core registers see the reset three cycles
+after the synchroniser, so the slave stops raising ready before the
+registers behind it are reset and raises none until the core reset ends. A
+reset net read in another domain would no longer be taken as a reset by
+synthesis, which would then leave every register that it resets without a
+clock gate, which is why the slave reads a flop and not the reset net. The
+exact cycles are given in the interface specification (section Resets). Without this, a core reset
 alone could leave an accepted access without a response and stall the
 fabric.
 
@@ -357,7 +357,9 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each
-is synchronised in its own domain by ``mrx_sync``. Every flip-flop resets
+is synchronised in its own domain by ``mrx_sync``, and the core reset then
+passes three more flops, so that the AXI slave sees it before the core
+registers do. Every flip-flop resets
 synchronously, because no ASAP7 scan flop has an asynchronous reset. What a
 reset of each domain alone does, and what each port does in the first cycle
 after each reset ends, is specified in the interface specification (section

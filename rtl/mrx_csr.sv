@@ -3,6 +3,7 @@ module mrx_csr
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                rst_early,
   input  logic                                ctl_clk,
   input  logic                                ctl_rst,
 
@@ -83,9 +84,11 @@ module mrx_csr
   // The control domain sees the core reset through a core flop, not the
   // reset net itself. A reset net that another clock domain reads is no
   // longer taken as a reset by synthesis, which then leaves every register
-  // that it resets without a clock gate.
+  // that it resets without a clock gate. The flop takes the synchroniser's
+  // output, three cycles ahead of the core reset, so that no access is
+  // accepted once the registers are in reset.
   always_ff @(posedge clk) begin
-    core_resetting <= rst;
+    core_resetting <= rst_early;
   end
 
   // AXI4-Lite slave on the control clock

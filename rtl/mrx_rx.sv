@@ -88,6 +88,8 @@ module mrx_rx
 );
 
   logic                                  rst;
+  logic                                  rst_early;
+  logic [2:0]                            rst_delay;
   logic                                  ctl_rst;
 
   logic [LDID_COUNT-1:0]                 ld_enable;
@@ -182,8 +184,17 @@ module mrx_rx
   mrx_sync u_rst_sync (
     .clk (clk),
     .d   (!rst_n),
-    .q   (rst)
+    .q   (rst_early)
   );
+
+  // The core reset follows its synchroniser by three cycles, so that the
+  // control side stops accepting AXI accesses before the registers behind
+  // them are reset.
+  always_ff @(posedge clk) begin
+    rst_delay <= {rst_delay[1:0], rst_early};
+  end
+
+  assign rst = rst_delay[2];
 
   mrx_sync u_ctl_rst_sync (
     .clk (ctl_clk),
@@ -329,6 +340,7 @@ module mrx_rx
   mrx_csr u_csr (
     .clk           (clk),
     .rst           (rst),
+    .rst_early     (rst_early),
     .ctl_clk       (ctl_clk),
     .ctl_rst       (ctl_rst),
     .s_axi_awvalid (s_axi_awvalid),

@@ -182,7 +182,9 @@ module mrx_tb;
   logic [11:0] next_seq = '0;
   int unsigned key_counter = 0;
 
-  // resets, as the edge numbers after which the pins changed
+  // resets, as the edge numbers after which the pins changed; the core
+  // registers see a core reset pin change at the sixth edge after it
+  localparam int CORE_RESET_LATENCY = 6;
   longint core_fall = 0;
   longint core_rise = -1;
   longint ctl_fall = 0;
@@ -376,11 +378,11 @@ module mrx_tb;
 
   // one clock edge
   function automatic bit core_active(longint edge_number);
-    return core_rise >= 0 && edge_number >= core_rise + 3;
+    return core_rise >= 0 && edge_number >= core_rise + CORE_RESET_LATENCY;
   endfunction
 
   function automatic bit core_quiet(longint edge_number);
-    return edge_number >= core_fall + 4 && (core_rise < 0 || edge_number <= core_rise + 3);
+    return edge_number >= core_fall + CORE_RESET_LATENCY + 1 && (core_rise < 0 || edge_number <= core_rise + CORE_RESET_LATENCY);
   endfunction
 
   function automatic bit ctl_quiet(longint edge_number);
@@ -409,8 +411,8 @@ module mrx_tb;
       if (rx_credit !== '0) begin
         if (rx_credit !== 16'hFFFF)
           fail($sformatf("first credit return after reset is %h, not the whole pool", rx_credit));
-        if (now < core_rise + 3 + 256)
-          fail($sformatf("pool returned %0d cycles after reset, before the 256-cycle cache clear", now - core_rise - 3));
+        if (now < core_rise + CORE_RESET_LATENCY + 256)
+          fail($sformatf("pool returned %0d cycles after reset, before the 256-cycle cache clear", now - core_rise - CORE_RESET_LATENCY));
         expect_pool = 0;
         pool_cycle = now;
       end
@@ -637,7 +639,7 @@ module mrx_tb;
 
   function automatic void sample_axi(longint now);
     longint edge_number = ctl_cycle;
-    bit core_hold = now >= core_fall + 6 && (core_rise < 0 || now <= core_rise + 3);
+    bit core_hold = now >= core_fall + CORE_RESET_LATENCY && (core_rise < 0 || now <= core_rise + 3);
     if (started && ctl_active(edge_number) && ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})))
       fail("unknown AXI ready or valid");
     if (ctl_quiet(edge_number) && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== '0)
@@ -2211,7 +2213,7 @@ module mrx_tb;
       cmd_ready_percent[port] = 100;
     cycles(8);
     core_reset_end();
-    first = core_rise + 3;
+    first = core_rise + CORE_RESET_LATENCY;
     begin
       mrx_request ignored = make_write(4'h1, fresh_tag(), port_addr(0));
       ignored.send_at = first;
@@ -2285,9 +2287,9 @@ module mrx_tb;
           longint rose = write ? axi_b_rise : axi_r_rise;
           if (!write && rdata !== 32'h4D52_5801)
             fail($sformatf("OKAY read answer %08h during a core reset", rdata));
-          if (accepted < fall + 3 && rose >= fall + 3 + 4)
+          if (accepted < fall + CORE_RESET_LATENCY && rose >= fall + CORE_RESET_LATENCY + 4)
             fail($sformatf("access accepted in cycle %0d answered OKAY in cycle %0d after the core reset began in %0d",
-                           accepted, rose, fall + 3));
+                           accepted, rose, fall + CORE_RESET_LATENCY));
         end
         cycles(4);
       end
