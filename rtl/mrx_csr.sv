@@ -142,8 +142,15 @@ module mrx_csr
 
   // the core answers within the control cycle after the request
   always_ff @(posedge ctl_clk) begin
-    if (state == WAIT) begin
+    if (ctl_rst) begin
+      response_error <= 1'b0;
+    end else if (state == WAIT) begin
       response_error <= !core_ack;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (state == WAIT) begin
       response_data <= core_ack && !access_write ? core_rdata : 32'd0;
     end
   end
