@@ -82,7 +82,10 @@ set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
 # channels of 5.94 um leave gaps of 19.4 um at the row ends on the fixed core
 set channel 5.94
 set inner_step [snap [expr {$macro_width + $channel}] $site_width 0.0 ceil]
-set pair_step [expr {$inner_step + [snap $macro_width $site_width 0.0 ceil]}]
+# Pairs stand back to back with at least the M4 spacing between them, because the macros'
+# M4 obstructions reach their edges and the sliver of 0.02 um that the site grid left broke
+# the rule at every pair.
+set pair_step [expr {$inner_step + [snap [expr {$macro_width + 0.024}] $site_width 0.0 ceil]}]
 set row_width [expr {10 * $pair_step - ($pair_step - $inner_step - $macro_width)}]
 set row_x [snap [expr {$core_lx + ($core_ux - $core_lx - $row_width) / 2}] $site_width $core_lx]
 set north_y [snap [expr {$core_uy - $macro_height}] 0.048 0.0 floor]
