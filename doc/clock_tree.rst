@@ -64,4 +64,27 @@ buffers.
 Results
 -------
 
-The figures are filled in from the runs (runs/clock_tree.rst).
+The figures are from the routed layout that went to the first whole
+sign-off run (runs/route.rst, runs/clock_tree.rst). Insertion delay is the
+mean clock arrival at the registers.
+
+================================== ==================== ==========================================
+item                               aim                  measured
+================================== ==================== ==========================================
+``clk`` skew, tree builder         30 ps                32.8 ps (485.9 to 518.7 ps at SS)
+``clk`` spread by the timer        --                   108.8 ps, derates and gated ways included
+slew at register clock pins        50 ps at SS          49.8 ps at SS
+``ctl_clk`` against ``clk``        within 15 ps at SS   485.0 against 487.8 ps, 19 delay buffers
+insertion delay, routed, SS        --                   ``clk`` 430.7 ps, ``ctl_clk`` 480.8 ps
+insertion delay, routed, FF        --                   ``clk`` 274.6 ps, ``ctl_clk`` 272.5 ps
+clock buffers                      LVT                  5,867, of which 4,768 SLVT
+================================== ==================== ==========================================
+
+Two results fall short of this plan. The small trees under the gates were
+built without a named root cell, and the builder took an SLVT BUFx12f for
+most of them, so the tree is mostly SLVT where LVT was planned. The first
+call needs an LVT root cell. With the router's extraction the ``ctl_clk``
+tree ends 50 ps after the ``clk`` tree at SS, where the placement's
+estimate had them within 3 ps. The crossings met setup and hold after the
+ECO round all the same, but the delay at the root should be set from routed
+parasitics.

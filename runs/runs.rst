@@ -17,10 +17,11 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            and crossings
 `outline`_                 placement, fixed      +3.8       0.000      --     --       --    18,280       1bb4b55
                            outline
-`clock_tree`_              clock tree, repaired  -20.7      -1.86      +2.1   --       --    20,448       
+`clock_tree`_              clock tree, repaired  -20.7      -1.86      +2.1   --       --    20,448       e14c60c
                            at SS and FF
 `ci_first`_                CI, placement         +3.8       0.000      -10.6  --       --    19,478       4eb6133
 `route_equivalence`_       routed netlist proved --         --         --     --       19    --           aa7336b
+`route`_                   routed, ECO round     -42.2      -1.08      +8.9   0        0     21,130       8f2ba46
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -31,3 +32,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _clock_tree: clock_tree.rst
 .. _ci_first: ci_first.rst
 .. _route_equivalence: route_equivalence.rst
+.. _route: route.rst
