@@ -32,8 +32,10 @@ set cell_area 0.0
 set macro_area 0.0
 set scan_flops 0
 set plain_flops 0
+# fill after routing is left out, so that a routed design reads as placed
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -253,7 +255,7 @@ proc chain_successors {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
           lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
