@@ -111,7 +111,7 @@ ci:
 	test $$failed -eq 0
 
 $(CI)/bench.passed:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	@touch $@
 
 $(CI)/place.passed:
