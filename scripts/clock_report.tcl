@@ -5,8 +5,9 @@ set core_period 833.3
 
 # bounds
 # Sign-off holds the registers at ports within 5% of the period of their clock's mean arrival,
-# a window of 10%. Every register of a clock is held to that window here (83 ps), and the two
-# clocks' means to 5% of each other (42 ps), because paths between them are timed as synchronous.
+# a window of 10%. Every register of a clock is held to that window here (83 ps), and the ctl_clk
+# registers to 5% (42 ps) of the clk registers they exchange data with, because paths between
+# the two are timed as synchronous.
 # The 5% early and late derates turn a tenth of the clock path below the point where two
 # branches part into pessimism, so insertion is held to 600 ps at SS (at most 60 ps of it) and
 # to 400 ps at FF, where the same tree is about a third faster.
@@ -59,12 +60,16 @@ report_clock_skew -hold -digits 1
 # below take registers alone.
 set failures 0
 set means {}
+set clk_arrival {}
 foreach clock {clk ctl_clk} {
   set arrivals {}
   set latest ""
   set earliest ""
   foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
     set arrival [get_property $pin arrival_max_rise]
+    if {$clock eq "clk"} {
+      dict set clk_arrival [get_full_name [get_cells -of_objects $pin]] $arrival
+    }
     if {$latest eq "" || $arrival > [lindex $latest 0]} {
       set latest [list $arrival [get_full_name $pin]]
     }
@@ -109,13 +114,68 @@ if {[llength $gates] > 0} {
     [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates]]
 }
 
-if {[dict size $means] == 2} {
-  set offset [expr {[dict get $means ctl_clk] - [dict get $means clk]}]
+# the clk registers that exchange data with ctl_clk registers, against those
+# Data is followed from each ctl_clk register through logic cells, forward to the register
+# inputs that it reaches and back to the register outputs that reach it. Clock and scan pins
+# are not followed.
+proc logic_cell {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]]}
+}
+
+proc trace_registers {inst forward} {
+  set found {}
+  set pending [list $inst]
+  set seen [dict create [$inst getName] 1]
+  while {[llength $pending] > 0} {
+    set cell [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      set leaving [expr {$forward ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+      if {$net eq "NULL" || !$leaving || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      foreach other [$net getITerms] {
+        set arriving [expr {$forward ? [$other isInputSignal] : [$other isOutputSignal]}]
+        if {!$arriving || [[$other getMTerm] getName] in {CLK SE SI}} continue
+        set next [$other getInst]
+        if {[dict exists $seen [$next getName]]} continue
+        dict set seen [$next getName] 1
+        if {[logic_cell $next]} {
+          lappend pending $next
+        } else {
+          lappend found [string map [list "\\" ""] [$next getName]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set partners {}
+foreach pin [get_pins -quiet [all_registers -clock ctl_clk -clock_pins]] {
+  # the database keeps the brackets of a name escaped
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] [get_full_name [get_cells -of_objects $pin]]]
+  set inst [[ord::get_db_block] findInst $name]
+  foreach cell [concat [trace_registers $inst 1] [trace_registers $inst 0]] {
+    if {[dict exists $clk_arrival $cell]} {
+      dict set partners $cell [dict get $clk_arrival $cell]
+    }
+  }
+}
+if {[dict exists $means ctl_clk] && [dict size $partners] > 0} {
+  set values [dict values $partners]
+  set partner_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set offset [expr {[dict get $means ctl_clk] - $partner_mean}]
+  puts [format "ctl_clk against the %d clk registers it exchanges data with: %.1f ps against %.1f ps (mean)" \
+    [llength $values] [dict get $means ctl_clk] $partner_mean]
   puts [format "FIGURE clock_offset_%s_ps %.1f" $corner $offset]
   if {abs($offset) > $offset_most_ps} {
-    puts [format "CLOCK FAIL ctl_clk lies %.1f ps from clk at %s, over %.1f ps" $offset $corner $offset_most_ps]
+    puts [format "CLOCK FAIL ctl_clk lies %.1f ps from its clk partners at %s, over %.1f ps" $offset $corner $offset_most_ps]
     incr failures
   }
+} else {
+  puts "CLOCK FAIL no clk register exchanges data with ctl_clk"
+  incr failures
 }
 
 puts "clock report $corner: $failures failed"

@@ -57,7 +57,7 @@ own-scan-bad-trace: $(OWN_KIT_CELLS)
 	  $(OWN_BUILD)/scan_bad/scan_chains_pkg.sv tests/scan_shift_tb.sv > $(OWN_BUILD)/scan_bad/files.f
 
 # four-state reset check, file lists of the RTL, the synthesized netlist and the broken block
-own-xcheck-files: $(OWN_KIT_CELLS)
+own-xcheck-files: $(OWN_KIT_CELLS) $(BUILD)/synth/mrx_rx.v
 	@mkdir -p $(OWN_BUILD)/xcheck
 	@printf '%s\n' $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.v $(OWN_MACRO_MODELS) tests/xcheck_tb.sv \
 	  > $(OWN_BUILD)/xcheck/rtl.f
