@@ -43,6 +43,14 @@ under its pending row passed, and the row was removed.
   OPEN  ir           0 of 1 items passed, 1766 s
           error run: the workload test=workload fails on the final netlist
 
+The run had not reached its remaining checks (setup and hold in func mode
+and at SS and FF, clocks, electrical, crossings, placement, routing, DRC,
+LVS and the record) when this record was written, 40 minutes in. Its first
+timing session, shift mode at the typical corner, met setup by 5.67 ns and
+hold by 16.3 ps, with the worst slew at a scan enable pin 101 ps inside its
+limit. The run writes runs/signoff.csv and build/signoff_full/report.json
+when it ends.
+
 Misses
 ------
 
