@@ -22,7 +22,7 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `ci_first`_                CI, placement         +3.8       0.000      -10.6  --       --    19,478       4eb6133
 `route_equivalence`_       routed netlist proved --         --         --     --       19    --           aa7336b
 `route`_                   routed, ECO round     -42.2      -1.08      +8.9   0        0     21,130       8f2ba46
-`signoff_first`_           whole sign-off, in    --         --         --     0        0     21,130       8f2ba46
+`signoff_first`_           whole sign-off, in    --         --         --     --       --    21,130       8f2ba46
                            part
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
