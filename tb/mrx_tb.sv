@@ -176,7 +176,7 @@ module mrx_tb;
   string test_name;
   longint cycle = 0;
   longint ctl_cycle = 0;
-  longint watchdog_cycles = 30000;
+  longint watchdog_cycles = 60000;
   int errors = 0;
   int unsigned random_state = 32'h1234_5678;
   logic [11:0] next_seq = '0;
@@ -1585,6 +1585,52 @@ module mrx_tb;
     hold_read_acks = 0;
     wait_quiet();
 
+    twins.delete();
+
+    // A retry in the next cycle, with the write in every tracker entry in
+    // turn. Reads hold every entry but two, the one wanted and its
+    // neighbour, so that the write takes one of them and the retry can
+    // leave the ingress queue in the next cycle. The write may take either,
+    // so each entry is freed twice, with the neighbour above and below.
+    hold_read_acks = 1;
+    for (int number = 0; number < mrx_pkg::TRACKER_DEPTH; number++)
+      send(make_read(4'h5, fresh_tag(), port_addr(number % 4)));
+    wait_sent();
+    cycles(40);
+    for (int step = 0; step < 2 * mrx_pkg::TRACKER_DEPTH; step++) begin
+      int entry = step % mrx_pkg::TRACKER_DEPTH;
+      int pair[2] = '{entry, (entry + (step < mrx_pkg::TRACKER_DEPTH ? 1 : mrx_pkg::TRACKER_DEPTH - 1)) % mrx_pkg::TRACKER_DEPTH};
+      foreach (pair[member]) begin
+        bit found = 0;
+        for (int port = 0; port < 4 && !found; port++)
+          for (int slot = 0; slot < acks[port].size(); slot++)
+            if (acks[port][slot].read && !acks[port][slot].forced && acks[port][slot].id == 11'(pair[member])) begin
+              acks[port][slot].forced = 1;
+              acks[port][slot].due = cycle;
+              found = 1;
+              break;
+            end
+        if (!found)
+          fail($sformatf("no read holds tracker entry %0d", pair[member]));
+      end
+      cycles(12);
+      original = make_write(4'h5, fresh_tag(), port_addr(entry % 4));
+      twin = make_retry(original);
+      send(original);
+      send(twin, 1);
+      twins.push_back(twin);
+      wait_sent();
+      cycles(30);
+      send(make_read(4'h5, fresh_tag(), port_addr(entry % 4)));
+      send(make_read(4'h5, fresh_tag(), port_addr((entry + 1) % 4)));
+      wait_sent();
+      cycles(12);
+    end
+    hold_read_acks = 0;
+    wait_quiet();
+    foreach (twins[slot])
+      expect_outcome(twins[slot], OUTCOME_DROP);
+
     // reads re-execute, and a write is not a duplicate of a read
     original = make_read(4'h6, fresh_tag(), port_addr(0));
     send(original);
@@ -1750,6 +1796,24 @@ module mrx_tb;
     end
     wait_quiet();
     check_counters();
+
+    // each range alone, on both sides of its boundaries, enabled and then disabled
+    for (int range = 0; range < 4; range++)
+      for (int enable = 1; enable >= 0; enable--) begin
+        logic [39:0] base = 40'h00_4000_0000 + 40'(range) * 40'h100_0000;
+        logic [39:0] limit = base + 40'hFFF;
+        logic [39:0] points[4];
+        for (int other = 0; other < 4; other++)
+          set_range(other, '0, '0, 0);
+        set_range(range, base, limit, enable[0]);
+        points = '{base - 1, base, limit, limit + 1};
+        foreach (points[point]) begin
+          send(make_write(4'h1, fresh_tag(), points[point]));
+          send(make_read(4'h2, fresh_tag(), points[point]));
+        end
+        wait_quiet();
+        check_counters();
+      end
 
     // ranges, with one disabled and one empty
     set_range(0, '0, '0, 0);
@@ -1931,6 +1995,78 @@ module mrx_tb;
       $display("lines held with write acknowledges withheld: %0d in even banks, %0d in odd banks", count[0], count[1]);
       if (count[full] != 1024 || count[1 - full] != 0)
         fail($sformatf("credits stopped with %0d and %0d lines held in the two phases, not 1,024 in one", count[0], count[1]));
+      release_writes_by_row();
+      hold_write_acks = 0;
+      wait_quiet();
+    end
+
+    // With one phase full, the lines of one row are released and exactly
+    // as many writes sent, for every row of the phase, twice. Credits must
+    // return for each and the writes must take those lines again. The
+    // releases of a row are spread over a varying number of cycles, so that
+    // they fall in every step of the free count, and line 14 of the row goes
+    // first, beside a line of the row on each other port where there is one.
+    // The writes that fill a row again go to ports 2, 3, 0, 1 in turn, so
+    // that in the second pass line 14 is held on port 0 if the block takes
+    // the lines of a row in order.
+    for (int phase = 0; phase < 2; phase++) begin
+      int count[2] = '{0, 0};
+      int full;
+      hold_write_acks = 1;
+      for (int number = 0; number < 1024; number++) begin
+        mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(random_range(0, 3)));
+        request.send_parity = phase;
+        send(request);
+      end
+      wait_sent();
+      cycles(100);
+      for (int handle = 0; handle < 2048; handle++)
+        if (handle_busy[handle])
+          count[handle[8]]++;
+      full = count[0] > count[1] ? 0 : 1;
+      if (count[full] != 1024 || count[1 - full] != 0)
+        fail($sformatf("1,024 writes of one slot phase hold %0d and %0d lines in the two phases", count[0], count[1]));
+      for (int pass = 0; pass < 2; pass++)
+        for (int bank = full; bank < 8; bank += 2)
+          for (int row = 0; row < 16; row++) begin
+            int released = 0;
+            int held = 0;
+            int gap = (row + pass) % 4;
+            while (1) begin
+              bit any = 0;
+              for (int port = 0; port < 4; port++) begin
+                int chosen = -1;
+                for (int slot = 0; slot < acks[port].size(); slot++)
+                  if (!acks[port][slot].read && !acks[port][slot].forced && acks[port][slot].id[10:4] == 7'(16 * bank + row))
+                    if (chosen < 0 || acks[port][slot].id[3:0] == 4'd14)
+                      chosen = slot;
+                if (chosen >= 0) begin
+                  acks[port][chosen].forced = 1;
+                  acks[port][chosen].due = cycle;
+                  released++;
+                  any = 1;
+                end
+              end
+              if (!any)
+                break;
+              cycles(1 + gap);
+            end
+            for (int number = 0; number < released; number++) begin
+              mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr((number + 2) % 4));
+              request.send_parity = phase;
+              send(request);
+            end
+            wait_sent(400);
+            for (int waited = 0; waited < 200 && held != 1024; waited++) begin
+              cycles(1);
+              held = 0;
+              for (int handle = 0; handle < 2048; handle++)
+                held += handle_busy[handle] && handle[8] == full[0];
+            end
+            if (released != 16 || held != 1024)
+              fail($sformatf("%0d lines held in phase %0d after %0d lines of bank %0d row %0d were released and written again",
+                             held, full, released, bank, row));
+          end
       release_writes_by_row();
       hold_write_acks = 0;
       wait_quiet();
