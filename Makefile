@@ -24,10 +24,11 @@ comma := ,
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
 # input and is rewritten only when that list changes, so a stage that depends on a stamp runs only then. A stamp
 # rule depends on FORCE, and its recipe is $(call content_stamp,FILES).
+# CI runs steps side by side that may reach one stamp together, so each recipe writes its own temporary file.
 define content_stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@new=$$(mktemp $@.XXXXXX) && sha256sum $(1) > $$new && \
+  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 include $(wildcard scripts/ownchecks.mk)
