@@ -90,7 +90,7 @@ $(BUILD)/eq/$(EQ_NAME)/passed: $(STAMPS)/eq_$(EQ_NAME).sha
 $(BUILD)/flow/%.v: $(BUILD)/flow/%.odb tools/write_netlist.tcl
 	ODB=$< NETLIST_OUT=$@ laypnr -exit tools/write_netlist.tcl > $(@:.v=.netlist.log) 2>&1 || { cat $(@:.v=.netlist.log); exit 1; }
 
-eqcheck: $(BUILD)/eq/$(EQ_NAME)/passed
+equivalence: $(BUILD)/eq/$(EQ_NAME)/passed
 	@echo "equivalence of $(EQ_NETLIST) to the RTL proved"
 
 # the tools that no package brings
@@ -100,4 +100,4 @@ tools-present:
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME has no asap7 platform"; exit 1; }
 
-.PHONY: synth-units eqcheck tools-present
+.PHONY: synth-units equivalence tools-present
