@@ -18,7 +18,7 @@ comma := ,
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth eqcheck model sim floorplan place power-sources targets early early-synth early-place signoff \
+.PHONY: FORCE synth equivalence model sim floorplan place power-sources targets early early-synth early-place signoff \
         signoff-run signoff-targets equivalence-final ci
 
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp lists the sha256 of every
@@ -85,7 +85,7 @@ signoff:
 
 # equivalence of the routed netlist to the RTL
 equivalence-final: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_NETLIST) EQ_NAME=final
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_NETLIST) EQ_NAME=final
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
@@ -132,5 +132,5 @@ $(CI)/floorplan-check-bad.passed: $(CI)/place.passed
 	@touch $@
 
 $(CI)/equivalence.passed: $(CI)/place.passed
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_LAYOUT).v EQ_NAME=ci
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CI_LAYOUT).v EQ_NAME=ci
 	@touch $@

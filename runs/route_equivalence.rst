@@ -3,7 +3,7 @@ Equivalence of the first routed netlist
 
 The first routed database of the depth-72 design (``build/flow/6_route.odb``, written by the flow of commit
 c835ed8) was written as a netlist and proved against the RTL of commit aa7336b with the rule that CI uses
-(``make eqcheck EQ_NETLIST=... EQ_NAME=route``). The router reported 19 spacing violations left between abutting
+(``make equivalence EQ_NETLIST=... EQ_NAME=route``). The router reported 19 spacing violations left between abutting
 macros on M4, which the layout record covers. They do not touch the logic.
 
 The checker ended EQUIVALENT (exit 0) in 62 s, with ``scan_en`` held at 0, the scan outputs removed, the taps, fill
