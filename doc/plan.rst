@@ -169,13 +169,15 @@ holds.
 A line that is reserved leaves its count at once. Lines that are released
 come back through a sweep of the free map, which starts when the map gains
 a line and reads two 16-line rows of every bank in each cycle, eight cycles
-for the whole map. A reservation in a row that the running sweep has already
-counted is taken off its sum. The counts therefore never exceed the lines
-that are free, but they lag released lines. A line whose write acknowledge
-is sampled at the pins in cycle 0 is counted again from cycle 11 when no
-sweep is running. When a sweep is running it is counted by that sweep or by
-the next, from cycle 4 to cycle 18. The lag can only delay a credit, and
-only while a phase is nearly full.
+for the whole map. Each bank's count of a read is added to the sum in the
+next cycle, and the sum is loaded one cycle after the last read. A
+reservation in a row that the running sweep has already read, or in the
+cycle of the load, is taken off the sum. The counts therefore never exceed
+the lines that are free, but they lag released lines. A line whose write
+acknowledge is sampled at the pins in cycle 0 is counted again from cycle 12
+when no sweep is running. When a sweep is running it is counted by that
+sweep or by the next, from cycle 5 to cycle 19. The lag can only delay a
+credit, and only while a phase is nearly full.
 
 Write buffer
 ------------
@@ -694,7 +696,7 @@ is then written. The tracker pushes it in the header's cycle 5 from its
 cycle-5 registers, at least four cycles after ``alloc_take``.
 
 ``free_even`` and ``free_odd`` lower at once for a line taken and count a
-released line again only after a sweep of the free map, 4 to 18 cycles after
+released line again only after a sweep of the free map, 5 to 19 cycles after
 its write acknowledge at the pins (see Credits). A write acknowledge reaches
 the free map two cycles after the pins, and ``cmd_pop`` and
 ``read_ack_valid`` arrive one cycle after them.

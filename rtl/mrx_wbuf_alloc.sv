@@ -31,6 +31,7 @@ module mrx_wbuf_alloc
   localparam int SWEEP_ROWS = 2;
   localparam int SWEEP_STEPS = ROWS_PER_BANK / SWEEP_ROWS;
   localparam int STEP_BITS = $clog2(SWEEP_STEPS);
+  localparam int PART_BITS = $clog2(SWEEP_ROWS * GROUP_LINES + 1);
   localparam int GAIN_BITS = $clog2(HALF_BANKS * SWEEP_ROWS * GROUP_LINES + 1);
   localparam int SUM_BITS = HANDLE_BITS + 1;
 
@@ -58,6 +59,12 @@ module mrx_wbuf_alloc
   logic                                  sweep_last;
   logic [STEP_BITS-1:0]                  sweep_step;
   logic                                  take_counted;
+  logic [BANKS-1:0][PART_BITS-1:0]       part_next;
+  logic [BANKS-1:0][PART_BITS-1:0]       part;
+  logic                                  part_valid;
+  logic                                  part_last;
+  logic                                  part_take_even;
+  logic                                  part_take_odd;
   logic [GAIN_BITS-1:0]                  gain_even;
   logic [GAIN_BITS-1:0]                  gain_odd;
   logic signed [SUM_BITS-1:0]            sweep_even;
@@ -180,31 +187,63 @@ module mrx_wbuf_alloc
   // free counts
   // A take counts at once. Released lines are counted by a sweep over the
   // map, two rows of every bank per cycle, which starts when the map has
-  // gained a line. A take during the sweep in a row already counted is taken
-  // off the sweep's sum. The counts thus never exceed the lines free, and a
-  // released line counts within two sweeps.
+  // gained a line. The sweep is a pipeline of two cycles: the first reads
+  // the rows and counts each bank's free lines in them, the second adds the
+  // banks' counts to the sum. A take in a row that the sweep has already read
+  // is taken off the sum, and so is a take in the cycle after the last read,
+  // when the sum is loaded. The counts thus never exceed the lines free, and
+  // a released line counts within two sweeps.
   assign take_even = alloc_take && !alloc_handle[LINE_INDEX_BITS];
   assign take_odd = alloc_take && alloc_handle[LINE_INDEX_BITS];
   assign map_gain = source_accept != '0;
   assign sweep_last = sweep_busy && sweep_step == STEP_BITS'(SWEEP_STEPS - 1);
   assign take_counted = sweep_busy && alloc_handle[LINE_INDEX_BITS-1:GROUP_BITS+1] <= sweep_step;
 
+  // first cycle: the free lines of each bank in the rows of this step
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_valid <= 1'b0;
+      part_last <= 1'b0;
+      part_take_even <= 1'b0;
+      part_take_odd <= 1'b0;
+    end else begin
+      part_valid <= sweep_busy;
+      part_last <= sweep_last;
+      part_take_even <= take_even && take_counted;
+      part_take_odd <= take_odd && take_counted;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      part_next[b] = '0;
+      for (int r = 0; r < SWEEP_ROWS; r++) begin
+        for (int l = 0; l < GROUP_LINES; l++) begin
+          part_next[b] = part_next[b] + PART_BITS'(free_map[ROWS_PER_BANK*b + SWEEP_ROWS*sweep_step + r][l]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_busy) part <= part_next;
+  end
+
+  // second cycle: the sum over the banks of each phase
   always_comb begin
     gain_even = '0;
     gain_odd = '0;
     for (int b = 0; b < BANKS; b++) begin
-      for (int r = 0; r < SWEEP_ROWS; r++) begin
-        for (int l = 0; l < GROUP_LINES; l++) begin
-          if (b % 2 == 0) begin
-            gain_even = gain_even + GAIN_BITS'(free_map[ROWS_PER_BANK*b + SWEEP_ROWS*sweep_step + r][l]);
-          end else begin
-            gain_odd = gain_odd + GAIN_BITS'(free_map[ROWS_PER_BANK*b + SWEEP_ROWS*sweep_step + r][l]);
-          end
-        end
+      if (b % 2 == 0) begin
+        gain_even = gain_even + GAIN_BITS'(part[b]);
+      end else begin
+        gain_odd = gain_odd + GAIN_BITS'(part[b]);
       end
     end
-    sum_even = sweep_even + SUM_BITS'(gain_even) - SUM_BITS'(take_even && take_counted);
-    sum_odd = sweep_odd + SUM_BITS'(gain_odd) - SUM_BITS'(take_odd && take_counted);
+    sum_even = sweep_even + SUM_BITS'(gain_even) - SUM_BITS'(part_take_even)
+             - SUM_BITS'(take_even && part_last);
+    sum_odd = sweep_odd + SUM_BITS'(gain_odd) - SUM_BITS'(part_take_odd)
+            - SUM_BITS'(take_odd && part_last);
   end
 
   always_ff @(posedge clk) begin
@@ -223,9 +262,9 @@ module mrx_wbuf_alloc
     if (rst) begin
       sweep_even <= '0;
       sweep_odd <= '0;
-    end else if (sweep_busy) begin
-      sweep_even <= sweep_last ? '0 : sum_even;
-      sweep_odd <= sweep_last ? '0 : sum_odd;
+    end else if (part_valid) begin
+      sweep_even <= part_last ? '0 : sum_even;
+      sweep_odd <= part_last ? '0 : sum_odd;
     end
   end
 
@@ -234,7 +273,7 @@ module mrx_wbuf_alloc
       free_even <= HANDLE_BITS'(PHASE_LINES);
       free_odd <= HANDLE_BITS'(PHASE_LINES);
     end else begin
-      if (sweep_last) begin
+      if (part_last) begin
         free_even <= sum_even < 0 ? '0 : HANDLE_BITS'(sum_even);
         free_odd <= sum_odd < 0 ? '0 : HANDLE_BITS'(sum_odd);
       end else begin
