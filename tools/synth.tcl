@@ -9,18 +9,16 @@ set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # libraries
-# LVT comes first, so it sets the units (ps, fF) and gives the flops; SLVT serves late paths. Of RVT only the
-# sequential library is read, for its clock gate. The macros' views come last.
+# LVT comes first, so it sets the units (ps, fF) and gives the flops and clock gates; SLVT serves late paths. The
+# macros' views come last.
 foreach flavour {LVT SLVT} {
     read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]]
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
               $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-              $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
               $platform/lef/fakeram_256x128.lef \
               $platform/lef/fakeram_256x64.lef]
 flow_source $platform/setRC.tcl
@@ -28,7 +26,7 @@ flow_source $platform/setRC.tcl
 # cells
 # flops map to DFFHQN, whose scan twin SDFH is swapped in after the floorplan, so every flop without a scan twin
 # is barred. The platform's fractional sizes stay barred as in the layout flow.
-set clock_gate ICGx1_ASAP7_75t_R
+set clock_gate ICGx1_ASAP7_75t_L
 set_dont_use [list {*_ASAP7_75t_R} {*x1p*_ASAP7*} {*xp*_ASAP7*} {SDF*} {ICG*} {DFFHQx4*} {DFFLQ*} \
                   {DFFASRHQN*} {DHL*} {DLL*} {DFF*_ASAP7_75t_SL}]
 unset_dont_use $clock_gate
