@@ -59,7 +59,7 @@ own-scan-bad-trace: $(OWN_KIT_CELLS)
 # four-state reset check, file lists of the RTL, the synthesized netlist and the broken block
 own-xcheck-files: $(OWN_KIT_CELLS) $(BUILD)/synth/mrx_rx.v
 	@mkdir -p $(OWN_BUILD)/xcheck
-	@printf '%s\n' $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.v $(OWN_MACRO_MODELS) tests/xcheck_tb.sv \
+	@printf '%s\n' $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v $(OWN_MACRO_MODELS) tests/xcheck_tb.sv \
 	  > $(OWN_BUILD)/xcheck/rtl.f
 	@printf '%s\n' $(OWN_KIT_CELLS) $(SYNTH_NETLIST) $(OWN_MACRO_MODELS) tests/xcheck_tb.sv \
 	  > $(OWN_BUILD)/xcheck/synth.f
