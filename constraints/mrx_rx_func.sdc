@@ -61,10 +61,22 @@ set_output_delay {*}$control -max 900 [get_ports -filter "direction == output" {
 set_output_delay {*}$control -min 0 [get_ports -filter "direction == output" {s_axi_*}]
 
 # scan ports
-set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 15 holds the ctl_clk registers, so its ports are timed against ctl_clk, and the other
+# chains' against clk.
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 500 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$control -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$control -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n is asserted asynchronously and meets only its synchroniser, so it is bounded by one core period from the pin

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_stage 4_place {slow fast}
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -keep_sizing_vt 1
 hook cts_start
 
@@ -22,12 +22,17 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# The tree keeps to LVT, as the flops do. Left free, the leaves under the gates came out in
+# SLVT (4,745 buffers), which leak several times more and vary apart from the flops.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -buf_list $clock_buffers -clk_nets $gated_nets -max_slew $clock_max_slew
 
 # trees from the ports
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -clk_nets {clk ctl_clk}
 set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
 estimate_parasitics -placement
 
 # ctl_clk delayed to the clk tree

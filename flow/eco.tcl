@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_stage 6_route {slow fast}
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -keep_sizing_vt 1
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
@@ -13,11 +13,8 @@ hook eco_start
 # Fill comes out first so that new and resized cells find room, and the nets that the
 # repair touches are routed again from their new guides. Extraction drops the router's
 # patches from the session's copy, and the router's closing check puts them back.
-# Sign-off wants a buffer at every port, which placement did not yet give, so the ports
-# are buffered here too.
 remove_fillers
 global_route -start_incremental
-buffer_ports
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_stage 3_pdn
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 hook place_start
 # Repairs keep each cell's threshold voltage as synthesis chose it. With swaps open, high
 # effort raised SLVT to 27% of cells, over the 25% cap, for no better slack.
@@ -10,6 +10,11 @@ set_opt_config -keep_sizing_vt 1
 # global placement and repair
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
+
+# port buffers
+# Sign-off wants a buffer at every port. Added here, they are placed and legalized with the
+# logic, rather than crowded in after routing.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_stage 5_cts {slow fast}
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -keep_sizing_vt 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -31,6 +31,10 @@ set tracks_file $platform/openRoad/make_tracks.tcl
 # M1 carries only the cells' pins and rails, so signal routing starts on M2
 set signal_layers M2-M7
 set top_signal_layer M7
+# Clock nets keep to M4 and above, the layers whose resistance the tree was built for. Routed
+# free, a third of their length went on M2 and M3 at twice the resistance, and the registers'
+# arrivals spread from 32 ps at the tree to over 100 ps after routing.
+set clock_layers M4-M7
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 1.08
