@@ -52,7 +52,8 @@ $(FLOW_BUILD)/mrx_rx.gds: $(FLOW_BUILD)/7_eco.def flow/merge_gds.py
 	  -r flow/merge_gds.py > $(FLOW_BUILD)/merge_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/merge_gds.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/merge_gds.log
 
-.PHONY: flow-floorplan flow-scan-swap flow-pdn flow-place flow-cts flow-route flow-eco flow-gds flow-image flow-check flow-check-bad flow-clean handoff
+.PHONY: flow-floorplan flow-scan-swap flow-pdn flow-place flow-cts flow-route flow-eco flow-gds flow-image flow-check flow-check-bad \
+        route-check route-check-bad flow-clean handoff
 flow-floorplan: $(FLOW_BUILD)/1_floorplan.odb
 flow-scan-swap: $(FLOW_BUILD)/2_scan_swap.odb
 flow-pdn: $(FLOW_BUILD)/3_pdn.odb
@@ -105,6 +106,30 @@ flow-check-bad: $(FLOW_BUILD)/4_place.def scripts/check_floorplan.tcl tests/case
 	fi
 	@grep "^FAIL" $(FLOW_BUILD)/check_bad.log
 	@echo "floorplan check caught the broken design"
+
+# route check on the routed database
+# It runs in laypnr, because OpenROAD cannot read laypnr's database. The bad input is
+# checked with no open items, so that its marker and its slack fail too.
+ROUTE_CHECK_OUT ?= $(FLOW_BUILD)
+ROUTE_CHECK = ROUTE_DB=$< DRC_REPORT=$(FLOW_BUILD)/7_eco.drc.rpt $(PNR) -exit -threads 4 scripts/check_route.tcl
+
+route-check: $(FLOW_BUILD)/7_eco.odb scripts/check_route.tcl flow/settings.tcl
+	@mkdir -p $(ROUTE_CHECK_OUT)
+	@SPEF_OUT=$(ROUTE_CHECK_OUT)/route_check.spef $(ROUTE_CHECK) > $(ROUTE_CHECK_OUT)/route_check.log 2>&1; status=$$?; \
+	  grep '^\(PASS\|OPEN\|FAIL\|route check\)' $(ROUTE_CHECK_OUT)/route_check.log || tail -20 $(ROUTE_CHECK_OUT)/route_check.log; \
+	  exit $$status
+
+route-check-bad: $(FLOW_BUILD)/7_eco.odb scripts/check_route.tcl flow/settings.tcl tests/cases/route_bad.tcl
+	@mkdir -p $(ROUTE_CHECK_OUT)
+	@if SPEF_OUT=$(ROUTE_CHECK_OUT)/route_check_bad.spef PENDING=/dev/null BREAK=tests/cases/route_bad.tcl \
+	  $(ROUTE_CHECK) > $(ROUTE_CHECK_OUT)/route_check_bad.log 2>&1; then \
+	  echo "route check passed a broken layout"; tail -20 $(ROUTE_CHECK_OUT)/route_check_bad.log; exit 1; \
+	fi
+	@for line in 'routed-nets:' 'router-markers:' 'supply-pins:' 'macros:' 'setup-slow: worst'; do \
+	  grep "^FAIL $$line" $(ROUTE_CHECK_OUT)/route_check_bad.log \
+	    || { echo "route check printed no line FAIL $$line"; tail -20 $(ROUTE_CHECK_OUT)/route_check_bad.log; exit 1; }; \
+	done
+	@echo "route check caught the broken layout"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.gds $(HANDOFF)
