@@ -95,10 +95,11 @@ signoff-targets: $(FINAL_NETLIST)
 
 # Every step runs, those that can side by side, and the target fails if any of them failed. A step that passes
 # leaves a marker in build/ci. CI_LAYOUT is the last stage that CI builds, and its netlist is proved against the
-# RTL.
+# RTL. The early sign-off run takes no routed layout, so it and the floorplan checks read the placed DEF while the
+# layout goes on to routing.
 CI := $(BUILD)/ci
-CI_LAYOUT := $(FLOW_BUILD)/4_place
-CI_STEPS := bench place early floorplan-check floorplan-check-bad equivalence
+CI_LAYOUT := $(FLOW_BUILD)/7_eco
+CI_STEPS := bench place layout early floorplan-check floorplan-check-bad route-check route-check-bad equivalence
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
@@ -116,6 +117,10 @@ $(CI)/bench.passed:
 	@touch $@
 
 $(CI)/place.passed:
+	$(MAKE) --no-print-directory $(PLACED_DEF)
+	@touch $@
+
+$(CI)/layout.passed: $(CI)/place.passed
 	$(MAKE) --no-print-directory $(CI_LAYOUT).odb
 	@touch $@
 
@@ -131,6 +136,14 @@ $(CI)/floorplan-check-bad.passed: $(CI)/place.passed
 	$(MAKE) --no-print-directory flow-check-bad
 	@touch $@
 
-$(CI)/equivalence.passed: $(CI)/place.passed
+$(CI)/route-check.passed: $(CI)/layout.passed
+	$(MAKE) --no-print-directory route-check
+	@touch $@
+
+$(CI)/route-check-bad.passed: $(CI)/layout.passed
+	$(MAKE) --no-print-directory route-check-bad
+	@touch $@
+
+$(CI)/equivalence.passed: $(CI)/layout.passed
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CI_LAYOUT).v EQ_NAME=ci
 	@touch $@
