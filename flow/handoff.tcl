@@ -12,7 +12,9 @@ foreach lib [concat $libraries $macro_libs] {
 read_db $build_dir/7_eco.odb
 source $platform/setRC.tcl
 set_thread_count $threads
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $handoff_dir/$design.$view.spef
+read_spef $handoff_dir/$design.$view.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -20,7 +22,7 @@ set_propagated_clock [all_clocks]
 if {$view eq "layout"} {
   write_abstract_lef $handoff_dir/$design.lef
   write_verilog $handoff_dir/$design.v
-  write_spef $handoff_dir/$design.spef
+  file rename -force $handoff_dir/$design.$view.spef $handoff_dir/$design.spef
 } else {
   write_timing_model -library_name ${design}_$view -cell_name $design $handoff_dir/${design}_$view.lib
 }

@@ -42,6 +42,9 @@ set_propagated_clock [all_clocks]
 if {$::env(PARASITICS) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
+  set spef [file join [file dirname $::env(DEF)] clock_report_$corner.spef]
+  write_spef $spef
+  read_spef $spef
   set source "extracted"
 } else {
   source $platform/setRC.tcl
