@@ -51,8 +51,11 @@ module mrx_cpl_queue
   assign store_read = out_load && from_store;
   assign store_write = push && !(out_load && !from_store);
 
+  // A push never meets a full store unless the head leaves in the same cycle, so the slot at
+  // the write pointer can be written on every push, also when the completion goes straight to
+  // the output register. Its enable then does not wait for cpl_ready, which arrives late.
   always_ff @(posedge clk) begin
-    if (store_write) begin
+    if (push) begin
       store[write_ptr] <= push_data;
     end
   end
