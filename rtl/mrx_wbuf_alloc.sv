@@ -59,6 +59,8 @@ module mrx_wbuf_alloc
   logic                                  sweep_last;
   logic [STEP_BITS-1:0]                  sweep_step;
   logic                                  take_counted;
+  logic [BANKS-1:0][SWEEP_STEPS-1:0]     sweep_select;
+  logic [BANKS-1:0][SWEEP_ROWS*GROUP_LINES-1:0] sweep_lines;
   logic [BANKS-1:0][PART_BITS-1:0]       part_next;
   logic [BANKS-1:0][PART_BITS-1:0]       part;
   logic                                  part_valid;
@@ -214,13 +216,39 @@ module mrx_wbuf_alloc
     end
   end
 
+  // Each bank has its own one-hot copy of the sweep step, so that the row select fans out
+  // from a register of its own rather than from one decoder for the whole map.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < BANKS; b++) begin
+        sweep_select[b] <= SWEEP_STEPS'(1);
+      end
+    end else if (sweep_busy) begin
+      for (int b = 0; b < BANKS; b++) begin
+        sweep_select[b] <= {sweep_select[b][SWEEP_STEPS-2:0], sweep_select[b][SWEEP_STEPS-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < SWEEP_ROWS; r++) begin
+        for (int l = 0; l < GROUP_LINES; l++) begin
+          sweep_lines[b][GROUP_LINES*r + l] = 1'b0;
+          for (int step = 0; step < SWEEP_STEPS; step++) begin
+            sweep_lines[b][GROUP_LINES*r + l] = sweep_lines[b][GROUP_LINES*r + l]
+                | (sweep_select[b][step] & free_map[ROWS_PER_BANK*b + SWEEP_ROWS*step + r][l]);
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       part_next[b] = '0;
-      for (int r = 0; r < SWEEP_ROWS; r++) begin
-        for (int l = 0; l < GROUP_LINES; l++) begin
-          part_next[b] = part_next[b] + PART_BITS'(free_map[ROWS_PER_BANK*b + SWEEP_ROWS*sweep_step + r][l]);
-        end
+      for (int i = 0; i < SWEEP_ROWS*GROUP_LINES; i++) begin
+        part_next[b] = part_next[b] + PART_BITS'(sweep_lines[b][i]);
       end
     end
   end
