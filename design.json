@@ -38,6 +38,7 @@
       "+test=replay_refused",
       "+test=checks",
       "+test=backpressure",
+      "+test=fill",
       "+test=pulls",
       "+test=axi",
       "+test=reset_core",

@@ -191,6 +191,12 @@ module mrx_tb;
   longint ctl_rise = -1;
   bit started = 0;
 
+  // Credit pool, lines of one write slot phase, and the cycles after its
+  // write acknowledge within which a freed line counts for credits again.
+  localparam int CREDIT_POOL = 16;
+  localparam int PHASE_LINES = 1024;
+  localparam int RECOUNT_CYCLES = 19;
+
   // link layer
   mrx_request link_queue[$];
   int link_credits = 0;
@@ -204,6 +210,10 @@ module mrx_tb;
   longint window_length = 0;
   int window_requests = 0;
   int window_lines = 0;
+  bit log_credits = 0;
+  longint credit_cycles[$];
+  int phase_tracked = -1;
+  int phase_free = 0;
 
   // transmit path
   int cpl_ready_percent = 100;
@@ -233,6 +243,8 @@ module mrx_tb;
   bit hold_write_acks = 0;
   bit hold_read_acks = 0;
   bit handle_busy[2048];
+  longint ack_cycle[2048];
+  logic [10:0] commanded_lines[$];
   bit entry_busy[256];
   int lines_pulled = 0;
   int pull_latency_max = 0;
@@ -421,7 +433,11 @@ module mrx_tb;
     link_credits += returned;
     if (returned > 0)
       last_credit_cycle = now;
-    if (link_credits > 16)
+    if (log_credits)
+      repeat (returned) credit_cycles.push_back(now);
+    if (returned > 0 && phase_tracked >= 0 && link_credits > phase_free)
+      fail($sformatf("link layer holds %0d credits with %0d lines of the full slot phase free", link_credits, phase_free));
+    if (link_credits > CREDIT_POOL)
       fail($sformatf("link layer holds %0d credits, more than the pool", link_credits));
   endfunction
 
@@ -460,6 +476,8 @@ module mrx_tb;
         link_credits--;
         link_last_send = arrival;
         link_sent++;
+        if (phase_tracked >= 0 && request.is_write)
+          phase_free--;
         model.add(request, arrival);
         if (arrival > window_start && arrival <= window_start + window_length) begin
           window_requests++;
@@ -498,6 +516,7 @@ module mrx_tb;
       if (handle_busy[id])
         fail($sformatf("port %0d write command names line %03h, which holds another write", port, id));
       handle_busy[id] = 1;
+      commanded_lines.push_back(id);
       job = new(id, request);
       job.ready_cycle = now + pull_delay;
       to_pull[port].push_back(job);
@@ -629,8 +648,12 @@ module mrx_tb;
         next_ack_id[port] = ack.id;
         if (ack.read)
           entry_busy[ack.id[7:0]] = 0;
-        if (!ack.read)
+        if (!ack.read) begin
+          if (phase_tracked >= 0 && handle_busy[ack.id] && ack.id[8] == phase_tracked[0])
+            phase_free++;
           handle_busy[ack.id] = 0;
+          ack_cycle[ack.id] = arrival;
+        end
         acks[port].delete(slot);
         break;
       end
@@ -1400,7 +1423,7 @@ module mrx_tb;
     idle_start = $realtime;
     cycles(2000);
     idle_end = $realtime;
-    if (link_credits != 16)
+    if (link_credits != CREDIT_POOL)
       fail($sformatf("link layer holds %0d credits when idle, not the pool", link_credits));
     $display("FIGURE busy_start_ns %0.3f", busy_start);
     $display("FIGURE busy_end_ns %0.3f", busy_end);
@@ -1873,7 +1896,7 @@ module mrx_tb;
     cycles(100);
     wait_credits_stop(100, 200);
     csr_read(12'h004, status);
-    if (status[12:8] !== 5'(16 - link_credits))
+    if (status[12:8] !== 5'(CREDIT_POOL - link_credits))
       fail($sformatf("STATUS shows %0d headers queued, the link layer has %0d credits", status[12:8], link_credits));
 
     // a header sent with no credit held is ignored, and returns no credit
@@ -1894,7 +1917,7 @@ module mrx_tb;
     wait_credits_stop(100, 200);
     cpl_ready_percent = 100;
     wait_quiet();
-    if (link_credits != 16)
+    if (link_credits != CREDIT_POOL)
       fail($sformatf("link layer holds %0d credits once the block is idle, not the pool", link_credits));
 
     // the tracker full of reads
@@ -1993,8 +2016,9 @@ module mrx_tb;
           count[handle[8]]++;
       full = count[0] > count[1] ? 0 : 1;
       $display("lines held with write acknowledges withheld: %0d in even banks, %0d in odd banks", count[0], count[1]);
-      if (count[full] != 1024 || count[1 - full] != 0)
-        fail($sformatf("credits stopped with %0d and %0d lines held in the two phases, not 1,024 in one", count[0], count[1]));
+      if (count[full] != PHASE_LINES || count[1 - full] != 0)
+        fail($sformatf("credits stopped with %0d and %0d lines held in the two phases, not %0d in one", count[0], count[1],
+                       PHASE_LINES));
       release_writes_by_row();
       hold_write_acks = 0;
       wait_quiet();
@@ -2013,7 +2037,7 @@ module mrx_tb;
       int count[2] = '{0, 0};
       int full;
       hold_write_acks = 1;
-      for (int number = 0; number < 1024; number++) begin
+      for (int number = 0; number < PHASE_LINES; number++) begin
         mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(random_range(0, 3)));
         request.send_parity = phase;
         send(request);
@@ -2024,8 +2048,9 @@ module mrx_tb;
         if (handle_busy[handle])
           count[handle[8]]++;
       full = count[0] > count[1] ? 0 : 1;
-      if (count[full] != 1024 || count[1 - full] != 0)
-        fail($sformatf("1,024 writes of one slot phase hold %0d and %0d lines in the two phases", count[0], count[1]));
+      if (count[full] != PHASE_LINES || count[1 - full] != 0)
+        fail($sformatf("%0d writes of one slot phase hold %0d and %0d lines in the two phases", PHASE_LINES, count[0],
+                       count[1]));
       for (int pass = 0; pass < 2; pass++)
         for (int bank = full; bank < 8; bank += 2)
           for (int row = 0; row < 16; row++) begin
@@ -2057,13 +2082,13 @@ module mrx_tb;
               send(request);
             end
             wait_sent(400);
-            for (int waited = 0; waited < 200 && held != 1024; waited++) begin
+            for (int waited = 0; waited < 200 && held != PHASE_LINES; waited++) begin
               cycles(1);
               held = 0;
               for (int handle = 0; handle < 2048; handle++)
                 held += handle_busy[handle] && handle[8] == full[0];
             end
-            if (released != 16 || held != 1024)
+            if (released != 16 || held != PHASE_LINES)
               fail($sformatf("%0d lines held in phase %0d after %0d lines of bank %0d row %0d were released and written again",
                              held, full, released, bank, row));
           end
@@ -2074,6 +2099,221 @@ module mrx_tb;
 
     check_counters();
     counterexample_dequeue_rule();
+  endtask
+
+  // writes that the link layer sends only in cycles of the parity given
+  task automatic queue_phase_writes(int parity, int count);
+    for (int number = 0; number < count; number++) begin
+      mrx_request request = make_write(4'(number % 4), fresh_tag(), port_addr(random_range(0, 3)));
+      request.send_parity = parity;
+      send(request);
+    end
+  endtask
+
+  function automatic int withheld_writes();
+    int count = 0;
+    for (int port = 0; port < 4; port++)
+      for (int slot = 0; slot < acks[port].size(); slot++)
+        count += !acks[port][slot].read && !acks[port][slot].forced;
+    return count;
+  endfunction
+
+  // lets the withheld write acknowledge of the line go, and says whether there was one
+  function automatic bit free_line(logic [10:0] line);
+    for (int port = 0; port < 4; port++)
+      for (int slot = 0; slot < acks[port].size(); slot++)
+        if (!acks[port][slot].read && !acks[port][slot].forced && acks[port][slot].id == line) begin
+          acks[port][slot].forced = 1;
+          acks[port][slot].due = cycle;
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  // Fills every line of one slot phase with write acknowledges withheld.
+  // The link layer keeps writes of that phase waiting, and must end up
+  // with no credit once the phase's lines are all taken.
+  task automatic fill_phase(int parity, int full);
+    int sent_before = link_sent;
+    int held[2] = '{0, 0};
+    int waited = 0;
+    hold_write_acks = 1;
+    phase_tracked = full;
+    phase_free = PHASE_LINES;
+    queue_phase_writes(parity, PHASE_LINES + 8);
+    cycles(2 * PHASE_LINES);
+    wait_credits_stop(100, 2000);
+    while (withheld_writes() < link_sent - sent_before && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    for (int handle = 0; handle < 2048; handle++)
+      if (handle_busy[handle])
+        held[handle[8]]++;
+    $display("phase fill: %0d writes taken, %0d and %0d lines held in even and odd banks", link_sent - sent_before, held[0],
+             held[1]);
+    if (link_sent - sent_before != PHASE_LINES)
+      fail($sformatf("credits stopped after %0d writes into an empty phase of %0d lines", link_sent - sent_before, PHASE_LINES));
+    if (link_credits != 0)
+      fail($sformatf("link layer holds %0d credits with its phase full", link_credits));
+    if (held[full] != PHASE_LINES || held[1 - full] != 0)
+      fail($sformatf("%0d and %0d lines held in even and odd banks, not %0d in the banks of %0d", held[0], held[1], PHASE_LINES,
+                     full));
+    if (withheld_writes() != PHASE_LINES)
+      fail($sformatf("%0d write acknowledges withheld with the phase full", withheld_writes()));
+  endtask
+
+  // Frees the lines given while the rest of their phase is taken. Exactly
+  // as many writes must then be taken, each into one of those lines. The
+  // k-th credit is due in the cycle after the k-th line counts again, or in
+  // the cycle after the credit before it, whichever is later.
+  task automatic refill(logic [10:0] lines[$], int parity, string label);
+    int count = lines.size();
+    int sent_before = link_sent;
+    int waited = 0;
+    longint counted[$];
+    longint first_ack = 0;
+    longint last_ack = 0;
+    longint deadline = 0;
+    logic [10:0] expected[$];
+    logic [31:0] status;
+    while (link_queue.size() < count + 8)
+      queue_phase_writes(parity, 1);
+    if (link_credits != 0)
+      fail($sformatf("%s: link layer holds %0d credits before any line is freed", label, link_credits));
+    commanded_lines.delete();
+    credit_cycles.delete();
+    log_credits = 1;
+    foreach (lines[slot]) begin
+      ack_cycle[lines[slot]] = 0;
+      if (!free_line(lines[slot]))
+        fail($sformatf("%s: no withheld acknowledge for line %03h", label, lines[slot]));
+    end
+
+    // acknowledges, up to four in one cycle
+    while (waited < 64) begin
+      bit done = 1;
+      foreach (lines[slot])
+        if (ack_cycle[lines[slot]] == 0)
+          done = 0;
+      if (done)
+        break;
+      cycles(1);
+      waited++;
+    end
+    foreach (lines[slot]) begin
+      counted.push_back(ack_cycle[lines[slot]] + RECOUNT_CYCLES);
+      if (ack_cycle[lines[slot]] > last_ack)
+        last_ack = ack_cycle[lines[slot]];
+    end
+    counted.sort();
+    first_ack = counted[0] - RECOUNT_CYCLES;
+
+    // settled once no credit has come for a while
+    waited = 0;
+    while (cycle - (last_credit_cycle > last_ack ? last_credit_cycle : last_ack) < 64 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    log_credits = 0;
+    if (link_sent - sent_before != count)
+      fail($sformatf("%s: %0d writes taken after %0d lines were freed", label, link_sent - sent_before, count));
+    if (link_credits != 0)
+      fail($sformatf("%s: link layer still holds %0d credits", label, link_credits));
+    $display("%s: %0d lines freed over %0d cycles, %0d writes taken, credits %0d to %0d cycles after the last acknowledge", label,
+             count, last_ack - first_ack + 1, link_sent - sent_before,
+             credit_cycles.size() > 0 ? credit_cycles[0] - last_ack : 0,
+             credit_cycles.size() > 0 ? credit_cycles[credit_cycles.size() - 1] - last_ack : 0);
+    for (int number = 0; number < count && number < CREDIT_POOL && number < credit_cycles.size(); number++) begin
+      deadline = counted[number] + 1;
+      if (number > 0 && credit_cycles[number - 1] + 1 > deadline)
+        deadline = credit_cycles[number - 1] + 1;
+      if (credit_cycles[number] > deadline)
+        fail($sformatf("%s: credit %0d of %0d on rx_credit[0] in cycle %0d, due by cycle %0d, as acknowledge %0d was sampled in cycle %0d",
+                       label, number + 1, count, credit_cycles[number], deadline, number + 1, counted[number] - RECOUNT_CYCLES));
+    end
+
+    // a command for each freed line, and a completion for each write
+    expected = lines;
+    expected.sort();
+    commanded_lines.sort();
+    if (commanded_lines.size() != count)
+      fail($sformatf("%s: %0d write commands for %0d freed lines", label, commanded_lines.size(), count));
+    else
+      foreach (expected[slot])
+        if (commanded_lines[slot] !== expected[slot]) begin
+          fail($sformatf("%s: a write command names line %03h, not one of the lines freed", label, commanded_lines[slot]));
+          break;
+        end
+    if (!model.idle())
+      fail($sformatf("%s: a command or completion is missing or unmatched", label));
+    csr_read(12'h004, status);
+    if (status[12:8] !== 0 || status[23:16] !== 0)
+      fail($sformatf("%s: STATUS %08h, expected no header queued and no tracker entry in use", label, status));
+  endtask
+
+  // lines of a bank, as handles
+  function automatic void add_line(ref logic [10:0] lines[$], input int bank, input int index);
+    lines.push_back({3'(bank), 8'(index)});
+  endfunction
+
+  task automatic test_fill();
+    int even_cycle_banks;
+    start();
+
+    // the bank parity of a write that arrives in an even cycle
+    begin
+      mrx_request probe = make_write(4'h0, fresh_tag(), port_addr(0));
+      probe.send_parity = 0;
+      commanded_lines.delete();
+      send(probe);
+      wait_quiet();
+      even_cycle_banks = commanded_lines.size() == 1 ? commanded_lines[0][8] : 0;
+      if (commanded_lines.size() != 1)
+        fail("no command for the first write");
+    end
+
+    for (int parity = 0; parity < 2; parity++) begin
+      int full = parity ^ even_cycle_banks;
+      logic [10:0] lines[$];
+      fill_phase(parity, full);
+
+      // a few lines in row 1 of one bank
+      lines.delete();
+      add_line(lines, full, 16 + 2);
+      add_line(lines, full, 16 + 7);
+      add_line(lines, full, 16 + 13);
+      refill(lines, parity, "three lines of row 1");
+
+      // one line in each sweep step of one bank
+      lines.delete();
+      for (int step = 0; step < 8; step++)
+        add_line(lines, full + 6, 32 * step + 16 * (step % 2) + step);
+      refill(lines, parity, "a line in each pair of rows");
+
+      // each line of row 14 alone in each bank of the phase
+      for (int line = 0; line < 16; line++) begin
+        lines.delete();
+        for (int bank = full; bank < 8; bank += 2)
+          add_line(lines, bank, 16 * 14 + line);
+        refill(lines, parity, $sformatf("line %0d of row 14 in every bank", line));
+      end
+
+      // twice the pool
+      lines.delete();
+      for (int line = 0; line < 16; line++) begin
+        add_line(lines, full + 2, 16 + line);
+        add_line(lines, full + 4, 16 + line);
+      end
+      refill(lines, parity, "row 1 of two banks");
+
+      phase_tracked = -1;
+      hold_write_acks = 0;
+      wait_quiet();
+      if (link_credits != CREDIT_POOL)
+        fail($sformatf("link layer holds %0d credits once the phase is free again, not the pool", link_credits));
+    end
+    check_counters();
   endtask
 
   task automatic test_pulls();
@@ -2374,8 +2614,8 @@ module mrx_tb;
       wait_pulls_done();
     join
     wait_pool();
-    if (link_credits != 16)
-      fail($sformatf("link layer holds %0d credits after the pool, not 16", link_credits));
+    if (link_credits != CREDIT_POOL)
+      fail($sformatf("link layer holds %0d credits after the pool, not %0d", link_credits, CREDIT_POOL));
     for (int offset = 12'h008; offset <= 12'h10C; offset += 4)
       if (offset <= 12'h030 || offset >= 12'h100)
         csr_check(12'(offset));
@@ -2568,6 +2808,7 @@ module mrx_tb;
       "replay_refused": test_replay_refused();
       "checks": test_checks();
       "backpressure": test_backpressure();
+      "fill": test_fill();
       "pulls": test_pulls();
       "axi": test_axi();
       "reset_core": test_reset_core();
@@ -2577,7 +2818,7 @@ module mrx_tb;
     endcase
     wait_quiet();
     check_status_idle();
-    if (link_credits != 16)
+    if (link_credits != CREDIT_POOL)
       fail($sformatf("link layer holds %0d credits at the end, not the pool", link_credits));
     errors += model.errors;
     $display("%s", model.summary());
