@@ -4,9 +4,12 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -keep_sizing_vt 1
 set_propagated_clock [all_clocks]
+# The parasitics are read once for each corner: read once, the fast corner's hold was a few ps off sign-off's.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/6_route.spef
-read_spef $build_dir/6_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
 read_tree_constraints
 report_corners 7_eco_before
 hook eco_start
@@ -40,7 +43,9 @@ write_verilog $build_dir/7_eco.v
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/7_eco.spef
-read_spef $build_dir/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
 report_corners 7_eco
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
