@@ -92,8 +92,8 @@ handoff: $(HANDOFF_VIEWS)
 
 # picture and floorplan check, in the open tools
 # Cells show only at a fine scale, so the image is drawn large and then reduced.
-flow-image: $(FLOW_BUILD)/4_place.def scripts/layout_image.tcl
-	DEF=$< IMAGE=$(FLOW_BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
+flow-image: $(FLOW_BUILD)/7_eco.def scripts/layout_image.tcl
+	DEF=$< CLOCK_NETS=1 IMAGE=$(FLOW_BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
 	convert $(FLOW_BUILD)/layout_full.png -resize 700x -colors 32 doc/layout.png
 
 flow-check: $(FLOW_BUILD)/4_place.def scripts/check_floorplan.tcl
