@@ -9,14 +9,16 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
+# CLOCK_NETS=1 draws the routed clock nets over the cells.
+set clock_nets [expr {[info exists ::env(CLOCK_NETS)] && $::env(CLOCK_NETS)}]
 set options {}
-foreach {control visible} {
-  "Nets/Power" false
-  "Nets/Ground" false
-  "Misc/Scale bar" true
-  "Nets/Signal" false
-  "Nets/Clock" false
-} {
+foreach {control visible} [list \
+  "Nets/Power" false \
+  "Nets/Ground" false \
+  "Misc/Scale bar" true \
+  "Nets/Signal" false \
+  "Nets/Clock" [expr {$clock_nets ? "true" : "false"}] \
+] {
   lappend options -display_option [list $control $visible]
 }
 save_image -resolution 0.2 {*}$options $image_file
