@@ -64,27 +64,38 @@ buffers.
 Results
 -------
 
-The figures are from the routed layout that went to the first whole
-sign-off run (runs/route.rst, runs/clock_tree.rst). Insertion delay is the
-mean clock arrival at the registers.
+The figures are from the routed layout of runs/route_second.rst, run C (RTL
+of 006b92c, flow of 99061f4), which went to the whole sign-off run of
+runs/signoff_second.rst. Insertion delay is the mean clock arrival at the
+registers. The tree builder's figures are from its own log (5_cts.log), the
+others from ``make own-clocks`` with extracted parasitics, one corner a run.
 
 ================================== ==================== ==========================================
 item                               aim                  measured
 ================================== ==================== ==========================================
-``clk`` skew, tree builder         30 ps                32.8 ps (485.9 to 518.7 ps at SS)
-``clk`` spread by the timer        --                   108.8 ps, derates and gated ways included
-slew at register clock pins        50 ps at SS          49.8 ps at SS
-``ctl_clk`` against ``clk``        within 15 ps at SS   485.0 against 487.8 ps, 19 delay buffers
-insertion delay, routed, SS        --                   ``clk`` 430.7 ps, ``ctl_clk`` 480.8 ps
-insertion delay, routed, FF        --                   ``clk`` 274.6 ps, ``ctl_clk`` 272.5 ps
-clock buffers                      LVT                  5,867, of which 4,768 SLVT
+``clk`` skew, routed, SS           83.3 ps (own bound)  42.6 ps (426.9 to 469.4 ps)
+``clk`` skew, routed, FF           83.3 ps (own bound)  36.1 ps (277.7 to 313.8 ps)
+``ctl_clk`` against its ``clk``    within 41.7 ps       +21.7 ps at SS (482.3 against 460.6 ps),
+partners (405 registers)                                -28.6 ps at FF (270.1 against 298.8 ps)
+insertion delay, routed, SS        --                   ``clk`` 449.4 ps, ``ctl_clk`` 482.3 ps
+insertion delay, routed, FF        --                   ``clk`` 290.8 ps, ``ctl_clk`` 270.1 ps
+clock gates                        --                   2,839, reached from 279.4 to 452.2 ps at SS
+clock buffers                      LVT                  3,707, none SLVT (SLVT barred in the tree)
+clock wires                        M4 to M7             M4 to M7 (``clock_layers``)
 ================================== ==================== ==========================================
 
-Two results fall short of this plan. The small trees under the gates were
-built without a named root cell, and the builder took an SLVT BUFx12f for
-most of them, so the tree is mostly SLVT where LVT was planned. The first
-call needs an LVT root cell. With the router's extraction the ``ctl_clk``
-tree ends 50 ps after the ``clk`` tree at SS, where the placement's
-estimate had them within 3 ps. The crossings met setup and hold after the
-ECO round all the same, but the delay at the root should be set from routed
-parasitics.
+The tree is now LVT throughout: the tree step bars SLVT, and the clock nets
+are routed on M4 to M7, whose resistance is close to that of M5, on which
+the tree is estimated. On the first routed layout, a third of the clock
+wire lay on M2 and M3 and the registers spread over 103.9 ps at SS
+(runs/route_second.rst, run A).
+
+The ``ctl_clk`` tree ends 21.7 ps after its ``clk`` partners at SS and 28.6
+ps before them at FF: its 16 BUFx2 delay buffers scale with the corner less
+than the ``clk`` tree's wires do. Both lie inside the bound, and the
+crossings meet setup and hold at both corners.
+
+There are 2,839 clock gates where the first layout had 4,261. Synthesis
+now gates none of the registers with a synchronous reset ahead of their
+enable (runs/signoff_second.rst, Flops behind clock gates), so 6,607 flops
+are clocked directly by the tree.
