@@ -1,6 +1,9 @@
 # the bump feed points for power.sources are those the power grid script wrote, kept in step by [[rebuilt]]
 include = ["signoff/mrx_rx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The timing audit of the routed layout (sdc, constrained, exceptions, clocks) ran past the 60-minute default in
+# runs/signoff_second.rst, so every tool gets three times as long.
+patience = 3
 
 [files]
 synth = "build/synth/mrx_rx.v"
