@@ -17,8 +17,9 @@ were made with ``make sim`` (the four-state simulator) and
 ``make sim-verilator`` at commit bc2129b, tracker depth 72, and at commit
 82a0f68, tracker depth 192, and every run passed in both simulators at both
 commits. ``make model`` was run at commit bc2129b, with every fixed model
-passing and every model with a fix taken out refuted. The layout runs have
-no record in runs/ yet, and the four-state reset check is not yet written.
+passing and every model with a fix taken out refuted. The layout rows refer
+to the records in runs/, and the last whole sign-off run, on the layout of
+the RTL of 006b92c, is runs/signoff_second.rst.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,9 @@ no record in runs/ yet, and the four-state reset check is not yet written.
        cycles, and no credit is returned before that ends.
      - ``test=reset_core`` with a replay whose key was cached before the
        reset; the four-state reset check
-     - test=reset_core passed; the four-state check is not yet written
+     - test=reset_core passed; the four-state reset check (``make
+       own-xcheck``) passed on the RTL and on the synthesized netlist of
+       006b92c
    * - R7
      - Credits counted free lines in all banks, but a line can land only in
        a bank whose write slot matches its arrival cycle. With the free
@@ -135,7 +138,8 @@ no record in runs/ yet, and the four-state reset check is not yet written.
        fed at points 50 um apart on M9.
      - signoff power and ir at the first full pass, with the workload's
        macro clock activity read from the power report
-     - not yet run
+     - power passed; ir missed on VDD, 3.031% against 3%, at the west
+       edge of the core (runs/signoff_second.rst); open
    * - R9
      - With the completion cache macros in the north row and the spine's
        buses over the macros, the rows were too wide, and the pin channels
@@ -146,7 +150,10 @@ no record in runs/ yet, and the four-state reset check is not yet written.
        and the rows leave gaps of about 25 um at each end.
      - global route of the trial floorplan, with the congestion map read;
        the floorplan check in CI
-     - no record yet
+     - the trial floorplan was not routed; on the fixed outline global
+       route ended with no overflow and detailed route with no violation
+       (runs/route.rst, runs/route_second.rst), and the floorplan check
+       passes in CI
    * - R10
      - A cache lookup launched before the ingress queue read stale state
        when a duplicate waited in the queue behind its original. The
@@ -168,7 +175,9 @@ no record in runs/ yet, and the four-state reset check is not yet written.
        with the key registered near the entries.
      - placement at the trial floorplan with the trial netlist, with the
        placed timing at SS and the SLVT share measured
-     - SLVT 8.9% at synthesis; placed timing has no record yet
+     - SLVT 8.9% at synthesis at bc2129b; placed setup +3.8 ps at SS
+       (runs/outline.rst); at 006b92c SLVT is 2.75% of the routed cells and
+       sign-off setup is met in both modes
    * - S1
      - A write sent again by retry whose first copy never reached the block
        was completed falsely when an old cached completion of a reused key
@@ -248,4 +257,6 @@ no record in runs/ yet, and the four-state reset check is not yet written.
        write, with no ready allowed from the cycle the core registers see
        the reset
      - passed in Verilator and the simulator at the commit that moved the
-       reset
+       reset. The three flops cost clock gating: synthesis no longer gates
+       registers whose synchronous reset comes through them, and 26.65% of
+       the flops are left without a gate (runs/signoff_second.rst); open

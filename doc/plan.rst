@@ -430,6 +430,12 @@ after that. Until then the trial floorplan uses a 450 x 300 um core.
 Utilization is (standard-cell area + macro area) / core area, measured by the
 project's own script.
 
+The core was fixed at 432.972 x 288.36 um (124,852 um2) inside a die of
+437.292 x 292.68 um (127,987 um2), from the placed design of runs/outline.rst,
+and the RTL was frozen at commit 006b92c. The placed design of that RTL fills
+62.3% of the core (CI floorplan check). After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 ================================ ===========================================================================
 region                           contents
 ================================ ===========================================================================

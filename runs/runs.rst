@@ -24,6 +24,10 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `route`_                   routed, ECO round     -42.2      -1.08      +8.9   0        0     21,130       8f2ba46
 `signoff_first`_           whole sign-off, in    --         --         --     --       --    21,130       8f2ba46
                            part
+`route_second`_            routed, ECO round,    +19.9      0.000      +7.3   0        0     20,086       99061f4
+                           RTL of 006b92c
+`signoff_second`_          whole sign-off, both  +24.5      0.000      +9.3   --       0     20,086       99061f4
+                           modes
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -36,3 +40,5 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _route_equivalence: route_equivalence.rst
 .. _route: route.rst
 .. _signoff_first: signoff_first.rst
+.. _route_second: route_second.rst
+.. _signoff_second: signoff_second.rst
