@@ -10,7 +10,7 @@ that commit, which still held a row for every check that had waited for this
 layout, so each check that passed apart from that row is marked FAIL with
 "nothing fails under the pending row". Those rows were removed (2c2a2de).
 The run shared the machine with the project's own checks and a CI run for
-part of its time, and took about three hours.
+part of its time, and took 4 hours 48 minutes.
 
 Checks
 ------
@@ -92,9 +92,27 @@ next whole run. The early run on the placed layout passes ``sdc``,
 again at the commit of this record; the project's own clock check passes on
 the routed layout.
 
-The run's last checks (``routing``, then the goals and the record) were
-still running when this record was written, four hours and forty minutes
-in; their lines are not above.
+The run ended after 4 hours 48 minutes with these lines:
+
+::
+
+  FAIL  routing      6 of 7 items passed, 17278 s
+          fail pending/*: nothing fails under the pending row mrx_rx:routing: remove the row
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row mrx_rx:record: remove the row
+          note: 18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL mrx_rx (not signed off): 10 passed; failed: gatesim, rtl, crossings, placement, macros,
+  grid, routing, power, drc, lvs, corners, parasitics, slack, electrical, record; open: ir, clocks, sdc,
+  constrained, exceptions
+
+``routing`` passed apart from its stale row, and the run wrote its figures
+to runs/signoff.csv (committed with this record). With the pending file of
+e36f417 the same results would read OPEN for ``ir``, ``sdc``,
+``constrained``, ``exceptions`` and ``clocks``, failures listed under their
+rows, and PASS or N/A for every other check. That run was not made.
 
 Figures
 -------
@@ -109,7 +127,9 @@ hold, func and shift, worst at FF       +9.3 ps, g_port[0].u_port.store[0][90] t
                                         g_port[0].u_port.cmd[70] (scan link)
 setup, func, worst at FF and TT         +159.8 and +120.2 ps (scan_in[11] to its first flop)
 setup, shift, worst at SS               +5,562 ps (rx_valid to a clock gate enable)
-power, workload's busy window, TT       139.7 mW: 96.4 mW of standard cells, 43.4 mW of macros
+power, workload's busy window, TT       186.1 mW (the run's figure): 96.4 mW of standard cells
+                                        and 43.4 mW of macro Liberty power by its instance
+                                        table, the rest the check's own charge for the macros
 static IR drop, VDD                     3.031% (21.2 mV) at clkbuf_leaf_395_clk, x 4.752 um,
                                         y 37.53 um; limit 3%
 static IR drop, VSS                     1.70% (11.9 mV)
