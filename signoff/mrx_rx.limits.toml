@@ -100,3 +100,8 @@ max = 6
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze from 62% utilization at 1.5:1; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 127987
