@@ -22,17 +22,27 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
 
 # coarse mesh
-# Each rail has an M9 strap every 50 um, so the bumps of one rail stand 50 um apart and
-# those of the other rail halfway between. M8 carries no signals, so it runs four times
-# as dense, which took the drop estimate from over 4% to under 2%.
-set bump_pitch 50.0
+# The bumps stand on a square array of bump_pitch, VDD and VSS in a checkerboard, so each
+# rail's bumps are 50 um apart along a column and 35 um apart on the diagonals. Every bump
+# column carries an M9 strap of each rail, and the array is centered on the core, so that no
+# point of the core, its edges included, lies more than half a pitch from a column and a row.
+set bump_pitch 25.0
 set coarse_width 1.6
-set coarse_offset 12.5
-set m8_pitch [expr {$bump_pitch / 4}]
+set pair_spacing 1.6
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set columns [expr {int(($core_ux - $core_lx) / $bump_pitch) + 1}]
+set rows [expr {int(($core_uy - $core_ly) / $bump_pitch) + 1}]
+set column_x [expr {$core_lx + ($core_ux - $core_lx - ($columns - 1) * $bump_pitch) / 2}]
+set row_y [expr {$core_ly + ($core_uy - $core_ly - ($rows - 1) * $bump_pitch) / 2}]
+add_pdn_stripe -grid core -layer M9 -width $coarse_width -spacing $pair_spacing -pitch $bump_pitch \
+  -offset [expr {$column_x - $core_lx - ($coarse_width + $pair_spacing) / 2}]
+
+# M8 carries no signals, so each rail has a strap every half bump pitch, centered like the rows.
+set m8_pitch [expr {$bump_pitch / 2}]
+set m8_rows [expr {int(($core_uy - $core_ly) / ($m8_pitch / 2))}]
 add_pdn_stripe -grid core -layer M8 -width $coarse_width -spacing [expr {$m8_pitch / 2 - $coarse_width}] \
-  -pitch $m8_pitch -offset $coarse_offset
-add_pdn_stripe -grid core -layer M9 -width $coarse_width -spacing [expr {$bump_pitch / 2 - $coarse_width}] \
-  -pitch $bump_pitch -offset $coarse_offset
+  -pitch $m8_pitch -offset [expr {($core_uy - $core_ly - ($m8_rows - 1) * $m8_pitch / 2) / 2}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -51,27 +61,28 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # bump points
-# Feed points sit on the M9 straps where the bump rows cross them, a 50 um grid for each
-# rail. The list goes to sign-off as power.sources, and the same points feed the flow's
-# own drop estimate.
+# Feed points sit on the M9 straps at the bump rows, each rail on alternate rows from one
+# column to the next. The list goes to sign-off as power.sources (make power-sources copies it
+# to signoff/power_sources.toml), and the same points feed the flow's own drop estimate.
 set sources [open $build_dir/power_sources.toml w]
 puts $sources "# M9 feed points standing for the bumps, written by flow/pdn.tcl"
 puts $sources "\[power\]"
 foreach rail {VDD VSS} {
+  set parity [expr {$rail eq "VDD" ? 0 : 1}]
   set points {}
   set vsrc [open $build_dir/$rail.vsrc w]
   foreach swire [[$block findNet $rail] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
       set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      set low [expr {[$wire yMin] / double($dbu)}]
-      set high [expr {[$wire yMax] / double($dbu)}]
-      set phase [expr {$rail eq "VDD" ? 0.0 : $bump_pitch / 2}]
-      for {set y [expr {$core_ly + $coarse_offset + $phase}]} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
-        if {$y > $low} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
-          puts $vsrc [format "%.3f, %.3f, %.3f, %s" $x $y $coarse_width [expr {$rail eq "VDD" ? $supply_volts : 0.0}]]
+      set column [expr {round(($x - $column_x) / $bump_pitch)}]
+      for {set row [expr {($column + $parity) % 2}]} {$row < $rows} {incr row 2} {
+        set y [expr {$row_y + $row * $bump_pitch}]
+        if {$y < [$wire yMin] / double($dbu) || $y > [$wire yMax] / double($dbu)} {
+          error "bump row at y $y misses the $rail strap at x $x"
         }
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        puts $vsrc [format "%.3f, %.3f, %.3f, %s" $x $y $coarse_width [expr {$rail eq "VDD" ? $supply_volts : 0.0}]]
       }
     }
   }
