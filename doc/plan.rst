@@ -482,8 +482,27 @@ Layers and power grid
 Signals use M1 to M7. M8 and M9 carry power only. The spine's buses run on
 M4 and M6 inside the spine. The grid has M1 and M2 rails, a fine mesh on M5
 to M7 that also joins the macros' M4 supply straps, and a coarse mesh on M8
-and M9. Each rail is fed at points on M9 that stand for the chip's bump
-array, 50 um apart.
+and M9.
+
+The chip's bumps are taken as a square array of 25 um pitch with VDD and VSS
+in a checkerboard, so each rail's bumps stand 50 um apart along a column and
+35 um apart on the diagonals. The array is centered on the core. Its 18
+columns lie (432.972 - 17 x 25) / 2 = 3.99 um inside the west and east core
+edges, and its 12 rows (288.36 - 11 x 25) / 2 = 6.68 um inside the south and
+north edges, so every point of the core, the edges included, lies within
+half a pitch (12.5 um) of a column and of a row. Each column carries one M9
+strap of each rail, VSS to the west and VDD to the east, and each rail is fed
+on its strap at every other row, 108 points a rail. Sign-off and the flow's
+own drop estimate take the same points, which the power grid script writes.
+
+===== ====== ====================== =================================================
+layer width  pitch of each rail     first strap, center from the core edge
+===== ====== ====================== =================================================
+M8    1.6 um 12.5 um, rails         VSS 3.555 um from the south edge, VDD 3.555 um
+             alternating every 6.25 from the north edge
+M9    1.6 um 25 um, one pair a      VSS 2.386 um and VDD 5.586 um from the west edge,
+             column, 3.2 um apart   mirrored at the east edge
+===== ====== ====================== =================================================
 
 Sizes and margins
 -----------------
