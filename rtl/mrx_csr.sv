@@ -4,6 +4,7 @@ module mrx_csr
   input  logic                                clk,
   input  logic                                rst,
   input  logic                                rst_early,
+  input  logic                                test_enable,
   input  logic                                ctl_clk,
   input  logic                                ctl_rst,
 
@@ -213,10 +214,21 @@ module mrx_csr
   assign byte_mask = {{8{core_strobe[3]}}, {8{core_strobe[2]}}, {8{core_strobe[1]}}, {8{core_strobe[0]}}};
 
   // identification and configuration
-  always_ff @(posedge clk) begin
+  // Registers written by the slave are gated in the RTL, since synthesis
+  // leaves a register ungated when its reset is the delayed core reset.
+  logic ld_clk;
+
+  mrx_clock_gate u_ld_gate (
+    .clk(clk),
+    .enable(rst || (fire_write && select_ld_enable)),
+    .test_enable(test_enable),
+    .gated_clk(ld_clk)
+  );
+
+  always_ff @(posedge ld_clk) begin
     if (rst) begin
       ld_enable <= 16'h0001;
-    end else if (fire_write && select_ld_enable) begin
+    end else begin
       ld_enable <= (ld_enable & ~byte_mask[15:0]) | (access_data[15:0] & byte_mask[15:0]);
     end
   end
@@ -246,38 +258,49 @@ module mrx_csr
   end
 
   for (genvar i = 0; i < RANGES; i++) begin : g_range
-    logic write_range;
+    logic       write_range;
+    logic [3:0] write_field;
+    logic [3:0] field_clk;
 
     assign write_range = fire_write && select_range && range_index == 2'(i);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        range_base[i] <= '0;
-        range_limit[i] <= '0;
         range_enable[i] <= 1'b0;
-      end else if (write_range) begin
-        case (range_field)
-          2'd0: begin
-            range_base[i][31:0] <= (range_base[i][31:0] & ~byte_mask) | (access_data & byte_mask);
-          end
-          2'd1: begin
-            if (core_strobe[0]) begin
-              range_base[i][39:32] <= access_data[7:0];
-            end
-            if (core_strobe[3]) begin
-              range_enable[i] <= access_data[31];
-            end
-          end
-          2'd2: begin
-            range_limit[i][31:0] <= (range_limit[i][31:0] & ~byte_mask) | (access_data & byte_mask);
-          end
-          default: begin
-            if (core_strobe[0]) begin
-              range_limit[i][39:32] <= access_data[7:0];
-            end
-          end
-        endcase
+      end else if (write_range && range_field == 2'd1 && core_strobe[3]) begin
+        range_enable[i] <= access_data[31];
       end
+    end
+
+    // base and limit, low and high words
+    assign write_field[0] = write_range && range_field == 2'd0;
+    assign write_field[1] = write_range && range_field == 2'd1 && core_strobe[0];
+    assign write_field[2] = write_range && range_field == 2'd2;
+    assign write_field[3] = write_range && range_field == 2'd3 && core_strobe[0];
+
+    for (genvar f = 0; f < 4; f++) begin : g_field
+      mrx_clock_gate u_gate (
+        .clk(clk),
+        .enable(rst || write_field[f]),
+        .test_enable(test_enable),
+        .gated_clk(field_clk[f])
+      );
+    end
+
+    always_ff @(posedge field_clk[0]) begin
+      range_base[i][31:0] <= rst ? '0 : (range_base[i][31:0] & ~byte_mask) | (access_data & byte_mask);
+    end
+
+    always_ff @(posedge field_clk[1]) begin
+      range_base[i][39:32] <= rst ? '0 : access_data[7:0];
+    end
+
+    always_ff @(posedge field_clk[2]) begin
+      range_limit[i][31:0] <= rst ? '0 : (range_limit[i][31:0] & ~byte_mask) | (access_data & byte_mask);
+    end
+
+    always_ff @(posedge field_clk[3]) begin
+      range_limit[i][39:32] <= rst ? '0 : access_data[7:0];
     end
   end
 

@@ -3,6 +3,7 @@ module mrx_ingress
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
 
   input  logic                             rx_valid,
   input  logic [127:0]                     rx_hdr,
@@ -160,13 +161,21 @@ module mrx_ingress
     seen_update[seen_slot] = {1'b1, pin_seq[11:10]};
   end
 
+  // Each row has its own clock gate in the RTL. Synthesis gates no register
+  // whose synchronous reset comes through more than two flops from rst_n, and
+  // the core reset passes five, so that the control slave stops first.
   for (genvar r = 0; r < SEEN_ROWS; r++) begin : g_seen
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        seen_rows[r] <= '0;
-      end else if (accept && seen_row == 7'(r)) begin
-        seen_rows[r] <= seen_update;
-      end
+    logic row_clk;
+
+    mrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || (accept && seen_row == 7'(r))),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      seen_rows[r] <= rst ? '0 : seen_update;
     end
   end
 

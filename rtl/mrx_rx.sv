@@ -238,6 +238,7 @@ module mrx_rx
   mrx_ingress u_ingress (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .rx_valid      (rx_valid),
     .rx_hdr        (rx_hdr),
     .rx_data       (rx_data),
@@ -341,6 +342,7 @@ module mrx_rx
     .clk           (clk),
     .rst           (rst),
     .rst_early     (rst_early),
+    .test_enable   (scan_en),
     .ctl_clk       (ctl_clk),
     .ctl_rst       (ctl_rst),
     .s_axi_awvalid (s_axi_awvalid),
@@ -379,6 +381,7 @@ module mrx_rx
   mrx_wbuf_alloc u_alloc (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (scan_en),
     .alloc_handle       (alloc_handle),
     .alloc_ok           (alloc_ok),
     .alloc_take         (alloc_take),
@@ -393,6 +396,7 @@ module mrx_rx
   mrx_xbar u_xbar (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (scan_en),
     .wbus_valid         (wbus_valid),
     .wbus_handle        (wbus_handle),
     .wbus_data          (wbus_data),

@@ -3,6 +3,7 @@ module mrx_wbuf_alloc
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_enable,
 
   // line offer
   output logic [HANDLE_BITS-1:0]            alloc_handle,
@@ -176,11 +177,22 @@ module mrx_wbuf_alloc
     end
   end
 
+  // rows are gated in the RTL, since synthesis leaves a register ungated when
+  // its reset is the delayed core reset
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    always_ff @(posedge clk) begin
+    logic row_clk;
+
+    mrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || row_update[r]),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (rst) begin
         free_map[r] <= '1;
-      end else if (row_update[r]) begin
+      end else begin
         free_map[r] <= (free_map[r] | row_set[r]) & ~(take_row[r] ? take_line : '0);
       end
     end

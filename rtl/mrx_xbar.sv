@@ -3,6 +3,7 @@ module mrx_xbar
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  test_enable,
 
   // write bus
   input  logic                                  wbus_valid,
@@ -161,25 +162,37 @@ module mrx_xbar
     end
   end
 
+  // The wait lines are gated in the RTL, since synthesis leaves a register
+  // ungated when its reset is the delayed core reset.
   for (genvar p = 0; p < PORTS; p++) begin : g_port_wait
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        port_wait[p] <= '0;
-      end else if (pull_valid[p] || port_wait[p][0]) begin
-        port_wait[p] <= port_wait_next[p];
-      end
+    logic wait_clk;
+
+    mrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || pull_valid[p] || port_wait[p][0]),
+      .test_enable(test_enable),
+      .gated_clk(wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      port_wait[p] <= rst ? '0 : port_wait_next[p];
     end
 
     assign port_no_wait[p] = !port_wait[p][0];
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_wait
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        bank_wait[b] <= '0;
-      end else if (bank_pulled[b] || bank_wait[b][0]) begin
-        bank_wait[b] <= bank_wait_next[b];
-      end
+    logic wait_clk;
+
+    mrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || bank_pulled[b] || bank_wait[b][0]),
+      .test_enable(test_enable),
+      .gated_clk(wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      bank_wait[b] <= rst ? '0 : bank_wait_next[b];
     end
 
     assign bank_no_wait[b] = !bank_wait[b][0];
