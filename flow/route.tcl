@@ -8,6 +8,25 @@ estimate_parasitics -placement
 read_tree_constraints
 hook route_start
 
+# write bus over the bank rows
+# The bus bits run over the bank rows on M6, the only horizontal layer above a macro, at the
+# heights of the macros' write pins, which filled M6 there to three quarters of its tracks. The
+# detailed router then left 1,038 markers on M6, so the global router gets 30% less M6 over the
+# rows and moves part of the bus to the bands beside them.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bank_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_bank.* [$inst getName]]} {
+    dict lappend bank_rows [[$inst getBBox] yMin] [$inst getBBox]
+  }
+}
+dict for {row boxes} $bank_rows {
+  set region [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] $row \
+                [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [[lindex $boxes 0] yMax]]
+  set_global_routing_region_adjustment [lmap value $region {expr {$value / double($dbu)}}] \
+    -layer M6 -adjustment 0.3
+}
+
 # global route
 global_route -congestion_report_file $build_dir/6_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
