@@ -70,7 +70,7 @@ module mrx_ingress
   logic                      return_one;
   logic                      lines_ok;
 
-  logic [SEEN_SLOTS-1:0][2:0] seen_rows [SEEN_ROWS];
+  logic [SEEN_ROWS-1:0][SEEN_SLOTS-1:0][2:0] seen_rows;
   logic [SEEN_SLOTS-1:0][2:0] seen_current;
   logic [SEEN_SLOTS-1:0][2:0] seen_update;
   logic [2:0]                seen_entry;
