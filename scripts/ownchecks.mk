@@ -11,9 +11,11 @@ OWN_KIT_CELLS := $(OWN_BUILD)/kit_cells.v
 OWN_MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
 .PHONY: own-checks own-netlist own-scan-trace own-scan-bad-trace own-xcheck-files own-power-files own-power-saif \
-        own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad
+        own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad \
+        own-media-pins own-media-pins-bad media-pins
 
-own-checks: own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad
+own-checks: own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad \
+            own-media-pins own-media-pins-bad
 
 # $(1) log, $(2) line that the check must print on the bad input, $(3) command
 define own_expect_failure
@@ -120,3 +122,29 @@ own-targets-bad:
 own-utilization-bad: $(PLACED_DEF)
 	$(call own_expect_failure,$(OWN_BUILD)/targets/utilization.log,^FAIL utilization,\
 	  DEF=$(PLACED_DEF) BREAK=tests/cases/utilization_bad.tcl openroad -exit -no_init scripts/check_floorplan.tcl)
+
+# media pin order on the routed layout
+MEDIA_ORDER := flow/pins/media_east.txt
+
+own-media-pins:
+	$(own_layout_present)
+	python3 scripts/media_pins.py check --def $(OWN_LAYOUT).def --order $(MEDIA_ORDER)
+
+own-media-pins-bad:
+	$(own_layout_present)
+	@mkdir -p $(OWN_BUILD)/media_pins
+	awk '/^(UNITS|DIEAREA)/ {print} /^PINS/ {pins = 1} pins {print} /^END PINS/ {exit}' $(OWN_LAYOUT).def \
+	  | sed -f tests/cases/media_pin_moved.sed > $(OWN_BUILD)/media_pins/moved.def
+	$(call own_expect_failure,$(OWN_BUILD)/media_pins/bad.log,^FAIL media-pin-order,\
+	  python3 scripts/media_pins.py check --def $(OWN_BUILD)/media_pins/moved.def --order $(MEDIA_ORDER))
+
+# the pin table for the controller team, from the routed layout and its SS timing model
+# MEDIA_PINS_LAYOUT names the run and commit of the layout in the table.
+MEDIA_PINS_LAYOUT ?= the routed layout of commit $(shell git rev-parse --short HEAD)
+MEDIA_PINS_MODEL ?= $(FLOW_BUILD)/handoff/mrx_rx_slow.lib
+
+media-pins:
+	$(own_layout_present)
+	@test -f $(MEDIA_PINS_MODEL) || { echo "$@: $(MEDIA_PINS_MODEL) is missing, so the table cannot be written"; exit 1; }
+	python3 scripts/media_pins.py table --def $(OWN_LAYOUT).def --order $(MEDIA_ORDER) --liberty $(MEDIA_PINS_MODEL) \
+	  --layout "$(MEDIA_PINS_LAYOUT)" --out doc/media_pins.rst
