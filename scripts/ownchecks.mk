@@ -12,7 +12,8 @@ OWN_MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
 .PHONY: own-checks own-netlist own-scan-trace own-scan-bad-trace own-xcheck-files own-power-files own-power-saif \
         own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad \
-        own-media-pins own-media-pins-bad media-pins
+        own-media-pins own-media-pins-bad media-pins handoff-read-views handoff-read-gds handoff-read-timing \
+        handoff-read handoff-read-bad
 
 own-checks: own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad \
             own-media-pins own-media-pins-bad
@@ -148,3 +149,55 @@ media-pins:
 	@test -f $(MEDIA_PINS_MODEL) || { echo "$@: $(MEDIA_PINS_MODEL) is missing, so the table cannot be written"; exit 1; }
 	python3 scripts/media_pins.py table --def $(OWN_LAYOUT).def --order $(MEDIA_ORDER) --liberty $(MEDIA_PINS_MODEL) \
 	  --layout "$(MEDIA_PINS_LAYOUT)" --out doc/media_pins.rst
+
+# hand-off views read back
+# Each view is read by the tool that a chip team would use on it: the GDS by KLayout, the LEF
+# and the netlist by the layout tool (tools/handoff_read.mk), the timing models, parasitics and
+# constraints by OpenSTA. The views are read where they lie and never rebuilt from here, so
+# make handoff comes first.
+READ_VIEWS ?= $(FLOW_BUILD)/handoff
+READ_OUT ?= $(BUILD)/handoff_read
+READ_FILES := mrx_rx.gds mrx_rx.lef mrx_rx.v mrx_rx.spef mrx_rx_slow.lib mrx_rx_fast.lib mrx_rx_func.sdc mrx_rx_shift.sdc
+READ_SESSIONS := gds lef netlist $(foreach corner,slow fast,$(foreach read,netlist_func netlist_shift model,$(read)_$(corner)))
+READ_TIMER = READ_VIEWS=$(READ_VIEWS) READ_OUT=$(READ_OUT) sta -no_splash -threads 4 -exit scripts/handoff_read_timing.tcl
+
+handoff-read-views:
+	@for file in $(READ_FILES); do \
+	  test -f $(READ_VIEWS)/$$file || { echo "$@: $(READ_VIEWS)/$$file is missing, so the views cannot be read"; exit 1; }; \
+	done
+	@rm -rf $(READ_OUT) && mkdir -p $(READ_OUT)
+
+handoff-read-gds: handoff-read-views
+	@klayout -zz -rd gds_file=$(READ_VIEWS)/mrx_rx.gds -rd design=mrx_rx -rd out_dir=$(READ_OUT) \
+	  -r scripts/handoff_read_gds.py > $(READ_OUT)/gds.log 2>&1; echo $$? > $(READ_OUT)/gds.status; \
+	  echo "gds: exit $$(cat $(READ_OUT)/gds.status)"; grep '^FIGURE' $(READ_OUT)/gds.log
+
+# one session for each corner and mode, and one for each corner's timing model
+handoff-read-timing: handoff-read-views
+	@for corner in slow fast; do \
+	  for read in netlist_func netlist_shift model; do \
+	    CORNER=$$corner READ=$$read $(READ_TIMER) > $(READ_OUT)/$${read}_$$corner.log 2>&1; \
+	    echo $$? > $(READ_OUT)/$${read}_$$corner.status; \
+	    echo "$${read}_$$corner: exit $$(cat $(READ_OUT)/$${read}_$$corner.status)"; \
+	    grep '^FIGURE' $(READ_OUT)/$${read}_$$corner.log; \
+	  done; \
+	done
+
+handoff-read: handoff-read-gds handoff-read-layout handoff-read-timing
+	@python3 scripts/handoff_read_summary.py $(READ_OUT) $(READ_SESSIONS) > $(READ_OUT)/summary.txt; status=$$?; \
+	  cat $(READ_OUT)/summary.txt; exit $$status
+
+# The broken views lack one media pin in the LEF, so the LEF and the netlist disagree.
+READ_BAD_VIEWS := $(BUILD)/handoff_bad_views
+
+handoff-read-bad:
+	@rm -rf $(READ_BAD_VIEWS) && mkdir -p $(READ_BAD_VIEWS)
+	@for file in $(READ_FILES); do \
+	  test -f $(READ_VIEWS)/$$file || { echo "$@: $(READ_VIEWS)/$$file is missing, so the check cannot run"; exit 1; }; \
+	  ln -s $(abspath $(READ_VIEWS))/$$file $(READ_BAD_VIEWS)/$$file; \
+	done
+	@rm $(READ_BAD_VIEWS)/mrx_rx.lef
+	sed -f tests/cases/handoff_lef_pin_dropped.sed $(READ_VIEWS)/mrx_rx.lef > $(READ_BAD_VIEWS)/mrx_rx.lef
+	$(MAKE) --no-print-directory handoff-read-layout READ_VIEWS=$(READ_BAD_VIEWS) READ_OUT=$(BUILD)/handoff_read_bad
+	$(call own_expect_failure,$(BUILD)/handoff_read_bad/bad.log,^FAIL pins: netlist differs,\
+	  python3 scripts/handoff_read_summary.py $(BUILD)/handoff_read_bad lef netlist)
