@@ -5,10 +5,9 @@ Integration of mrx_rx
 hard block on ASAP7 for 1.2 GHz at the SS corner. It sits between the link
 layer at its west edge, the transmit path at its north edge, the four media
 controllers at its east edge and the control fabric at its south edge. Its
-ports, fields and registers are specified in the interface specification
-(doc/interface.rst), and its design in the plan (doc/plan.rst). These notes
-give what the chip must provide around the block, and what it must know to
-use it.
+ports, fields and registers are specified in Interface of mrx_rx, and its
+design in the plan. These notes give what the chip must provide around the
+block, what it must know to use it, and the views it is handed.
 
 Clocks
 ------
@@ -35,7 +34,7 @@ is synchronised inside the block. Every flip-flop resets synchronously, so
 the clocks must run while a reset is asserted, and each reset must be held
 low for at least two cycles of its own clock. What each reset alone does,
 and what each port does in the first cycle after it ends, is specified in
-the interface specification (section Resets).
+Interface of mrx_rx, section Resets.
 
 The core reset empties every queue in the block and frees every buffered
 line and tracker entry. It must therefore also be the reset of the link
@@ -51,10 +50,10 @@ checks. A control reset alone keeps the registers.
 Link layer
 ----------
 
-The link layer sends a header only against a credit (interface
-specification, section Link ingress). After each core reset it holds no
-credit, and the block returns the whole pool of 16 once its completion cache
-has been cleared, about 256 cycles after the reset ends.
+The link layer sends a header only against a credit (Interface of mrx_rx,
+section Link ingress). After each core reset it holds no credit, and the
+block returns the whole pool of 16 once its completion cache has been
+cleared, about 256 cycles after the reset ends.
 
 Every header carries a 12-bit sequence number in ``rx_sb``. New headers are
 numbered consecutively, and transaction-layer retry sets ``replay`` and
@@ -81,9 +80,12 @@ write's line has been pulled, and acknowledges every read once it is done.
 A read's data does not pass through the block. The controller returns it to
 the transmit path with the fields that the read command carries.
 
-The pin order of the four media ports on the east edge is in
-flow/pins/media_east.txt, north to south with port 0 at the north. The
-floorplan script reads the same file, so the block's pins follow it.
+The four media ports leave the east edge in order, port 0 at the north. Each
+port's pins, with their layer, position, pitch and clock, and the gaps
+between the ports, are given in Media port pins, which is written from the
+routed layout by ``make media-pins`` and names the layout it was taken from.
+The floorplan places the pins from the east edge's pin order file, and
+``make own-media-pins`` checks the routed pins against that file.
 
 Transmit path and control
 -------------------------
@@ -132,23 +134,74 @@ south, west end  ``s_axi_``, ``scan_``, ``clk``, ``ctl_clk``,        M5, M7
 ================ =================================================== ==============
 
 The block routes signals on M1 to M7. M8 and M9 carry its power grid only.
-The outline is
-a rectangle of about 1.5:1, wider than high, fixed at RTL freeze and given
-by the block's LEF. Until then the trial outline is a 450 x 300 um core.
+The outline was fixed at RTL freeze at 437.292 x 292.680 um (a core of
+432.972 x 288.360 um inside a 2.16 um margin), as the block's LEF gives it.
 
 Power
 -----
 
-The block has one supply (VDD and VSS), closed at 0.63 V at the SS corner. Its grid
-ends in a coarse mesh on M8 and M9 and is fed from points on M9, 50 um
-apart, that stand for the chip's bump array. Static IR drop is checked
-within the block from those points, at most 3% per rail. That limit is the
-block's own, so the chip's drop above the M9 points (bumps, package and any
-grid above the block) must be budgeted separately and comes on top of it.
+The block has one supply (VDD and VSS), closed at 0.63 V at the SS corner.
+Its grid ends in a coarse mesh on M8 and M9. The M9 straps are the block's
+supply pins in its LEF, 1.6 um wide and running from y = 2.151 to
+290.529 um:
 
-Idle and full-load power come from the workload run of the testbench, and
-are estimates because the SRAM macros have only a typical view. They have
-not been measured yet.
+====== ======= ======================================================
+supply straps  centres (x, um)
+====== ======= ======================================================
+VDD    8       39.66 to 389.66, 50 um apart
+VSS    9       14.66 to 414.66, 50 um apart
+====== ======= ======================================================
+
+The block's IR drop analysis feeds the straps at points 50 um apart along
+each, which stand for the chip's bump array: VDD at y = 14.66 to 264.66 um
+(48 points) and VSS at y = 39.66 to 289.66 um (54 points), so that the VDD
+and VSS points form two staggered grids of 50 um pitch. These positions are
+those of the layout of run C in Second routed layout. The power grid script
+writes them with every layout, and the release's LEF gives its straps.
+
+Static IR drop is checked within the block from those points, taken as
+ideal, at most 3% per rail. That limit is the block's own. The chip's drop
+above the M9 points (bumps, package and any grid above the block) adds to
+it, so it must be budgeted separately within the chip's total. On the layout
+of run C the block's drop was 3.031% on VDD, over its limit, and 1.70% on
+VSS (Second whole sign-off run, section IR drop).
+
+Power estimates
+~~~~~~~~~~~~~~~
+
+Idle and full-load power come from the workload run of the testbench on the
+routed layout's netlist. The full-load window is 3,000 cycles of sustained
+traffic, one request and one 64-byte line per cycle, and the idle window is
+the 2,000 cycles that follow once every request has completed, with the link
+up and all credits returned. The activity of every cell pin in each window
+is read by ``make own-power`` at the typical corner (TT), with parasitics
+estimated from placement. Every figure below is an estimate, because the
+SRAM macros have a typical view only and their power is that view's.
+
+The figures are those of ``make own-power`` at commit 4c12cc3 on the routed
+layout of run C in Second routed layout (RTL of 006b92c, flow scripts of
+99061f4). The release's layout replaces them. Standard cells include the
+clock network, which is also given alone.
+
+=========== ===================== ============== ============== ============== ==============
+window      time (ns)             standard cells clock network  macros         total
+            and cycles            (mW,           (mW,           (mW,           (mW,
+                                  estimate)      estimate)      estimate)      estimate)
+=========== ===================== ============== ============== ============== ==============
+full load   518.3 to 3,020.3      86.85          22.46          41.49          128.34
+            (3,000 cycles)
+idle        3,367.3 to 5,035.3    26.83          15.19          5.67           32.50
+            (2,000 cycles)
+=========== ===================== ============== ============== ============== ==============
+
+Idle standard-cell power is 30.89% (estimate) of full load, over the limit
+of 15%. The flops that synthesis left without a clock gate see every clock
+edge while idle (Second whole sign-off run, section Flops behind clock
+gates). The same standard-cell figures are recorded in Second whole
+sign-off run, section The project's own checks. The sign-off command's own
+power check gave 186.1 mW (estimate) in total for the full-load window of
+the same layout at TT, because it adds a charge of its own for each macro to
+the macros' Liberty power.
 
 Scan
 ----
@@ -168,18 +221,75 @@ The length and order of each chain are those of the stitched netlist that
 comes with the hand-off views, and a tester pattern must allow for one
 inversion per stage.
 
+What the chip supplies
+----------------------
+
+=========================== ====================================================================
+item                        what the block needs
+=========================== ====================================================================
+``clk``                     1.2 GHz from the chip's clock unit, with jitter within the block's
+                            uncertainty of 25 ps for setup and 8 ps for hold
+``ctl_clk``                 a divider by two of ``clk`` in the chip's clock unit, rising edges
+                            aligned with rising edges of ``clk`` and arriving with it at the
+                            block's pins; in scan shift the same 100 MHz clock on both pins
+reset sequence              clocks running, ``rst_n`` and ``ctl_rst_n`` each low for at least
+                            two cycles of its clock, released in any order
+after each core reset       the link layer's credit count and every media controller's
+                            outstanding commands, pulls and acknowledges reset with it;
+                            traffic waits for the credit pool (about 256 cycles); software
+                            programs the address ranges and LD_ENABLE again
+after each control reset    the fabric's side of the AXI4-Lite interface reset with it
+supply                      VDD at 0.63 V (SS) and VSS from a bump array that lands on the
+                            block's M9 straps at the feed points given under Power
+IR drop above the block     the chip's share of the drop between its supply and the M9 feed
+                            points, budgeted on top of the block's own 3% per rail
+SRAM layouts                the layouts of the 40 ``fakeram_256x128`` and 4 ``fakeram_256x64``
+                            cells, which stand empty in the block's GDS (below)
+drive and load at the ports every input driven as by BUFx4_ASAP7_75t_L and every output loaded
+                            with at most 4 fF, within the budgets under Port budgets
+=========================== ====================================================================
+
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+``make handoff`` builds the views from the routed database into
+``build/flow/handoff``. Each Liberty view is written in a session of its
+own, from the functional constraints without their port drivers, so that
+its arcs hold no driver that the chip adds again.
 
-================ ====================================================================
-view             contents
-================ ====================================================================
-GDS              the routed block with the SRAM macros merged in
-LEF              outline, pins and obstructions of the block
-Liberty          timing views of the block, one for each corner
-netlist          final Verilog netlist, with the scan chains stitched
-SPEF             extracted parasitics, one file for each corner
-SDC              constraints of the ``func`` and ``shift`` modes
-================ ====================================================================
+============ ======================= ============================ ==================================================
+view         file                    corner                       use
+============ ======================= ============================ ==================================================
+GDS          ``mrx_rx.gds``          none                         layout merge into the chip; the SRAM cells are
+                                                                  empty, because the kit has abstracts of them only
+LEF          ``mrx_rx.lef``          none                         chip floorplan and routing: outline, signal pins
+                                                                  on M4 to M7, VDD and VSS pins on M9, obstructions
+                                                                  on M1 to M9
+Liberty      ``mrx_rx_slow.lib``     SS, 0.63 V, 100 C            chip setup timing with the block as one cell
+Liberty      ``mrx_rx_fast.lib``     FF, 0.77 V, 0 C              chip hold timing with the block as one cell
+netlist      ``mrx_rx.v``            none                         chip timing through the block, gate-level
+                                                                  simulation, LVS; holds the stitched scan chains
+                                                                  and the fill, tap and decap cells
+SPEF         ``mrx_rx.spef``         SS and FF                    parasitics of the netlist for chip timing through
+                                                                  the block; the kit's extraction rules have one
+                                                                  corner, so one file serves both
+SDC          ``mrx_rx_func.sdc``     SS and FF                    the block's constraints in functional mode
+SDC          ``mrx_rx_shift.sdc``    SS and FF                    the block's constraints in scan shift
+============ ======================= ============================ ==================================================
+
+Both SDC files take their port budgets from the mean clock arrival at the
+block's registers, through ``at_mean_arrival``, which they source from the
+sign-off installation (``/opt/signoff/sdc.tcl``). A chip timer must be able
+to read that file, or must replace the two ``at_mean_arrival`` lines with
+its own reference. The SPEF file ends in the same parasitics as the
+``mrx_rx.slow.spef`` and ``mrx_rx.fast.spef`` files that the Liberty
+sessions leave beside it, which differ from it only in the numbering of
+their nodes.
+
+``make handoff-read`` reads every view back once with the tools a chip team
+would use on it: the GDS in KLayout, the LEF and the netlist in the layout
+tool, and the timing models, the SPEF and both SDC files in OpenSTA at SS
+and at FF. It fails when a session fails or reports an error, or when the
+GDS labels, the LEF, the netlist and the timing models do not name the same
+pins with the same directions. The last such run is recorded in Hand-off
+views read back, in runs/.
