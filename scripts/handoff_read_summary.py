@@ -19,8 +19,9 @@ def read_messages(log):
         if not match:
             continue
         level = (match.group(1) or match.group(3)).lower()
-        code = match.group(2) or (f"STA-{match.group(4)}" if match.group(4) else "-")
-        key = (level, code)
+        code = match.group(2) or (f"STA-{match.group(4)}" if match.group(4) else None)
+        # a message without a number is told apart by its text, counts aside
+        key = (level, code or re.sub(r"\d+", "N", match.group(5))[:60])
         # messages about the kit's own libraries are not about the views
         if "/platforms/" in line:
             kit[key] += 1
@@ -53,14 +54,15 @@ def main():
             continue
         code = status.read_text().strip()
         counts, kit, examples = read_messages(log)
-        figures = [line.split(None, 2)[2] for line in log.read_text(errors="replace").splitlines()
+        figures = [line.split(None, 1)[1] for line in log.read_text(errors="replace").splitlines()
                    if line.startswith("FIGURE ")]
         errors = sum(count for (level, _), count in counts.items() if level == "error")
         warnings = sum(count for (level, _), count in counts.items() if level == "warning")
         lines.append(f"session {session}: exit {code}, {errors} errors and {warnings} warnings on the views, "
                      f"{sum(kit.values())} on the kit's libraries")
         for (level, code_name), count in sorted(counts.items()):
-            lines.append(f"  {level} {code_name} x{count}: {examples[(level, code_name)]}")
+            label = code_name if re.fullmatch(r"[A-Z]+-\d+", code_name) else "-"
+            lines.append(f"  {level} {label} x{count}: {examples[(level, code_name)]}")
         for line in figures:
             lines.append(f"  figure {line}")
         if code != "0":
