@@ -292,4 +292,10 @@ tool, and the timing models, the SPEF and both SDC files in OpenSTA at SS
 and at FF. It fails when a session fails or reports an error, or when the
 GDS labels, the LEF, the netlist and the timing models do not name the same
 pins with the same directions. The last such run is recorded in Hand-off
-views read back, in runs/.
+views read back, in runs/. On the views of run C in Second routed layout it
+passed, and the timing models agreed with the netlist and its SPEF in output
+setup but gave up to 62 ps more slack at the block's inputs. Until that is
+explained, paths from the block's inputs should be timed on the netlist with
+its SPEF. In shift mode the timer left 38,600 endpoints of the netlist
+without a clock check, among them the scan inputs of 18,172 flops, so scan
+shift timing from the hand-off views is not yet complete.

@@ -1,0 +1,167 @@
+Hand-off views read back
+========================
+
+The hand-off views of the routed layout of run C in Second routed layout
+(RTL of 006b92c, flow scripts of 99061f4), as ``make handoff`` wrote them,
+were read back once by ``make handoff-read`` at 88b8da9, with no tool on
+more than 4 threads. The nine sessions took 26 minutes, of which about 7
+went to each session that reads the netlist with its SPEF in the timer. The
+summary was written again from the same logs by the summary script of
+7316caf, which tells apart the messages that have no number. It ended with:
+
+::
+
+  HANDOFF READ PASS: 9 sessions, 9 pin lists, 0 failures
+
+Every session ended with exit 0 and no error, and the GDS labels, the LEF,
+the netlist as both tools read it and both timing models name the same 2,610
+signal pins, each with the same direction.
+
+Sessions
+--------
+
+=========================== ============ ============================ ====== ======== ===========================================
+views                       reader       session                      errors warnings result
+=========================== ============ ============================ ====== ======== ===========================================
+GDS                         KLayout      ``gds``                      0      0        one top cell ``mrx_rx``, 437.292 x 292.680
+                                                                                      um at the origin, 178 cells, 2,612 pin
+                                                                                      labels; the 44 SRAM cells are empty
+LEF (with the SS Liberty)   layout tool  ``lef``                      0      3        a BLOCK of the same size, 2,610 signal
+                                                                                      pins, VDD and VSS on M9; placed as a
+                                                                                      macro in a floorplan of its own
+netlist                     layout tool  ``netlist``                  0      5        130,188 cells, 44 macros, 1,391,698 fill
+                                                                                      and tap cells, 136,964 nets, 2,610 ports
+netlist, SPEF, func SDC     OpenSTA      ``netlist_func_slow``,       0      9, 9     all nets annotated but 706 drivers
+                                         ``netlist_func_fast``                        without load
+netlist, SPEF, shift SDC    OpenSTA      ``netlist_shift_slow``,      0      9, 9     as above
+                                         ``netlist_shift_fast``
+Liberty, func SDC           OpenSTA      ``model_slow``,              0      2, 2     2,610 pins, placed in a top of their own
+                                         ``model_fast``
+=========================== ============ ============================ ====== ======== ===========================================
+
+The pins of the LEF lie on M4 (1,169), M6 (1,168), M5 (137) and M7 (136),
+its 8 VDD and 9 VSS straps on M9, and its obstructions on M1 to M9 and the
+threshold layers. The GDS carries the same pins as labels, with VDD and VSS.
+
+Messages
+--------
+
+The timer also gave 30 warnings in each session on the kit's own libraries
+(1212, a timing group from an output port), which are not counted against
+the views.
+
+================================= ===== ===================================================================
+session and message               count cause
+================================= ===== ===================================================================
+``lef``                           3     the test floorplan's core snapped to the site grid; the placed
+                                        block's inputs on no net, since its top has no nets; 49 pins of
+                                        the SS model with no timing group, the outputs that the block
+                                        drives constant (``cpl_data[127:81]``, ``s_axi_bresp[0]``,
+                                        ``s_axi_rresp[0]``)
+``netlist``                       5     one for each fill and tap master, which has no Liberty view
+netlist sessions, 198             5     the same five masters made black boxes by the timer
+netlist sessions, 1062            2     ``ctl_clk`` is declared as generated from ``clk`` by a divider
+                                        outside the block, so no path inside leads from one to the other
+netlist sessions, unnumbered      2     ``rst_n`` and ``ctl_rst_n`` without an input delay (each is bounded
+                                        by a maximum delay instead); in func mode the D pins of the two
+                                        reset synchronisers' first flops, in shift mode 38,600 endpoints,
+                                        without a clock check (section Unconstrained endpoints in shift
+                                        mode)
+model sessions, unnumbered        2     the same two reset inputs; 51 endpoints without a check, the 49
+                                        constant outputs and the two reset pins of the model
+================================= ===== ===================================================================
+
+The SPEF left 706 drivers without parasitics in every netlist session. Each
+drives no load and so has no wire: 512 read-data bits of the eight bank
+metadata macros, 193 carry outputs of full adders and one inverter output.
+Of the netlist's ports, 22 inputs have no load: ``rx_sb[15:2]``,
+``rx_sb[31:28]``, ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``, which the
+interface specification has the block ignore.
+
+Unconstrained endpoints in shift mode
+-------------------------------------
+
+In func mode the timer found two endpoints without a clock check, the D pins
+of the reset synchronisers' first flops, which the maximum delays from
+``rst_n`` and ``ctl_rst_n`` bound. In shift mode it found 38,600, at SS and
+at FF:
+
+=================================== ======
+pin                                 count
+=================================== ======
+flop scan inputs (SI)               18,172
+flop data inputs (D)                13,437
+SRAM write data and enables         5,160
+output ports                        1,663
+clock gate enables (ENA)            168
+=================================== ======
+
+The D pins are expected, because ``scan_en`` at 1 leaves only the scan input
+of each flop timed. The scan inputs are not. Traced on one pair of the
+chain, ``g_bank[0].u_bank.arrive_index[4]`` to ``arrive_index[1]``, the
+flop's SE pin is at 1 and its CLK pin carries ``clk``, but its clock arrives
+there with one edge only, no path leaves the CLK pin and none reaches the
+next flop's SI, not even unconstrained. The clock gate in front of both has
+its SE pin at 1 from ``scan_en``. The cause was not found in the time of
+this run. The sign-off run's shift timing (+5,562 ps of setup at SS) agrees
+with the worst slack here, and its check of unconstrained endpoints was one
+of the four that it did not judge (Second whole sign-off run), so it does
+not tell whether the sign-off timer sees the same.
+
+Timing figures
+--------------
+
+Worst slacks in ps, over both clocks. The netlist figures agree with the
+sign-off run of the same layout (Second whole sign-off run: +24.5 ps setup
+at SS, +28.8 ps hold at SS, +9.3 ps hold at FF, +5,562 ps setup in shift at
+SS).
+
+=============================== ========== ========== ========== ==========
+path                            netlist SS model SS   netlist FF model FF
+=============================== ========== ========== ========== ==========
+setup, func, all                +20.8      --         +160.2     --
+hold, func, all                 +28.0      --         +10.0      --
+setup, shift, all               +5,559.3   --         +5,731.5   --
+hold, shift, all                +30.7      --         +10.6      --
+setup from inputs, func         +26.3      +88.6      +160.2     +199.0
+setup to outputs, func          +74.4      +75.5      +191.5     +194.1
+hold from inputs, func          +39.7      +88.0      +17.9      +43.8
+hold to outputs, func           +75.9      +51.5      +39.3      +26.2
+=============================== ========== ========== ========== ==========
+
+The timing models agree with the netlist in output setup, within 2.6 ps,
+are pessimistic in output hold by 24 ps at SS and 13 ps at FF, and are
+optimistic at the inputs. On the same pin the SS model gives 62 ps more
+setup slack from ``mp2_pull_valid`` (+88.6 against +26.3 ps, to
+``g_port[2].u_port.pull_select[2]``) and 47 ps more hold slack at
+``s_axi_wdata[6]`` (+88.0 against +41.3 ps). At FF the worst input setup
+is 39 ps and the worst input hold 26 ps more optimistic in the model. The
+cause was not found. Until it is, a chip timer should take the paths from
+the block's inputs from the netlist with its SPEF.
+
+Not read or not checked
+-----------------------
+
+- The GDS was opened, not checked: no DRC or LVS of the views was run here.
+- The ``mrx_rx.slow.spef`` and ``mrx_rx.fast.spef`` files that the Liberty
+  sessions of ``make handoff`` leave beside the SPEF view were not read.
+  They hold the same extraction with other node numbers.
+- Both SDC files source the sign-off installation's ``sdc.tcl`` by its path.
+  They read here because it is installed, and a chip team without it cannot
+  read them as they are.
+- The netlist was not simulated, and no chip-level timing through the model
+  with a propagated chip clock was run.
+- The views were copies in the build folder, not the release's. The release
+  reads its own with ``make handoff handoff-read``.
+
+Broken input
+------------
+
+``make handoff-read-bad`` (at 7316caf) reads a copy of the views whose LEF
+lacks the pin ``mp2_ack_id[3]`` with the layout tool, and the summary then
+fails as it must:
+
+::
+
+  FAIL pins: netlist differs from lef: missing [], extra ['mp2_ack_id[3]'], direction []
+  handoff-read-bad: the check failed on its bad input
