@@ -14,11 +14,13 @@ proc write_pins {file names} {
   close $handle
 }
 
+read_lef $tech_lef
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
 proc um {value} {
-  format %.3f [expr {$value / 1000.0}]
+  format %.3f [expr {$value / double($::dbu)}]
 }
 
-read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
@@ -105,8 +107,8 @@ close $handle
 read_verilog $top
 link_design lef_top
 set margin 20.0
-set width [expr {[$master getWidth] / 1000.0 + 2 * $margin}]
-set height [expr {[$master getHeight] / 1000.0 + 2 * $margin}]
+set width [expr {[um [$master getWidth]] + 2 * $margin}]
+set height [expr {[um [$master getHeight]] + 2 * $margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list 10 10 [expr {$width - 10}] [expr {$height - 10}]]
 source $tracks_file
