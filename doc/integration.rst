@@ -269,7 +269,7 @@ Liberty      ``mrx_rx_slow.lib``     SS, 0.63 V, 100 C            chip setup tim
 Liberty      ``mrx_rx_fast.lib``     FF, 0.77 V, 0 C              chip hold timing with the block as one cell
 netlist      ``mrx_rx.v``            none                         chip timing through the block, gate-level
                                                                   simulation, LVS; holds the stitched scan chains
-                                                                  and the fill, tap and decap cells
+                                                                  and the fill and tap cells
 SPEF         ``mrx_rx.spef``         SS and FF                    parasitics of the netlist for chip timing through
                                                                   the block; the kit's extraction rules have one
                                                                   corner, so one file serves both
@@ -281,7 +281,7 @@ Both SDC files take their port budgets from the mean clock arrival at the
 block's registers, through ``at_mean_arrival``, which they source from the
 sign-off installation (``/opt/signoff/sdc.tcl``). A chip timer must be able
 to read that file, or must replace the two ``at_mean_arrival`` lines with
-its own reference. The SPEF file ends in the same parasitics as the
+its own reference. The SPEF file holds the same parasitics as the
 ``mrx_rx.slow.spef`` and ``mrx_rx.fast.spef`` files that the Liberty
 sessions leave beside it, which differ from it only in the numbering of
 their nodes.
