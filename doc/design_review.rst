@@ -259,4 +259,7 @@ the RTL of 006b92c, is runs/signoff_second.rst.
      - passed in Verilator and the simulator at the commit that moved the
        reset. The three flops cost clock gating: synthesis no longer gates
        registers whose synchronous reset comes through them, and 26.65% of
-       the flops are left without a gate (runs/signoff_second.rst); open
+       the flops were left without a gate (runs/signoff_second.rst). Since
+       9514df9 those registers have clock gates written in the RTL, and
+       98.46% of the flops are gated in the routed netlist, with
+       ``test=reset_core`` passing unchanged (runs/clock_gating.rst)
