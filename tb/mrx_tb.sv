@@ -174,6 +174,7 @@ module mrx_tb;
   // bench state
   mrx_ref_model model;
   string test_name;
+  longint test_start = 0;
   longint cycle = 0;
   longint ctl_cycle = 0;
   longint watchdog_cycles = 60000;
@@ -695,7 +696,7 @@ module mrx_tb;
     longint now;
     cycle = cycle + 1;
     now = cycle;
-    if (now > watchdog_cycles) begin
+    if (now - test_start > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       $display("BENCH FAIL");
       $finish;
@@ -857,6 +858,28 @@ module mrx_tb;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
+  endtask
+
+  // both domains reset between two tests of one run, with the bench's own settings back at their defaults
+  task automatic restart();
+    ctl_reset_begin();
+    core_reset_begin();
+    link_junk = 0;
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++) begin
+      cmd_ready_percent[port] = 100;
+      hold_pulls[port] = 0;
+      pull_gap[port] = 2;
+    end
+    pull_delay = 1;
+    write_ack_min = 4;
+    write_ack_max = 40;
+    read_ack_min = 150;
+    read_ack_max = 170;
+    hold_write_acks = 0;
+    hold_read_acks = 0;
+    phase_tracked = -1;
+    log_credits = 0;
   endtask
 
   task automatic ctl_reset_end();
@@ -2257,21 +2280,22 @@ module mrx_tb;
     lines.push_back({3'(bank), 8'(index)});
   endfunction
 
+  // the bank parity of a write that arrives in an even cycle
+  task automatic probe_even_banks(output int even_cycle_banks);
+    mrx_request probe = make_write(4'h0, fresh_tag(), port_addr(0));
+    probe.send_parity = 0;
+    commanded_lines.delete();
+    send(probe);
+    wait_quiet();
+    even_cycle_banks = commanded_lines.size() == 1 ? commanded_lines[0][8] : 0;
+    if (commanded_lines.size() != 1)
+      fail("no command for the first write");
+  endtask
+
   task automatic test_fill();
     int even_cycle_banks;
     start();
-
-    // the bank parity of a write that arrives in an even cycle
-    begin
-      mrx_request probe = make_write(4'h0, fresh_tag(), port_addr(0));
-      probe.send_parity = 0;
-      commanded_lines.delete();
-      send(probe);
-      wait_quiet();
-      even_cycle_banks = commanded_lines.size() == 1 ? commanded_lines[0][8] : 0;
-      if (commanded_lines.size() != 1)
-        fail("no command for the first write");
-    end
+    probe_even_banks(even_cycle_banks);
 
     for (int parity = 0; parity < 2; parity++) begin
       int full = parity ^ even_cycle_banks;
@@ -2787,17 +2811,10 @@ module mrx_tb;
     check_counters();
   endtask
 
-  initial begin
-    model = new();
-    for (int handle = 0; handle < 2048; handle++)
-      handle_busy[handle] = 0;
-    for (int entry = 0; entry < 256; entry++)
-      entry_busy[entry] = 0;
-    for (int port = 0; port < 4; port++)
-      for (int bank = 0; bank < 8; bank++)
-        latency_seen[port][bank] = 0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+  // A run holds one test, or two with +then=NAME, the second after a reset of
+  // both domains.
+  task automatic run_test();
+    test_start = cycle;
     random_state = 32'h1234_5678;
     foreach (test_name[position])
       random_state = random_state * 31 + test_name[position];
@@ -2819,7 +2836,25 @@ module mrx_tb;
     wait_quiet();
     check_status_idle();
     if (link_credits != CREDIT_POOL)
-      fail($sformatf("link layer holds %0d credits at the end, not the pool", link_credits));
+      fail($sformatf("link layer holds %0d credits at the end of %s, not the pool", link_credits, test_name));
+  endtask
+
+  initial begin
+    model = new();
+    for (int handle = 0; handle < 2048; handle++)
+      handle_busy[handle] = 0;
+    for (int entry = 0; entry < 256; entry++)
+      entry_busy[entry] = 0;
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < 8; bank++)
+        latency_seen[port][bank] = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    run_test();
+    if ($value$plusargs("then=%s", test_name)) begin
+      restart();
+      run_test();
+    end
     errors += model.errors;
     $display("%s", model.summary());
     $display("FIGURE cycles %0d", cycle);
