@@ -2431,6 +2431,86 @@ module mrx_tb;
     check_status_idle();
   endtask
 
+  // Two lines of one bank are freed in a full phase, so that the next write
+  // of that phase must take one of them, and both are pulled in the two
+  // cycles after that write arrives, before its line is buffered. A write of
+  // the other phase with the opposite byte mask follows it by one cycle and
+  // is the last on the write bus when those pulls read. Their beats are
+  // unspecified, and the write's own pull must still give its line and mask.
+  task automatic pull_ahead(int bank, int parity, int full);
+    logic [10:0] lines[$];
+    mrx_request first;
+    mrx_request second;
+    mrx_request filler;
+    logic [10:0] taken;
+    longint at;
+    int waited = 0;
+    add_line(lines, bank, 16 * bank + 5);
+    add_line(lines, bank, 255 - 16 * bank);
+    foreach (lines[slot])
+      if (!free_line(lines[slot]))
+        fail($sformatf("bank %0d: no withheld acknowledge for line %03h", bank, lines[slot]));
+    while (link_credits < lines.size() && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (link_credits != lines.size())
+      fail($sformatf("bank %0d: link layer holds %0d credits with %0d lines of the full phase free", bank, link_credits,
+                     lines.size()));
+
+    // the write, the next write and the early pulls
+    commanded_lines.delete();
+    at = cycle + 4;
+    if (at % 2 != parity)
+      at++;
+    first = make_partial(4'h3, fresh_tag(), port_addr(bank % 4));
+    first.send_at = at;
+    second = make_request(4'h3, 4'h3, fresh_tag(), port_addr((bank + 1) % 4), ~first.mask);
+    second.send_at = at + 1;
+    send(first);
+    send(second);
+    foreach (lines[slot]) begin
+      pull_job early = new(lines[slot], null);
+      manual_pull((bank + 2 + slot) % 4, early, at + 1 + slot);
+    end
+    wait_quiet(2000);
+    taken = '1;
+    foreach (commanded_lines[slot])
+      if (commanded_lines[slot][8] == full)
+        taken = commanded_lines[slot];
+    if (commanded_lines.size() != 2 || (taken !== lines[0] && taken !== lines[1]))
+      fail($sformatf("bank %0d: %0d write commands, none for the freed lines %03h and %03h", bank, commanded_lines.size(),
+                     lines[0], lines[1]));
+
+    // the phase full again
+    commanded_lines.delete();
+    filler = make_write(4'h3, fresh_tag(), port_addr(bank % 4));
+    filler.send_parity = parity;
+    send(filler);
+    wait_quiet(2000);
+    if (commanded_lines.size() != 1 || commanded_lines[0] !== (taken == lines[0] ? lines[1] : lines[0]))
+      fail($sformatf("bank %0d: the write after the early pulls did not take the line left free", bank));
+  endtask
+
+  task automatic test_pull_ahead();
+    int even_cycle_banks;
+    start();
+    probe_even_banks(even_cycle_banks);
+    for (int parity = 0; parity < 2; parity++) begin
+      int full = parity ^ even_cycle_banks;
+      fill_phase(parity, full);
+
+      // the phase's writes still queued were never sent, so they leave no trace in the model
+      link_queue.delete();
+      phase_tracked = -1;
+      for (int bank = full; bank < 8; bank += 2)
+        pull_ahead(bank, parity, full);
+      hold_write_acks = 0;
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
   task automatic test_axi();
     logic [11:0] offsets[$];
     logic [31:0] data;
@@ -2827,6 +2907,7 @@ module mrx_tb;
       "backpressure": test_backpressure();
       "fill": test_fill();
       "pulls": test_pulls();
+      "pull_ahead": test_pull_ahead();
       "axi": test_axi();
       "reset_core": test_reset_core();
       "reset_ctl": test_reset_ctl();
