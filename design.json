@@ -39,7 +39,7 @@
       "+test=checks",
       "+test=backpressure",
       "+test=fill",
-      "+test=pulls",
+      "+test=pulls +then=pull_ahead",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_ctl",
