@@ -174,6 +174,7 @@ module mrx_tb;
   // bench state
   mrx_ref_model model;
   string test_name;
+  longint test_start = 0;
   longint cycle = 0;
   longint ctl_cycle = 0;
   longint watchdog_cycles = 60000;
@@ -695,7 +696,7 @@ module mrx_tb;
     longint now;
     cycle = cycle + 1;
     now = cycle;
-    if (now > watchdog_cycles) begin
+    if (now - test_start > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       $display("BENCH FAIL");
       $finish;
@@ -857,6 +858,28 @@ module mrx_tb;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
+  endtask
+
+  // both domains reset between two tests of one run, with the bench's own settings back at their defaults
+  task automatic restart();
+    ctl_reset_begin();
+    core_reset_begin();
+    link_junk = 0;
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++) begin
+      cmd_ready_percent[port] = 100;
+      hold_pulls[port] = 0;
+      pull_gap[port] = 2;
+    end
+    pull_delay = 1;
+    write_ack_min = 4;
+    write_ack_max = 40;
+    read_ack_min = 150;
+    read_ack_max = 170;
+    hold_write_acks = 0;
+    hold_read_acks = 0;
+    phase_tracked = -1;
+    log_credits = 0;
   endtask
 
   task automatic ctl_reset_end();
@@ -2257,21 +2280,22 @@ module mrx_tb;
     lines.push_back({3'(bank), 8'(index)});
   endfunction
 
+  // the bank parity of a write that arrives in an even cycle
+  task automatic probe_even_banks(output int even_cycle_banks);
+    mrx_request probe = make_write(4'h0, fresh_tag(), port_addr(0));
+    probe.send_parity = 0;
+    commanded_lines.delete();
+    send(probe);
+    wait_quiet();
+    even_cycle_banks = commanded_lines.size() == 1 ? commanded_lines[0][8] : 0;
+    if (commanded_lines.size() != 1)
+      fail("no command for the first write");
+  endtask
+
   task automatic test_fill();
     int even_cycle_banks;
     start();
-
-    // the bank parity of a write that arrives in an even cycle
-    begin
-      mrx_request probe = make_write(4'h0, fresh_tag(), port_addr(0));
-      probe.send_parity = 0;
-      commanded_lines.delete();
-      send(probe);
-      wait_quiet();
-      even_cycle_banks = commanded_lines.size() == 1 ? commanded_lines[0][8] : 0;
-      if (commanded_lines.size() != 1)
-        fail("no command for the first write");
-    end
+    probe_even_banks(even_cycle_banks);
 
     for (int parity = 0; parity < 2; parity++) begin
       int full = parity ^ even_cycle_banks;
@@ -2405,6 +2429,86 @@ module mrx_tb;
       send(chance(50) ? make_write(4'h2, fresh_tag(), port_addr(number % 4)) : make_read(4'h2, fresh_tag(), port_addr(number % 4)));
     wait_quiet();
     check_status_idle();
+  endtask
+
+  // Two lines of one bank are freed in a full phase, so that the next write
+  // of that phase must take one of them, and both are pulled in the two
+  // cycles after that write arrives, before its line is buffered. A write of
+  // the other phase with the opposite byte mask follows it by one cycle and
+  // is the last on the write bus when those pulls read. Their beats are
+  // unspecified, and the write's own pull must still give its line and mask.
+  task automatic pull_ahead(int bank, int parity, int full);
+    logic [10:0] lines[$];
+    mrx_request first;
+    mrx_request second;
+    mrx_request filler;
+    logic [10:0] taken;
+    longint at;
+    int waited = 0;
+    add_line(lines, bank, 16 * bank + 5);
+    add_line(lines, bank, 255 - 16 * bank);
+    foreach (lines[slot])
+      if (!free_line(lines[slot]))
+        fail($sformatf("bank %0d: no withheld acknowledge for line %03h", bank, lines[slot]));
+    while (link_credits < lines.size() && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (link_credits != lines.size())
+      fail($sformatf("bank %0d: link layer holds %0d credits with %0d lines of the full phase free", bank, link_credits,
+                     lines.size()));
+
+    // the write, the next write and the early pulls
+    commanded_lines.delete();
+    at = cycle + 4;
+    if (at % 2 != parity)
+      at++;
+    first = make_partial(4'h3, fresh_tag(), port_addr(bank % 4));
+    first.send_at = at;
+    second = make_request(4'h3, 4'h3, fresh_tag(), port_addr((bank + 1) % 4), ~first.mask);
+    second.send_at = at + 1;
+    send(first);
+    send(second);
+    foreach (lines[slot]) begin
+      pull_job early = new(lines[slot], null);
+      manual_pull((bank + 2 + slot) % 4, early, at + 1 + slot);
+    end
+    wait_quiet(2000);
+    taken = '1;
+    foreach (commanded_lines[slot])
+      if (commanded_lines[slot][8] == full)
+        taken = commanded_lines[slot];
+    if (commanded_lines.size() != 2 || (taken !== lines[0] && taken !== lines[1]))
+      fail($sformatf("bank %0d: %0d write commands, none for the freed lines %03h and %03h", bank, commanded_lines.size(),
+                     lines[0], lines[1]));
+
+    // the phase full again
+    commanded_lines.delete();
+    filler = make_write(4'h3, fresh_tag(), port_addr(bank % 4));
+    filler.send_parity = parity;
+    send(filler);
+    wait_quiet(2000);
+    if (commanded_lines.size() != 1 || commanded_lines[0] !== (taken == lines[0] ? lines[1] : lines[0]))
+      fail($sformatf("bank %0d: the write after the early pulls did not take the line left free", bank));
+  endtask
+
+  task automatic test_pull_ahead();
+    int even_cycle_banks;
+    start();
+    probe_even_banks(even_cycle_banks);
+    for (int parity = 0; parity < 2; parity++) begin
+      int full = parity ^ even_cycle_banks;
+      fill_phase(parity, full);
+
+      // the phase's writes still queued were never sent, so they leave no trace in the model
+      link_queue.delete();
+      phase_tracked = -1;
+      for (int bank = full; bank < 8; bank += 2)
+        pull_ahead(bank, parity, full);
+      hold_write_acks = 0;
+      wait_quiet();
+    end
+    check_counters();
   endtask
 
   task automatic test_axi();
@@ -2787,17 +2891,10 @@ module mrx_tb;
     check_counters();
   endtask
 
-  initial begin
-    model = new();
-    for (int handle = 0; handle < 2048; handle++)
-      handle_busy[handle] = 0;
-    for (int entry = 0; entry < 256; entry++)
-      entry_busy[entry] = 0;
-    for (int port = 0; port < 4; port++)
-      for (int bank = 0; bank < 8; bank++)
-        latency_seen[port][bank] = 0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+  // A run holds one test, or two with +then=NAME, the second after a reset of
+  // both domains.
+  task automatic run_test();
+    test_start = cycle;
     random_state = 32'h1234_5678;
     foreach (test_name[position])
       random_state = random_state * 31 + test_name[position];
@@ -2810,6 +2907,7 @@ module mrx_tb;
       "backpressure": test_backpressure();
       "fill": test_fill();
       "pulls": test_pulls();
+      "pull_ahead": test_pull_ahead();
       "axi": test_axi();
       "reset_core": test_reset_core();
       "reset_ctl": test_reset_ctl();
@@ -2819,7 +2917,25 @@ module mrx_tb;
     wait_quiet();
     check_status_idle();
     if (link_credits != CREDIT_POOL)
-      fail($sformatf("link layer holds %0d credits at the end, not the pool", link_credits));
+      fail($sformatf("link layer holds %0d credits at the end of %s, not the pool", link_credits, test_name));
+  endtask
+
+  initial begin
+    model = new();
+    for (int handle = 0; handle < 2048; handle++)
+      handle_busy[handle] = 0;
+    for (int entry = 0; entry < 256; entry++)
+      entry_busy[entry] = 0;
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < 8; bank++)
+        latency_seen[port][bank] = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    run_test();
+    if ($value$plusargs("then=%s", test_name)) begin
+      restart();
+      run_test();
+    end
     errors += model.errors;
     $display("%s", model.summary());
     $display("FIGURE cycles %0d", cycle);
