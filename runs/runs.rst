@@ -28,6 +28,10 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            RTL of 006b92c
 `signoff_second`_          whole sign-off, both  +24.5      0.000      +9.3   --       0     20,086       99061f4
                            modes
+`rtl_equivalence`_         synthesis, RTL check  -312       -101.6     --     --       --    14,590       4c12cc3
+                           with a proposed RTL
+                           change, all points
+                           proved
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -42,3 +46,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _signoff_first: signoff_first.rst
 .. _route_second: route_second.rst
 .. _signoff_second: signoff_second.rst
+.. _rtl_equivalence: rtl_equivalence.rst

@@ -1,0 +1,113 @@
+Compare points of the RTL check left to random cycles
+=====================================================
+
+The sign-off command's ``rtl`` check compares the final netlist with the RTL
+register by register. A compare point that its prover leaves undecided rests
+on 64 random runs of 20,000 cycles, and the check still passes, with a note.
+In the whole sign-off run of the routed layout of 006b92c (Second whole
+sign-off run, section Checks) the note read:
+
+::
+
+  note: not a full proof: 55 of 82013 compare points rest on 20000 random cycles (u_alloc.part[0], u_alloc.part[10], u_alloc.part[12] and 52 more)
+
+The check's list of open points (``points.txt`` in its folder) names three
+structures, of which the allocator's sweep counts are only the first:
+
+================================== ===== ==============================================================
+registers                          bits  logic in front of them
+================================== ===== ==============================================================
+``u_alloc.part``                   40    free lines of one bank in the two rows of a sweep step, a
+                                         count of 32 bits (bits 0 to 4 of all eight banks; bit 5 was
+                                         proved)
+``u_tracker.in_use``               7     entries in use, a count of 72 bits (bit 7 is constant)
+``u_cpl_cache.l4_syndrome``,       7     syndrome and overall parity of the word read from the
+``l4_parity``                            completion cache, behind the read multiplexer
+``u_cpl_cache.insert_code[0]``     1     overall parity of the encoded insert word
+================================== ===== ==============================================================
+
+The synthesized netlist of 006b92c gives the same 55 points. It was written
+to a DEF by the floorplan stage alone and checked with ``signoff run
+--only rtl`` on a configuration that names that DEF (1,412 s on 2 cores).
+
+Cause
+-----
+
+The RTL writes each count as a chain that adds one bit at a time. Synthesis
+builds sums that feed each other as one adder tree with one carry network,
+of a shape that it chooses by timing. The prover matches inner nets that are
+equal in both designs and proves what is left by SAT. None of the chain's
+partial sums (the count of the first k bits) exists in the adder tree, and a
+count of 32 bits is too hard for SAT at the check's effort. Trials on small
+modules cut from the RTL showed the same: a count of 16 bits was proved and
+one of 32 was not, and a balanced tree of additions in the text gave the same
+adder tree and stayed open.
+
+The RTL writes each check bit of the completion cache as its own XOR chain,
+and the overall parity of the insert word as the XOR of data bits and of the
+check bits, which contain the same data bits again. Synthesis shares one XOR
+network among the check bits and cancels the repeated terms, so again no
+inner net of the netlist matches one of the text.
+
+The check has no setting for its prover's effort. ``patience = 3``, set since
+the whole run, left the same 55 points open, and a ``[[retimed]]`` entry would
+only add points to the random runs. The synthesis setting that leaves out the
+rewrites hardest to prove did not change the adder tree of a 32-bit count
+(Tools, section Equivalence).
+
+A structure that closes the proof
+---------------------------------
+
+Synthesis keeps adders and XOR networks that the text writes out in gates in
+the text's shape. Written so, the three structures are proved:
+
+- each count as a tree of ripple adders in gates (a ``count_ones`` function
+  in ``mrx_pkg``, used by the allocator and the tracker);
+- the syndrome and parity of a code word as one tree over aligned blocks of
+  positions, each block carrying its parity and the syndrome of its inner
+  positions, used by both the encoder and the read side of the completion
+  cache.
+
+The change is proposed and not applied, so the RTL stays frozen at 006b92c
+and the ``rtl`` check keeps its note until the change lands. Each new
+function was proved equal to the one it replaces (a miter of the old and new
+functions, reduced to a constant by BDDs). On a copy of 4c12cc3 with the
+change, these runs were made:
+
+=================================================== ================== ==================
+figure                                              006b92c            006b92c with the
+                                                                       change
+=================================================== ================== ==================
+``rtl`` check, synthesized netlist: points left to  55 of 82,013       0 of 82,013
+random cycles
+registers whose next state was proved               24,782 of 24,837   24,837 of 24,837
+time of the check (2 cores)                         1,412 s            632 s
+cells, buffers and ties aside                       87,836             88,764
+standard-cell area, synthesis (um2)                 14,476             14,590
+SLVT share, synthesis                               1.84%              2.95%
+synthesis estimate of the clock                     met by 1 ps        met by 22 ps
+project's own equivalence rule                      proved (routed     proved (synthesized
+                                                    netlist, CI)       netlist, 72 s)
+bench in Verilator, 12 runs                         12 passed (CI)     12 passed
+=================================================== ================== ==================
+
+The 928 more cells are about 1% of the block, more than the written adders
+alone explain: any change of the text redraws cells elsewhere too, and the
+estimate of the clock moved by as much.
+
+Routed netlist
+--------------
+
+The routed netlist of 006b92c shows the same weakness: the whole sign-off
+run's ``rtl`` check left the 55 points above to random cycles. Its ``equiv``
+check, which proves the routed netlist against the synthesized one, left no
+point open, and the project's own equivalence rule proved the routed netlist
+against the RTL in CI. The 55 points are thus proved by the project's own
+check, whose proof follows the stages of synthesis, and not by the sign-off
+command's.
+
+Not run
+-------
+
+On the changed RTL: the bench in the four-state simulator, the gate-level
+runs, coverage, mutants and a whole sign-off run.
