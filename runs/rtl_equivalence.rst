@@ -106,6 +106,29 @@ against the RTL in CI. The 55 points are thus proved by the project's own
 check, whose proof follows the stages of synthesis, and not by the sign-off
 command's.
 
+The changed RTL was taken through the whole flow on the same copy (4
+threads) and its routed layout checked with ``signoff run --only rtl,equiv``:
+
+=================================================== ================== ==================
+figure                                              006b92c, run C of  006b92c with the
+                                                    Second routed      change
+                                                    layout
+=================================================== ================== ==================
+``rtl`` check, routed netlist: points left to       55 of 82,013       0 of 82,013
+random cycles
+``equiv`` check, routed against synthesized         passed, none open  passed, none open
+project's own equivalence rule, routed netlist      proved             proved (54 s)
+setup at SS after the ECO round, flow's timer       +19.9 ps           +5.5 ps
+hold at FF after the ECO round, flow's timer        +7.3 ps            +9.7 ps
+router markers after the ECO round                  0                  0
+standard-cell area after the ECO round (um2)        20,086             20,209
+=================================================== ================== ==================
+
+The worst setup path of the changed layout runs from the port
+``scan_in[7]`` to ``g_bank[4].u_bank.stash[188]``, outside the changed
+logic. Its margin is 14.4 ps below that of run C, and no whole sign-off run
+of this layout was made.
+
 Not run
 -------
 

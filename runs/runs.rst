@@ -28,10 +28,9 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            RTL of 006b92c
 `signoff_second`_          whole sign-off, both  +24.5      0.000      +9.3   --       0     20,086       99061f4
                            modes
-`rtl_equivalence`_         synthesis, RTL check  -312       -101.6     --     --       --    14,590       4c12cc3
-                           with a proposed RTL
-                           change, all points
-                           proved
+`rtl_equivalence`_         routed, ECO round,    +5.5       0.000      +9.7   0        0     20,209       4c12cc3
+                           proposed RTL change,
+                           RTL check proved
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
