@@ -129,6 +129,31 @@ The worst setup path of the changed layout runs from the port
 logic. Its margin is 14.4 ps below that of run C, and no whole sign-off run
 of this layout was made.
 
+Later RTL
+---------
+
+The change does not touch the rows of the free map, the received table or
+the other registers that later RTL gates with clock gates of its own. It
+applies to the RTL of main at c4b53be as it stands, and the same runs on the
+synthesized netlist gave:
+
+=================================================== ================== ==================
+figure                                              c4b53be            c4b53be with the
+                                                                       change
+=================================================== ================== ==================
+``rtl`` check, synthesized netlist: points left to  55 of 82,013       0 of 82,013
+random cycles                                       (1,063 s)          (333 s)
+cells, buffers and ties aside                       78,610             79,535
+SLVT share, synthesis                               3.95%              2.90%
+synthesis estimate of the clock                     met by 20 ps       met by 10 ps
+project's own equivalence rule, synthesized netlist --                 proved (64 s)
+bench in Verilator, 12 runs                         --                 12 passed
+=================================================== ================== ==================
+
+The latest path of the changed build runs from ``u_alloc.next_bank[1]`` to
+the enable of a clock gate, through the offer logic of the allocator and
+not through the changed counts.
+
 Not run
 -------
 
