@@ -46,8 +46,8 @@ adder tree and stayed open.
 The RTL writes each check bit of the completion cache as its own XOR chain,
 and the overall parity of the insert word as the XOR of data bits and of the
 check bits, which contain the same data bits again. Synthesis shares one XOR
-network among the check bits and cancels the repeated terms, so again no
-inner net of the netlist matches one of the text.
+network among the check bits and builds the overall parity from it in a form
+of its own, so again no inner net of the netlist matches one of the text.
 
 The check has no setting for its prover's effort. ``patience = 3``, set since
 the whole run, left the same 55 points open, and a ``[[retimed]]`` entry would
@@ -91,9 +91,10 @@ project's own equivalence rule                      proved (routed     proved (s
 bench in Verilator, 12 runs                         12 passed (CI)     12 passed
 =================================================== ================== ==================
 
-The 928 more cells are about 1% of the block, more than the written adders
-alone explain: any change of the text redraws cells elsewhere too, and the
-estimate of the clock moved by as much.
+The 928 more cells are about 1% of the block. Part of them are the written
+adders (in the trial at a loose clock a count of 32 bits took 101 cells,
+against 44 for the chain), and any change of the text also redraws cells
+elsewhere, as the estimate of the clock, moved by 21 ps, shows.
 
 Routed netlist
 --------------
