@@ -89,6 +89,8 @@ synthesis estimate of the clock                     met by 1 ps        met by 22
 project's own equivalence rule                      proved (routed     proved (synthesized
                                                     netlist, CI)       netlist, 72 s)
 bench in Verilator, 12 runs                         12 passed (CI)     12 passed
+bench in the four-state simulator, 12 runs          12 passed          12 passed
+four-state reset check, RTL and synthesized netlist passed             passed
 =================================================== ================== ==================
 
 The 928 more cells are about 1% of the block. Part of them are the written
@@ -148,7 +150,7 @@ cells, buffers and ties aside                       78,610             79,535
 SLVT share, synthesis                               3.95%              2.90%
 synthesis estimate of the clock                     met by 20 ps       met by 10 ps
 project's own equivalence rule, synthesized netlist --                 proved (64 s)
-bench in Verilator, 12 runs                         --                 12 passed
+bench in Verilator and the four-state simulator     --                 12 and 12 passed
 =================================================== ================== ==================
 
 The latest path of the changed build runs from ``u_alloc.next_bank[1]`` to
@@ -158,5 +160,5 @@ not through the changed counts.
 Not run
 -------
 
-On the changed RTL: the bench in the four-state simulator, the gate-level
-runs, coverage, mutants and a whole sign-off run.
+On the changed RTL: the gate-level runs, coverage, mutants and a whole
+sign-off run, on either RTL. The changed RTL of c4b53be was not laid out.
