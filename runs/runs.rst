@@ -28,6 +28,9 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            RTL of 006b92c
 `signoff_second`_          whole sign-off, both  +24.5      0.000      +9.3   --       0     20,086       99061f4
                            modes
+`rtl_equivalence`_         routed, ECO round,    +5.5       0.000      +9.7   0        0     20,209       4c12cc3
+                           proposed RTL change,
+                           RTL check proved
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -42,3 +45,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _signoff_first: signoff_first.rst
 .. _route_second: route_second.rst
 .. _signoff_second: signoff_second.rst
+.. _rtl_equivalence: rtl_equivalence.rst
