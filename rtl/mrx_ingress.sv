@@ -2,6 +2,7 @@ module mrx_ingress
   import mrx_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             core_clk,
   input  logic                             rst,
   input  logic                             test_enable,
 
@@ -36,7 +37,9 @@ module mrx_ingress
   input  logic [PORTS-1:0]                 cmd_pop,
   input  logic [PORTS-1:0]                 cmd_cancel,
   output logic                             deq_valid,
-  output request_t                         deq_request
+  output request_t                         deq_request,
+
+  output logic                             busy
 );
 
   localparam int QUEUE_DEPTH = CREDITS;
@@ -92,6 +95,8 @@ module mrx_ingress
   logic [PORTS-1:0]          cmd_room;
 
   // pin registers
+  // They stay on the free clock, so that a header wakes the unit's clock
+  // gate one cycle ahead of its first use.
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
@@ -168,7 +173,7 @@ module mrx_ingress
     logic row_clk;
 
     mrx_clock_gate u_gate (
-      .clk(clk),
+      .clk(core_clk),
       .enable(rst || (accept && seen_row == 7'(r))),
       .test_enable(test_enable),
       .gated_clk(row_clk)
@@ -182,7 +187,7 @@ module mrx_ingress
   // line reservation and write bus
   assign alloc_take = accept && is_write && alloc_ok;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       wbus_valid <= 1'b0;
     end else begin
@@ -190,7 +195,7 @@ module mrx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (alloc_take) begin
       wbus_handle <= alloc_handle;
       wbus_data <= pin_data;
@@ -227,13 +232,13 @@ module mrx_ingress
   assign enqueue = accept && !(empty && room);
   assign pop = deq_valid && !empty;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (enqueue) begin
       queue[write_ptr] <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
@@ -259,7 +264,7 @@ module mrx_ingress
 
     assign take = deq_valid && head.addr[1:0] == 2'(p);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
       if (rst) begin
         cmd_used[p] <= '0;
       end else if (take || cmd_pop[p] || cmd_cancel[p]) begin
@@ -275,7 +280,7 @@ module mrx_ingress
   assign lines_ok = free_even > HANDLE_BITS'(held) && free_odd > HANDLE_BITS'(held);
   assign return_one = pool_done && (owed != 5'd0 || deq_valid) && lines_ok;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       pool_done <= 1'b0;
     end else if (pool_return) begin
@@ -283,7 +288,7 @@ module mrx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       held <= '0;
     end else if (pool_return) begin
@@ -293,7 +298,7 @@ module mrx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       owed <= '0;
     end else if (deq_valid != return_one) begin
@@ -301,7 +306,10 @@ module mrx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a header in hand or credits going out, for the coarse clock gates
+  assign busy = pin_valid || rx_credit != '0;
+
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       rx_credit <= '0;
     end else if (pool_return || return_one || rx_credit[0]) begin

@@ -2,6 +2,7 @@ module mrx_media_port
   import mrx_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       core_clk,
   input  logic                       rst,
 
   // command queue
@@ -32,7 +33,9 @@ module mrx_media_port
   output logic                       read_ack_valid,
   output logic [ENTRY_BITS-1:0]      read_ack_entry,
   output logic                       line_release_valid,
-  output logic [HANDLE_BITS-1:0]     line_release_handle
+  output logic [HANDLE_BITS-1:0]     line_release_handle,
+
+  output logic                       busy
 );
 
   // The queue is the output register and STORE_DEPTH entries behind it,
@@ -65,11 +68,11 @@ module mrx_media_port
   assign cmd_load = !cmd_valid || cmd_ready;
   assign store_pop = cmd_load && store_count != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (cmd_push) store[store_tail] <= cmd_word;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       store_head <= '0;
       store_tail <= '0;
@@ -83,7 +86,7 @@ module mrx_media_port
   end
 
   // command output
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       cmd_valid <= 1'b0;
     end else if (cmd_load) begin
@@ -91,11 +94,11 @@ module mrx_media_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (store_pop) cmd <= store[store_head];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       cmd_pop <= 1'b0;
     end else begin
@@ -104,6 +107,8 @@ module mrx_media_port
   end
 
   // pull intake
+  // The intake and the acknowledge registers stay on the free clock, so that
+  // a pull or an acknowledge wakes the port's clock gate before its first use.
   // A pull is ignored one cycle after an accepted pull and while eight are
   // outstanding, a pull being outstanding up to the cycle of its second beat.
   assign pull_accept = pull_valid && !rst && pull_select == '0 && outstanding != OUTSTANDING_BITS'(PULL_DEPTH);
@@ -124,16 +129,22 @@ module mrx_media_port
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
-      beat_second <= 1'b0;
     end else begin
       if (pull_accept && !pull_done) outstanding <= outstanding + 1'b1;
       if (pull_done && !pull_accept) outstanding <= outstanding - 1'b1;
-      if (read_valid) beat_second <= !beat_second;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      beat_second <= 1'b0;
+    end else if (read_valid) begin
+      beat_second <= !beat_second;
     end
   end
 
   // beat output
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
@@ -141,7 +152,7 @@ module mrx_media_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (read_valid) begin
       beat_data <= read_data[BEAT_BITS-1:0];
       beat_mask <= read_data[READ_BUS_BITS-1:BEAT_BITS];
@@ -163,6 +174,9 @@ module mrx_media_port
   always_ff @(posedge clk) begin
     if (ack_valid) ack_id_q <= ack_id;
   end
+
+  // work in hand or due, for the coarse clock gates
+  assign busy = pull_select != '0 || outstanding != '0 || read_ack_valid || line_release_valid || cmd_valid || beat_valid;
 
   assign read_ack_entry = ack_id_q[ENTRY_BITS-1:0];
   assign line_release_handle = ack_id_q;

@@ -92,6 +92,20 @@ module mrx_rx
   logic [2:0]                            rst_delay;
   logic                                  ctl_rst;
 
+  logic                                  ingress_busy;
+  logic [PORTS-1:0]                      port_busy;
+  logic                                  core_activity;
+  logic [6:0]                            quiet_count;
+  logic                                  core_awake;
+  logic                                  ingress_clk;
+  logic                                  tracker_clk;
+  logic                                  cache_clk;
+  logic                                  queue_clk;
+  logic                                  alloc_clk;
+  logic                                  xbar_clk;
+  logic [BANKS-1:0]                      bank_clk;
+  logic [PORTS-1:0]                      port_clk;
+
   logic [LDID_COUNT-1:0]                 ld_enable;
   logic [RANGES-1:0]                     range_enable;
   logic [RANGES-1:0][ADDR_BITS-1:0]      range_base;
@@ -202,6 +216,42 @@ module mrx_rx
     .q   (ctl_rst)
   );
 
+  // coarse clock gates
+  // Each unit has a clock gate of its own at the root of its tree, and all of
+  // them stop once the block has been quiet for 127 cycles: no header, pull
+  // or acknowledge in the input registers, no valid on an output, no credit
+  // going out and the completion cache cleared. The input registers, the
+  // control registers and the resets stay on the free clock, so that the
+  // first request or pull after a long idle wakes the units one cycle ahead
+  // of its first use. The quiet time covers every chain of work that runs
+  // on without an input, the longest being the crossbar's 64-cycle wait lines.
+  assign core_activity = ingress_busy || port_busy != '0 || cpl_valid || !cache_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || core_activity) begin
+      quiet_count <= '1;
+    end else if (quiet_count != '0) begin
+      quiet_count <= quiet_count - 7'd1;
+    end
+  end
+
+  assign core_awake = rst || core_activity || quiet_count != '0;
+
+  mrx_clock_gate u_ingress_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(ingress_clk));
+  mrx_clock_gate u_tracker_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(tracker_clk));
+  mrx_clock_gate u_cache_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(cache_clk));
+  mrx_clock_gate u_queue_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(queue_clk));
+  mrx_clock_gate u_alloc_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(alloc_clk));
+  mrx_clock_gate u_xbar_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(xbar_clk));
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_gate
+    mrx_clock_gate u_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(bank_clk[b]));
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_gate
+    mrx_clock_gate u_gate (.clk(clk), .enable(core_awake), .test_enable(scan_en), .gated_clk(port_clk[p]));
+  end
+
   // chains are stitched after placement
   assign scan_out = '0;
 
@@ -237,6 +287,7 @@ module mrx_rx
   // request side
   mrx_ingress u_ingress (
     .clk           (clk),
+    .core_clk      (ingress_clk),
     .rst           (rst),
     .test_enable   (scan_en),
     .rx_valid      (rx_valid),
@@ -266,11 +317,12 @@ module mrx_rx
     .cmd_pop       (cmd_pop),
     .cmd_cancel    (cmd_cancel),
     .deq_valid     (deq_valid),
-    .deq_request   (deq_request)
+    .deq_request   (deq_request),
+    .busy          (ingress_busy)
   );
 
   mrx_tracker u_tracker (
-    .clk              (clk),
+    .clk              (tracker_clk),
     .rst              (rst),
     .deq_valid        (deq_valid),
     .deq_request      (deq_request),
@@ -303,7 +355,7 @@ module mrx_rx
   );
 
   mrx_cpl_cache u_cpl_cache (
-    .clk              (clk),
+    .clk              (cache_clk),
     .rst              (rst),
     .test_enable      (scan_en),
     .lookup_valid     (lookup_valid),
@@ -326,7 +378,7 @@ module mrx_rx
   );
 
   mrx_cpl_queue u_cpl_queue (
-    .clk       (clk),
+    .clk       (queue_clk),
     .rst       (rst),
     .reserve   (deq_valid),
     .cancel    (cpl_cancel),
@@ -379,7 +431,7 @@ module mrx_rx
 
   // buffer side
   mrx_wbuf_alloc u_alloc (
-    .clk                (clk),
+    .clk                (alloc_clk),
     .rst                (rst),
     .test_enable        (scan_en),
     .alloc_handle       (alloc_handle),
@@ -394,7 +446,7 @@ module mrx_rx
   );
 
   mrx_xbar u_xbar (
-    .clk                (clk),
+    .clk                (xbar_clk),
     .rst                (rst),
     .test_enable        (scan_en),
     .wbus_valid         (wbus_valid),
@@ -423,7 +475,7 @@ module mrx_rx
     mrx_wbuf_bank #(
       .BANK (b)
     ) u_bank (
-      .clk           (clk),
+      .clk           (bank_clk[b]),
       .rst           (rst),
       .test_enable   (scan_en),
       .write_enable  (write_select[b]),
@@ -444,6 +496,7 @@ module mrx_rx
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     mrx_media_port u_port (
       .clk                 (clk),
+      .core_clk            (port_clk[p]),
       .rst                 (rst),
       .cmd_push            (cmd_push[p]),
       .cmd_word            (cmd_word),
@@ -466,7 +519,8 @@ module mrx_rx
       .read_ack_valid      (read_ack_valid[p]),
       .read_ack_entry      (read_ack_entry[p]),
       .line_release_valid  (line_release_valid[p]),
-      .line_release_handle (line_release_handle[p])
+      .line_release_handle (line_release_handle[p]),
+      .busy                (port_busy[p])
     );
   end
 
