@@ -33,7 +33,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=wake",
       "+test=duplicates",
       "+test=replay_refused",
       "+test=checks",
@@ -41,9 +41,9 @@
       "+test=fill",
       "+test=pulls",
       "+test=axi",
-      "+test=reset_core",
+      "+test=reset_core +then=reset_asleep",
       "+test=reset_ctl",
-      "+test=random +seed=1"
+      "+test=random +then=idle_gaps +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -248,6 +248,8 @@ module mrx_tb;
   bit entry_busy[256];
   int lines_pulled = 0;
   int pull_latency_max = 0;
+  int replay_latency_max = 0;
+  bit latency_measured = 0;
   bit latency_seen[4][8];
 
   // control master
@@ -989,8 +991,14 @@ module mrx_tb;
     set_range(0, '0, '1, 1);
   endtask
 
-  // resets both domains, waits for the pool and opens the address space
+  // resets both domains, waits for the pool and opens the address space; a
+  // later test of the same run starts from the idle block instead
   task automatic start(logic [15:0] ld_enable = 16'hFFFF);
+    if (started) begin
+      wait_quiet();
+      open_all(ld_enable);
+      return;
+    end
     cycles(10);
     rst_n = 1;
     ctl_rst_n = 1;
@@ -1431,8 +1439,22 @@ module mrx_tb;
     $display("FIGURE idle_end_ns %0.3f", idle_end);
   endtask
 
+  // a replay whose completion word is watched, held to the 7-cycle bound
+  task automatic measure_replay(mrx_request again);
+    int latency;
+    if (watch_cycle < 0) begin
+      fail($sformatf("replayed completion of %s never seen", again.describe()));
+      return;
+    end
+    latency = int'(watch_cycle - again.arrival);
+    if (latency > 7)
+      fail($sformatf("replayed completion %0d cycles after its header, over 7", latency));
+    if (latency > replay_latency_max)
+      replay_latency_max = latency;
+  endtask
+
   task automatic test_latency();
-    int replay_latency_max = 0;
+    latency_measured = 1;
     start();
     gather_lines(1, 0, 2048);
     for (int port = 0; port < 4; port++)
@@ -1464,19 +1486,9 @@ module mrx_tb;
           send(again);
           wait_quiet();
           expect_outcome(again, OUTCOME_REPLAYED);
-          if (watch_cycle < 0)
-            fail("replayed completion never seen");
-          else begin
-            int latency = int'(watch_cycle - again.arrival);
-            if (latency > 7)
-              fail($sformatf("replayed completion %0d cycles after its header, over 7", latency));
-            if (latency > replay_latency_max)
-              replay_latency_max = latency;
-          end
+          measure_replay(again);
         end
     check_counters();
-    $display("FIGURE pull_latency_cycles %0d", pull_latency_max);
-    $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
   endtask
 
   task automatic test_duplicates();
@@ -2554,6 +2566,43 @@ module mrx_tb;
     end
   endtask
 
+  // In the first cycle after a core reset: a header without credit
+  // (ignored), a pull and an acknowledge on every port and an AXI read. Then
+  // the pool and the reset values of the registers.
+  task automatic after_core_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+    longint first = core_rise + CORE_RESET_LATENCY;
+    mrx_request ignored = make_write(4'h1, fresh_tag(), port_addr(0));
+    ignored.send_at = first;
+    ignored.no_credit = 1;
+    send(ignored);
+    for (int port = 0; port < 4; port++) begin
+      pull_job job = new(11'({port[2:0] * 2, 8'h21}), null);
+      manual_pull(port, job, first);
+      acks[port].push_back('{first, port[0], 11'(port * 3 + 1), 0});
+      cmd_ready_percent[port] = 100;
+    end
+    cpl_ready_percent = 100;
+    s_axi_arvalid = 1;
+    s_axi_araddr = 12'h000;
+    fork
+      begin
+        axi_access(0, 12'h000, '0, '0, resp, data, answered, 6 + 8);
+        if (!answered || resp !== 0 || data !== 32'h4D52_5801)
+          fail($sformatf("AXI read in the first cycle after the core reset: %0d %b %08h", answered, resp, data));
+      end
+      wait_pulls_done();
+    join
+    wait_pool();
+    if (link_credits != CREDIT_POOL)
+      fail($sformatf("link layer holds %0d credits after the pool, not %0d", link_credits, CREDIT_POOL));
+    for (int offset = 12'h008; offset <= 12'h10C; offset += 4)
+      if (offset <= 12'h030 || offset >= 12'h100)
+        csr_check(12'(offset));
+  endtask
+
   task automatic test_reset_core();
     mrx_request cached;
     mrx_request again;
@@ -2562,7 +2611,6 @@ module mrx_tb;
     bit answered;
     int slverr_read = 0;
     int slverr_write = 0;
-    longint first;
     start(16'h000F);
 
     // a write cached before the reset
@@ -2589,36 +2637,7 @@ module mrx_tb;
       cmd_ready_percent[port] = 100;
     cycles(8);
     core_reset_end();
-    first = core_rise + CORE_RESET_LATENCY;
-    begin
-      mrx_request ignored = make_write(4'h1, fresh_tag(), port_addr(0));
-      ignored.send_at = first;
-      ignored.no_credit = 1;
-      send(ignored);
-    end
-    for (int port = 0; port < 4; port++) begin
-      pull_job job = new(11'({port[2:0] * 2, 8'h21}), null);
-      manual_pull(port, job, first);
-      acks[port].push_back('{first, port[0], 11'(port * 3 + 1), 0});
-      cmd_ready_percent[port] = 100;
-    end
-    cpl_ready_percent = 100;
-    s_axi_arvalid = 1;
-    s_axi_araddr = 12'h000;
-    fork
-      begin
-        axi_access(0, 12'h000, '0, '0, resp, data, answered, 6 + 8);
-        if (!answered || resp !== 0 || data !== 32'h4D52_5801)
-          fail($sformatf("AXI read in the first cycle after the core reset: %0d %b %08h", answered, resp, data));
-      end
-      wait_pulls_done();
-    join
-    wait_pool();
-    if (link_credits != CREDIT_POOL)
-      fail($sformatf("link layer holds %0d credits after the pool, not %0d", link_credits, CREDIT_POOL));
-    for (int offset = 12'h008; offset <= 12'h10C; offset += 4)
-      if (offset <= 12'h030 || offset >= 12'h100)
-        csr_check(12'(offset));
+    after_core_reset();
     open_all(16'h000F);
 
     // the cached key replayed after the reset executes again
@@ -2787,6 +2806,262 @@ module mrx_tb;
     check_counters();
   endtask
 
+  // The block stops its clocks after 127 quiet cycles, so each case below
+  // waits far longer before its request, pull or reset.
+  localparam int IDLE_CYCLES = 1000;
+
+  task automatic idle(int count = IDLE_CYCLES);
+    wait_quiet();
+    cycles(count);
+  endtask
+
+  task automatic test_wake();
+    int pull_count = 0;
+    int replay_low = 1 << 30;
+    int replay_high = 0;
+    watchdog_cycles += 160000;
+    latency_measured = 1;
+    start();
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++)
+      cmd_ready_percent[port] = 100;
+
+    // first pull after idle, every port and bank, in both cycle parities
+    gather_lines(2, 0, 4096);
+    for (int port = 0; port < 4; port++)
+      for (int bank = 0; bank < 8; bank++)
+        for (int parity = 0; parity < 2; parity++) begin
+          pull_job job;
+          longint at;
+          idle();
+          job = take_held(port, bank);
+          if (job == null)
+            continue;
+          at = cycle + 2;
+          if (at % 2 != parity)
+            at++;
+          manual_pull(port, job, at, at + 6);
+          wait_pulls_done();
+          if (!job.uncontended || job.beats != 2)
+            fail($sformatf("port %0d pull of bank %0d in cycle %0d after idle: %0d beats, uncontended %0d", port, bank, at,
+                           job.beats, job.uncontended));
+          else
+            pull_count++;
+        end
+    release_pulls();
+    wait_quiet();
+
+    // first request after idle is a retry of a cached write, over every
+    // cache macro, port and slot phase
+    for (int port = 0; port < 4; port++)
+      for (int macro = 0; macro < 4; macro++)
+        for (int phase = 0; phase < 2; phase++) begin
+          mrx_request original = make_write(4'h3, tag_for_index(4'h3, 6'(32 + port * 8 + phase),
+                                                               10'(64 * port + 4 * phase + macro)), port_addr(port));
+          mrx_request again;
+          send(original);
+          idle();
+          again = make_retry(original);
+          again.send_parity = phase;
+          watch_word = mrx_ref_model::cpl_word(again, 4'h2, 4'h0);
+          watch_cycle = -1;
+          send(again);
+          wait_quiet();
+          expect_outcome(again, OUTCOME_REPLAYED);
+          measure_replay(again);
+          if (watch_cycle >= 0) begin
+            replay_low = int'(watch_cycle - again.arrival) < replay_low ? int'(watch_cycle - again.arrival) : replay_low;
+            replay_high = int'(watch_cycle - again.arrival) > replay_high ? int'(watch_cycle - again.arrival) : replay_high;
+          end
+        end
+    $display("after %0d idle cycles: %0d pulls with first beats 6 cycles later, replayed completions %0d to %0d cycles after their headers",
+             IDLE_CYCLES, pull_count, replay_low, replay_high);
+
+    // first plain read, write and partial write after idle
+    for (int port = 0; port < 4; port++) begin
+      mrx_request request;
+      idle();
+      request = make_read(4'h1, fresh_tag(), port_addr(port));
+      send(request);
+      wait_quiet();
+      expect_outcome(request, OUTCOME_READ);
+      idle();
+      request = make_write(4'h1, fresh_tag(), port_addr(port));
+      send(request);
+      wait_quiet();
+      expect_outcome(request, OUTCOME_NEW_WRITE);
+      idle();
+      request = make_partial(4'h1, fresh_tag(), port_addr(port));
+      send(request);
+      wait_quiet();
+      expect_outcome(request, OUTCOME_NEW_WRITE);
+    end
+    check_counters();
+  endtask
+
+  task automatic test_reset_asleep();
+    mrx_request cached;
+    mrx_request again;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+    watchdog_cycles += 40000;
+    start(16'h000F);
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++)
+      cmd_ready_percent[port] = 100;
+
+    // core reset after idle, with a write cached and every counter counting
+    cached = make_write(4'h1, fresh_tag(), port_addr(2));
+    send(cached);
+    wait_quiet();
+    touch_every_counter();
+    set_range(2, 40'h80_0000_0000, 40'h80_0000_FFFF, 1);
+    csr_write(12'h00C, 32'h0002_0500);
+    check_counters();
+    idle();
+    core_reset_begin();
+    cycles(8);
+    core_reset_end();
+    after_core_reset();
+    open_all(16'h000F);
+    idle();
+    again = make_retry(cached);
+    send(again);
+    wait_quiet();
+    expect_outcome(again, OUTCOME_NEW_WRITE);
+    traffic(300, 30, 1);
+    wait_quiet();
+    check_counters();
+
+    // the shortest core reset after idle
+    csr_write(12'h008, 32'h0000_0003);
+    idle();
+    core_reset_begin();
+    cycles(1);
+    core_reset_end();
+    after_core_reset();
+    open_all(16'h000F);
+    idle();
+    traffic(200, 30, 1);
+    wait_quiet();
+    check_counters();
+
+    // control reset after idle, registers kept
+    csr_write(12'h008, 32'h0000_000B);
+    set_range(1, 40'h10_0000_0000, 40'h10_FFFF_FFFF, 1);
+    idle();
+    ctl_reset_begin();
+    cycles(12);
+    ctl_reset_end();
+    repeat (2) @(posedge ctl_clk);
+    axi_access(0, 12'h000, '0, '0, resp, data, answered, 8);
+    if (!answered || resp !== 0 || data !== 32'h4D52_5801)
+      fail($sformatf("AXI read in the first ctl_clk cycle after the control reset: %0d %b %08h", answered, resp, data));
+    csr_check(12'h008);
+    for (int offset = 12'h110; offset <= 12'h11C; offset += 4)
+      csr_check(12'(offset));
+    check_counters();
+    idle();
+    traffic(200, 30, 1);
+    wait_quiet();
+    check_counters();
+
+    // control reset after idle, with an AXI write in progress
+    idle();
+    fork
+      axi_access(1, 12'h120, 32'hA5A5_0001, 4'hF, resp, data, answered);
+      begin
+        repeat (3) @(posedge ctl_clk);
+        ctl_reset_begin();
+      end
+    join
+    cycles(12);
+    ctl_reset_end();
+    repeat (2) @(posedge ctl_clk);
+    csr_read(12'h120, data);
+    if (data !== 32'h0 && data !== 32'hA5A5_0001)
+      fail($sformatf("BASE_LO 2 reads %08h after an abandoned write of A5A50001", data));
+    model.csr_write(12'h120, data, 4'hF);
+    csr_check(12'h008);
+    idle();
+    traffic(200, 30, 1);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Bursts of random traffic with idle gaps of 200 to 1,500 cycles, pulls
+  // and acknowledges that often arrive in a gap, and register reads and
+  // writes in the quiet gaps.
+  task automatic test_idle_gaps();
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h85EB_CA6B ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    watchdog_cycles += 60000;
+    start(16'h00FF);
+    set_range(0, '0, 40'h7F_FFFF_FFFF, 1);
+    set_range(1, 40'h80_0000_1000, 40'hFF_FFFF_FFFF, 1);
+    link_junk = 1;
+    for (int burst = 0; burst < 12; burst++) begin
+      int gap = random_range(200, 1500);
+      cpl_ready_percent = chance(50) ? 100 : random_range(40, 95);
+      for (int port = 0; port < 4; port++)
+        cmd_ready_percent[port] = chance(30) ? random_range(30, 90) : 100;
+      pull_delay = chance(50) ? random_range(1, 4) : random_range(100, 600);
+      write_ack_min = random_range(2, 200);
+      write_ack_max = write_ack_min + random_range(0, 400);
+      read_ack_min = random_range(20, 300);
+      read_ack_max = read_ack_min + random_range(0, 600);
+      traffic(random_range(40, 200), random_range(10, 50), 1);
+      wait_sent();
+      if (chance(50)) begin
+        cycles(gap);
+        continue;
+      end
+
+      // registers while the block is asleep
+      idle(random_range(160, 300));
+      check_status_idle();
+      check_counters();
+      csr_write(12'h008, {16'h0, 16'(random32()) & 16'h00FF | 16'h0001});
+      set_range(1, {1'b1, 39'(random32())}, 40'hFF_FFFF_FFFF, chance(70));
+      csr_write(12'h010 + 12'(4 * random_range(0, COUNTERS - 1)), '0);
+      csr_check(12'h008);
+      for (int offset = 12'h110; offset <= 12'h11C; offset += 4)
+        csr_check(12'(offset));
+      check_counters();
+      cycles(gap);
+    end
+    cpl_ready_percent = 100;
+    for (int port = 0; port < 4; port++)
+      cmd_ready_percent[port] = 100;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "duplicates": test_duplicates();
+      "replay_refused": test_replay_refused();
+      "checks": test_checks();
+      "backpressure": test_backpressure();
+      "fill": test_fill();
+      "pulls": test_pulls();
+      "axi": test_axi();
+      "reset_core": test_reset_core();
+      "reset_ctl": test_reset_ctl();
+      "random": test_random();
+      "wake": test_wake();
+      "reset_asleep": test_reset_asleep();
+      "idle_gaps": test_idle_gaps();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
   initial begin
     model = new();
     for (int handle = 0; handle < 2048; handle++)
@@ -2801,27 +3076,20 @@ module mrx_tb;
     random_state = 32'h1234_5678;
     foreach (test_name[position])
       random_state = random_state * 31 + test_name[position];
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "duplicates": test_duplicates();
-      "replay_refused": test_replay_refused();
-      "checks": test_checks();
-      "backpressure": test_backpressure();
-      "fill": test_fill();
-      "pulls": test_pulls();
-      "axi": test_axi();
-      "reset_core": test_reset_core();
-      "reset_ctl": test_reset_ctl();
-      "random": test_random();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    // a second test may follow in the same run, from the idle block
+    run_test(test_name);
+    if ($value$plusargs("then=%s", test_name))
+      run_test(test_name);
     wait_quiet();
     check_status_idle();
     if (link_credits != CREDIT_POOL)
       fail($sformatf("link layer holds %0d credits at the end, not the pool", link_credits));
     errors += model.errors;
     $display("%s", model.summary());
+    if (latency_measured) begin
+      $display("FIGURE pull_latency_cycles %0d", pull_latency_max);
+      $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
