@@ -67,6 +67,7 @@ set clock_max_slew 50
 set hold_margin 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step 15
+set clock_delay_routed_ps 1.5
 
 # routing
 # Decaps are left out of the fill after routing, where they can break spacing to wires. Each

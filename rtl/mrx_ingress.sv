@@ -95,8 +95,8 @@ module mrx_ingress
   logic [PORTS-1:0]          cmd_room;
 
   // pin registers
-  // They stay on the free clock, so that a header wakes the unit's clock
-  // gate one cycle ahead of its first use.
+  // They stay on the free clock, so that a header held here opens the coarse
+  // clock gates for the edge at which the unit first takes it.
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;

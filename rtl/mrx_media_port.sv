@@ -108,7 +108,8 @@ module mrx_media_port
 
   // pull intake
   // The intake and the acknowledge registers stay on the free clock, so that
-  // a pull or an acknowledge wakes the port's clock gate before its first use.
+  // a pull or an acknowledge held there opens the coarse clock gates for the
+  // edge at which it is first taken.
   // A pull is ignored one cycle after an accepted pull and while eight are
   // outstanding, a pull being outstanding up to the cycle of its second beat.
   assign pull_accept = pull_valid && !rst && pull_select == '0 && outstanding != OUTSTANDING_BITS'(PULL_DEPTH);

@@ -221,10 +221,11 @@ module mrx_rx
   // them stop once the block has been quiet for 127 cycles: no header, pull
   // or acknowledge in the input registers, no valid on an output, no credit
   // going out and the completion cache cleared. The input registers, the
-  // control registers and the resets stay on the free clock, so that the
-  // first request or pull after a long idle wakes the units one cycle ahead
-  // of its first use. The quiet time covers every chain of work that runs
-  // on without an input, the longest being the crossbar's 64-cycle wait lines.
+  // control registers and the resets stay on the free clock. A header, pull
+  // or acknowledge is held there and opens the gates for the edge at which
+  // the units first take it, so waking costs no cycle. The quiet time covers
+  // the work that runs on with no input, the longest being the recount of
+  // freed lines (at most 21 cycles), with a wide margin.
   assign core_activity = ingress_busy || port_busy != '0 || cpl_valid || !cache_ready;
 
   always_ff @(posedge clk) begin
