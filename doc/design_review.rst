@@ -8,7 +8,9 @@ faults that they could show with a failing case. Those are R1 to R11 below,
 and the plan was fixed for each before design work began. The fixed plan
 was reviewed again in the same way, which gave S1 to S5. T1 was found while
 the tracker was written, after the protocol models had been run, and the
-models do not cover it.
+models do not cover it. The coarse clock gates were reviewed before their
+layout by a reviewer who had only the interface specification, the plan
+and the change, which gave C1 to C6.
 
 Each row names the testbench run (``test=NAME``), the protocol model run by
 ``make model``, or the layout run that covers the fix. The status column
@@ -263,3 +265,62 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        9514df9 those registers have clock gates written in the RTL, and
        98.46% of the flops are gated in the routed netlist, with
        ``test=reset_core`` passing unchanged (runs/clock_gating.rst)
+   * - C1
+     - The coarse gates open for the edge at which the units first take a
+       held header, pull or acknowledge, so each wake-up is a path within
+       one cycle from flops at the die's edges, through an OR of the
+       activity terms and up to 400 um of wire, to 18 gate enables whose
+       clock arrives about 300 ps before the flops' clock.
+     - high
+     - The enable paths are timed like any other, at SS and FF, by the
+       flow's timer and by sign-off.
+     - the routed layout's setup at SS, gate enable pins included
+     - see runs/idle_power.rst
+   * - C2
+     - The slot phase flops stop with the gates, so after a sleep of odd
+       length the even banks write in odd cycles of the pins. The bench's
+       ``fill`` run and the latency run's slot phases learn the phase once
+       from the arrival parity; with a sleep between that and their use
+       (the quiet time cut to 24 cycles in a scratch copy), ``fill``
+       failed.
+     - medium
+     - The plan counts the slot phase in clocked cycles (Write buffer). The
+       allocator and the banks share the enable, so they stay in step.
+     - ``test=latency +then=wake`` reaches every bank in both kinds of slot
+       after idle (seen in a scratch copy that printed the slots)
+     - plan changed; the bench still learns the phase once, and a ``fill``
+       run with a sleep between its probe and its fill would fail, so this
+       stays a weakness of the bench
+   * - C3
+     - No bench run measured the latency bounds after 1,000 idle cycles,
+       or forced a core reset, late read acknowledges or an INJECT write
+       while the units sleep.
+     - medium
+     - Runs added that do each of these.
+     - ``test=latency +then=wake``, ``test=reset_core +then=reset_asleep``
+       and ``test=random +then=idle_gaps``; each fails on a scratch copy
+       with the wake-up broken (tests/cases/bench_runs.rst)
+     - passed in the simulator and Verilator; pull to first beat 6 cycles
+       and replayed completion 6 cycles after idle
+   * - C4
+     - The quiet time of 127 cycles was not derived, and its comment named
+       the crossbar's wait lines, which never outlive the pull that set
+       them.
+     - low
+     - The comment and the plan give the longest chain with no input, the
+       recount of freed lines (21 cycles), and keep 127 as a wide margin.
+     - a scratch copy with the quiet time cut to 3 cycles fails ``wake``
+     - done
+   * - C5
+     - Transfers between flops on the free clock and flops below the
+       coarse gates, and scan links between them, are new hold paths.
+     - low
+     - Hold is repaired and checked at FF like any other path.
+     - the routed layout's hold at FF, and the scan shift check
+     - see runs/idle_power.rst
+   * - C6
+     - The change reported sleeping cycles, not the idle power target.
+     - low
+     - Idle power measured on the routed layout.
+     - ``make own-power``
+     - see runs/idle_power.rst

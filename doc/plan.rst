@@ -187,7 +187,10 @@ fifth 256x128 macro for the line's metadata: address, tag, LD-ID, state and
 the 64-bit byte mask. The buffer holds 2,048 lines, 128 KB of data. The
 macros are single-ported. Banks 0, 2, 4 and 6 write in even cycles and read
 in odd cycles, and banks 1, 3, 5 and 7 do the reverse, so every bank has one
-write slot and one read slot in each pair of cycles. A line is reserved in a
+write slot and one read slot in each pair of cycles. The cycles are counted
+while the units are clocked: the slot phase stops with the coarse clock
+gates (see Clock gating), so after a sleep of odd length the even banks
+write in odd cycles of the pins. A line is reserved in a
 bank whose write slot falls on the cycle in which the line reaches it, so a
 write never waits. A line reserved in cycle T (``alloc_take``) is on the
 write bus in cycle T+1 and is written in cycle T+2, after the one register
@@ -399,6 +402,36 @@ phase, ``ctl_clk`` is a generated clock of ``clk`` divided by one, and
 
 Clock gating
 ------------
+
+The clock is gated at two levels. Each unit has a coarse gate, an
+``mrx_clock_gate`` at the root of its sub-tree, and the leaf gates of its
+registers and macros sit below it. The coarse gates are one for the ingress
+queue, the tracker, the completion cache, the completion queue, the
+allocator and the crossbar, and one for each bank and each media port, 18 in
+all. They share one enable, so the units stop and start together and their
+slot phases stay in step.
+
+================================ ===========================================================
+kept on the free clock           reason
+================================ ===========================================================
+ingress pin registers            a header held here wakes the units
+media port pull intake and       a pull or acknowledge held here wakes the units
+acknowledge registers
+control registers and AXI slave  accesses are answered while the units sleep
+reset synchronizers and delay    a reset opens the gates
+================================ ===========================================================
+
+The coarse gates are open during a core reset, while a header, pull or
+acknowledge is held in the free-clock registers, while a port has pulls
+outstanding, while any output is valid (``cpl_valid``, ``mpN_cmd_valid``,
+``mpN_beat_valid``, ``rx_credit``), while the completion cache clears, and
+for 127 cycles after the last of these. The held input opens the gates for
+the edge at which the units first take it, so a wake-up costs no cycle and
+both latency bounds hold on the first request and the first pull after an
+idle period. The quiet time covers the work that runs on with no input
+(the recount of freed lines takes at most 21 cycles, the tracker pipeline
+six) with a wide margin. In ``shift`` every gate is open through its test
+enable.
 
 Every macro's clock is gated by ``mrx_clock_gate`` inside its wrapper and
 runs only in cycles in which the macro is read or written. The macro's

@@ -17,34 +17,15 @@ set_wire_rc -clock -layer M5
 # balance the gates by the delay below them.
 set block [ord::get_db_block]
 set gated_nets {}
-set coarse_nets {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  set coarse 0
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set coarse 1
-    }
-  }
-  if {$coarse} {
-    lappend coarse_nets [$gated getName]
-  } else {
-    lappend gated_nets [$gated getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 # The tree keeps to LVT, as the flops do. Left free, the leaves under the gates came out in
 # SLVT (4,745 buffers), which leak several times more and vary apart from the flops.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -buf_list $clock_buffers -clk_nets $gated_nets -max_slew $clock_max_slew
-
-# trees below the coarse gates
-# A unit's coarse gate feeds its leaf gates and its free flops. Its tree is built once the
-# leaf trees stand, so that it balances the leaf gates by the delay below them.
-if {[llength $coarse_nets] > 0} {
-  clock_tree_synthesis -buf_list $clock_buffers -clk_nets $coarse_nets -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
-}
 
 # trees from the ports
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
