@@ -35,6 +35,117 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# coarse sub-trees
+set ::clock_tree_built 1
+# The tree builder balances a coarse gate against the free branches by a rough figure of the
+# delay below it. In the layout of cd4801e the registers below the ingress gate came out about
+# 100 ps before the free-clock pin registers that feed them, which cost 13 ps of setup once
+# routed. Buffers at the clock pin of each coarse gate whose registers are early delay its whole
+# sub-tree, until their mean arrival at SS is within a step of that of all clk registers.
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(ICG|BUF|CKINV|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc coarse_gate_arrivals {gates} {
+  set pins [dict get [::clock_arrival::sinks clk] slow]
+  set arrival {}
+  dict for {pin time} $pins {
+    dict set arrival [get_full_name $pin] $time
+  }
+  set result {}
+  foreach gate $gates {
+    set total 0.0
+    set count 0
+    foreach iterm [dict get $::coarse_registers $gate] {
+      set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $arrival $name]} {
+        set total [expr {$total + [dict get $arrival $name]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no clock arrival found below [$gate getName]"
+    }
+    dict set result $gate [expr {$total / $count}]
+  }
+  list [::clock_arrival::mean $pins] $result
+}
+
+# a coarse gate is one that reaches another gate through the tree's buffers
+proc gates_below {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        return 1
+      }
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set coarse_registers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {[gates_below $gated]} {
+    dict set coarse_registers $inst [registers_below $gated]
+  }
+}
+puts "coarse gates: [dict size $coarse_registers]"
+set coarse_delays 0
+for {set round 0} {$round < 12} {incr round} {
+  lassign [coarse_gate_arrivals [dict keys $coarse_registers]] core_mean gate_means
+  set early {}
+  dict for {gate mean} $gate_means {
+    if {$core_mean - $mean > $clock_balance_step} {
+      lappend early $gate
+    }
+  }
+  puts [format "coarse gates, round %d: clk %.1f ps, %d gates early, earliest %.1f ps" $round $core_mean \
+    [llength $early] [tcl::mathfunc::min {*}[dict values $gate_means]]]
+  if {[llength $early] == 0} break
+  foreach gate $early {
+    set clock_pin [$gate findITerm CLK]
+    insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list "[$gate getName]/CLK"] \
+      -buffer_cell $clock_delay_buffer -buffer_name coarse_delay_$coarse_delays -net_name coarse_delay_$coarse_delays
+    incr coarse_delays
+  }
+  estimate_parasitics -placement
+}
+puts "coarse gates delayed by $coarse_delays buffers"
+
 # ctl_clk delayed to the clk tree
 # The ctl_clk tree has 85 flops and ends about 380 ps before the clk tree at SS, which the
 # crossings would pay for in setup one way and in hold the other. The tree builder does not
