@@ -15,11 +15,23 @@ Sinks
 =============== ======================================== =========================================
 clock           sinks                                    drivers
 =============== ======================================== =========================================
-``clk``         24,589 flops, 40 256x128 and 4 256x64    about 4,200 inferred clock gates and one
-                SRAM clock pins                          ``mrx_clock_gate`` in each SRAM wrapper
+``clk``         24,715 flops, 40 256x128 and 4 256x64    18 coarse gates, 2,795 inferred leaf
+                SRAM clock pins                          gates, 285 leaf gates in the RTL and one
+                                                         ``mrx_clock_gate`` in each SRAM wrapper
 ``ctl_clk``     85 flops of the AXI4-Lite slave and the  a few inferred clock gates
                 control reset synchronizer
 =============== ======================================== =========================================
+
+The ``clk`` tree has three levels of gating. From the port it reaches the
+18 coarse gates, one for each unit (plan, Clock gating), and the registers
+that stay on the free clock: the input registers, the control registers'
+core side and the resets, with their own leaf gates. Below each coarse gate
+lie the unit's leaf gates and its few ungated flops, and below each leaf
+gate its registers or its SRAM. The tree builder places no gate. The placer
+put all 18 coarse gates together near the middle of the die (about x 235
+um, y 186 um in the layout of c2c3808), beside the logic of their shared
+enable, so every unit's tree starts there; each leaf gate sits near its
+registers.
 
 Each SRAM's clock pin is the only load of its own clock gate, which is placed
 beside the macro's pin edge. The gate is a sink of the register tree like any
@@ -45,6 +57,15 @@ port. A chain of BUFx2 buffers at the ``ctl_clk`` root therefore delays the
 whole tree until its mean arrival at SS is within 15 ps of that of the
 ``clk`` tree, so that the crossings in both directions see little skew.
 Buffers scale alike at both corners, so the two trees stay close at FF.
+Each delay buffer came out about 1.5 ps later once routed than in the
+estimate at the tree step, so the chain is counted with that much more
+per buffer.
+
+The tree builder balances a coarse gate against the free branches only
+roughly. After the trees are built, each coarse gate whose registers arrive
+on average more than 15 ps before the mean of all ``clk`` registers gets
+BUFx2 delay buffers at its clock pin, one a round, until none is early. On
+the layout of c2c3808 this took nine buffers at seven gates.
 
 After the tree
 --------------
