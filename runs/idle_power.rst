@@ -46,6 +46,35 @@ completion 6 cycles.
 In the workload run the units sleep 2,096 of its 6,096 cycles, nearly all
 of them in the idle window.
 
+On the routed layout of c2c3808 (``make own-power``):
+
+::
+
+  busy  standard cells   80.436 mW (clock network  19.765 mW), macros   41.491 mW, total  121.927 mW (estimates)
+  idle  standard cells    1.316 mW (clock network   0.964 mW), macros    5.672 mW, total    6.988 mW (estimates)
+  IDLE POWER MET: idle standard-cell power is 1.64% of full load, at most 15%
+
+======================================= ============== ============== ==============
+figure (TT, estimates)                  006b92c        321d9cc        c2c3808
+======================================= ============== ============== ==============
+gating                                  leaf, 73.35%   leaf, 98.46%   coarse and leaf
+                                        of flops       of flops
+full load, standard cells               86.85 mW       74.30 mW       80.44 mW
+full load, clock network                22.46 mW       18.85 mW       19.77 mW
+idle, standard cells                    26.83 mW       12.57 mW       1.32 mW
+idle, clock network                     15.19 mW       10.48 mW       0.96 mW
+idle against full load                  30.89%         16.92%         1.64%
+clock tree buffers                      --             3,626          3,749
+======================================= ============== ============== ==============
+
+Full load is 6.1 mW higher than on 321d9cc, 0.9 mW of it in the clock
+network, whose trees below the 18 gates start at the middle of the die,
+where the placer put the gates. Where the other 5.2 mW goes was not traced. The macros' 5.67 mW at idle is
+their leakage from the typical view, which no gate reaches. A first layout
+of the coarse gates (53e6a64, with the coarse gates' trees not yet
+balanced) had 90.07 mW at full load, 29.48 mW of it in the clock network,
+and 1.72 mW at idle (1.91%).
+
 Layout of the coarse gates
 --------------------------
 
