@@ -1820,6 +1820,34 @@ module mrx_tb;
     counterexample_sequence_table();
   endtask
 
+  // Replays of writes whose first copies never arrived, one for each entry of
+  // the received table. Sequence numbers 0 to 1,023 after the core reset fill
+  // every entry once, so each replay must become a new write counted in UNSEEN.
+  // The keys have cache indexes 0 to 1,023, which keeps every lookup on an
+  // empty index, where a replay taken as received also becomes a new write
+  // and only the counter tells them apart.
+  task automatic test_unseen_all();
+    mrx_request replays[$];
+    start();
+    clear_counters();
+
+    for (int group = 0; group < 16; group++) begin
+      replays.delete();
+      for (int entry = 64 * group; entry < 64 * (group + 1); entry++) begin
+        mrx_request again = with_seq(make_write(4'h0, 16'(entry), port_addr(entry % 4)), 12'(entry));
+        again.sb[0] = 1;
+        again.replay = 1;
+        replays.push_back(again);
+        send(again);
+      end
+      wait_quiet();
+      foreach (replays[slot])
+        expect_outcome(replays[slot], OUTCOME_NEW_WRITE);
+      expect_counter(COUNT_UNSEEN, 64 * (group + 1));
+    end
+    check_counters();
+  endtask
+
   task automatic test_checks();
     logic [39:0] bases[4];
     logic [39:0] limits[4];
@@ -3158,6 +3186,7 @@ module mrx_tb;
       "latency": test_latency();
       "duplicates": test_duplicates();
       "replay_refused": test_replay_refused();
+      "unseen_all": test_unseen_all();
       "checks": test_checks();
       "backpressure": test_backpressure();
       "fill": test_fill();
