@@ -35,7 +35,7 @@
       "+test=workload",
       "+test=latency +then=wake",
       "+test=duplicates",
-      "+test=replay_refused",
+      "+test=replay_refused +then=unseen_all",
       "+test=checks",
       "+test=backpressure",
       "+test=fill",
