@@ -85,38 +85,35 @@ buffers.
 Results
 -------
 
-The figures are from the routed layout of runs/route_second.rst, run C (RTL
-of 006b92c, flow of 99061f4), which went to the whole sign-off run of
-runs/signoff_second.rst. Insertion delay is the mean clock arrival at the
-registers. The tree builder's figures are from its own log (5_cts.log), the
-others from ``make own-clocks`` with extracted parasitics, one corner a run.
+The figures are from ``make own-clocks`` with extracted parasitics, one
+corner a run, on two routed layouts: 321d9cc, leaf gates only, which went
+through the whole sign-off run of runs/signoff_third.rst, and c2c3808, with
+the coarse gates. Insertion delay is the mean clock arrival at the
+registers.
 
-================================== ==================== ==========================================
-item                               aim                  measured
-================================== ==================== ==========================================
-``clk`` skew, routed, SS           83.3 ps (own bound)  42.6 ps (426.9 to 469.4 ps)
-``clk`` skew, routed, FF           83.3 ps (own bound)  36.1 ps (277.7 to 313.8 ps)
-``ctl_clk`` against its ``clk``    within 41.7 ps       +21.7 ps at SS (482.3 against 460.6 ps),
-partners (405 registers)                                -28.6 ps at FF (270.1 against 298.8 ps)
-insertion delay, routed, SS        --                   ``clk`` 449.4 ps, ``ctl_clk`` 482.3 ps
-insertion delay, routed, FF        --                   ``clk`` 290.8 ps, ``ctl_clk`` 270.1 ps
-clock gates                        --                   2,839, reached from 279.4 to 452.2 ps at SS
-clock buffers                      LVT                  3,707, none SLVT (SLVT barred in the tree)
-clock wires                        M4 to M7             M4 to M7 (``clock_layers``)
-================================== ==================== ==========================================
+================================== ==================== =========================== ===========================
+item                               aim                  321d9cc                     c2c3808
+================================== ==================== =========================== ===========================
+``clk`` skew, routed, SS           83.3 ps (own bound)  44.6 ps (437.4 to 482.0)    284.3 ps (407.0 to 691.4),
+                                                                                    missed
+``clk`` skew, routed, FF           83.3 ps (own bound)  36.9 ps (270.4 to 307.3)    190.3 ps (258.8 to 449.1),
+                                                                                    missed
+``ctl_clk`` against its ``clk``    within 41.7 ps       +26.3 ps at SS,             +2.6 ps at SS,
+partners (405 registers)                                -17.6 ps at FF              -38.3 ps at FF
+insertion delay, routed, SS        600 ps               ``clk`` 459.3, ``ctl_clk``  ``clk`` 530.9, ``ctl_clk``
+                                                        487.4 ps                    521.0 ps
+insertion delay, routed, FF        400 ps               ``clk`` 288.6, ``ctl_clk``  ``clk`` 337.1, ``ctl_clk``
+                                                        271.3 ps                    290.2 ps
+clock gates                        --                   3,124, reached from 267.9   3,142, reached from 200.0
+                                                        to 457.4 ps at SS           to 512.6 ps at SS
+================================== ==================== =========================== ===========================
 
-The tree is now LVT throughout: the tree step bars SLVT, and the clock nets
-are routed on M4 to M7, whose resistance is close to that of M5, on which
-the tree is estimated. On the first routed layout, a third of the clock
-wire lay on M2 and M3 and the registers spread over 103.9 ps at SS
-(runs/route_second.rst, run A).
-
-The ``ctl_clk`` tree ends 21.7 ps after its ``clk`` partners at SS and 28.6
-ps before them at FF: its 16 BUFx2 delay buffers scale with the corner less
-than the ``clk`` tree's wires do. Both lie inside the bound, and the
-crossings meet setup and hold at both corners.
-
-There are 2,839 clock gates where the first layout had 4,261. Synthesis
-now gates none of the registers with a synchronous reset ahead of their
-enable (runs/signoff_second.rst, Flops behind clock gates), so 6,607 flops
-are clocked directly by the tree.
+On c2c3808 the ``clk`` registers spread over 284.3 ps at SS. The earliest
+is ``u_xbar.queue_tail[2]``, one of a unit's few flops without a leaf gate,
+which hang straight on the tree below its coarse gate, and the latest is
+``g_bank[0].u_bank.read_done_late``, behind a leaf gate. The tree builder
+balances the branches below a coarse gate against each other only roughly,
+and the step that delays early coarse gates evens out their means, not the
+spread within one. This miss is open: a layout that builds the trees below
+the coarse gates once the leaf trees stand, without raising the insertion
+delay over 600 ps, has not been found (runs/idle_power.rst).

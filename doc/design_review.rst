@@ -275,7 +275,9 @@ the RTL of 006b92c, is runs/signoff_second.rst.
      - The enable paths are timed like any other, at SS and FF, by the
        flow's timer and by sign-off.
      - the routed layout's setup at SS, gate enable pins included
-     - see runs/idle_power.rst
+     - met at every gate enable on the routed layout of c2c3808 (flow's
+       own timer); one path inside the ingress misses by 0.3 ps and is
+       open (runs/idle_power.rst). No whole sign-off run on this layout
    * - C2
      - The slot phase flops stop with the gates, so after a sleep of odd
        length the even banks write in odd cycles of the pins. The bench's
@@ -317,10 +319,12 @@ the RTL of 006b92c, is runs/signoff_second.rst.
      - low
      - Hold is repaired and checked at FF like any other path.
      - the routed layout's hold at FF, and the scan shift check
-     - see runs/idle_power.rst
+     - hold met by 10.4 ps at FF on the routed layout of c2c3808 (flow's
+       own timer); scan shift passed on all 16 chains (runs/idle_power.rst)
    * - C6
      - The change reported sleeping cycles, not the idle power target.
      - low
      - Idle power measured on the routed layout.
      - ``make own-power``
-     - see runs/idle_power.rst
+     - 1.64% of full load on the routed layout of c2c3808, against 16.92%
+       without the coarse gates (runs/idle_power.rst)

@@ -142,29 +142,24 @@ Power
 
 The block has one supply (VDD and VSS), closed at 0.63 V at the SS corner.
 Its grid ends in a coarse mesh on M8 and M9. The M9 straps are the block's
-supply pins in its LEF, 1.6 um wide and running from y = 2.151 to
-290.529 um:
+supply pins in its LEF, 1.6 um wide, in 18 columns 25 um apart across the
+core, each column holding one VDD and one VSS strap 3.2 um apart; the outer
+straps lie 2.4 and 5.6 um inside the core's west and east edges (plan,
+Layers and power grid).
 
-====== ======= ======================================================
-supply straps  centres (x, um)
-====== ======= ======================================================
-VDD    8       39.66 to 389.66, 50 um apart
-VSS    9       14.66 to 414.66, 50 um apart
-====== ======= ======================================================
-
-The block's IR drop analysis feeds the straps at points 50 um apart along
-each, which stand for the chip's bump array: VDD at y = 14.66 to 264.66 um
-(48 points) and VSS at y = 39.66 to 289.66 um (54 points), so that the VDD
-and VSS points form two staggered grids of 50 um pitch. These positions are
-those of the layout of run C in Second routed layout. The power grid script
-writes them with every layout, and the release's LEF gives its straps.
+The block's IR drop analysis feeds the straps at the points of a 25 um
+bump array with VDD and VSS in a checkerboard: 108 points for each rail, 50
+um apart along a column, on 12 rows. The power grid script writes them with
+every layout to signoff/power_sources.toml, and the chip's bump array must
+have a bump of the same rail above each point.
 
 Static IR drop is checked within the block from those points, taken as
 ideal, at most 3% per rail. That limit is the block's own. The chip's drop
 above the M9 points (bumps, package and any grid above the block) adds to
-it, so it must be budgeted separately within the chip's total. On the layout
-of run C the block's drop was 3.031% on VDD, over its limit, and 1.70% on
-VSS (Second whole sign-off run, section IR drop).
+it, so it must be budgeted separately within the chip's total. On the
+layout of 321d9cc the block's drop was 1.47% on VDD and 2.11% on VSS, from
+108 feed points for each rail (Third whole sign-off run, from a run of the
+power checks alone on that layout).
 
 Power estimates
 ~~~~~~~~~~~~~~~
@@ -178,30 +173,34 @@ is read by ``make own-power`` at the typical corner (TT), with parasitics
 estimated from placement. Every figure below is an estimate, because the
 SRAM macros have a typical view only and their power is that view's.
 
-The figures are those of ``make own-power`` at commit 4c12cc3 on the routed
-layout of run C in Second routed layout (RTL of 006b92c, flow scripts of
-99061f4). The release's layout replaces them. Standard cells include the
-clock network, which is also given alone.
+The figures are those of ``make own-power`` on two routed layouts: that of
+321d9cc, which went through the third whole sign-off run, and that of
+c2c3808, whose units stop at coarse clock gates when idle. The release's
+layout replaces them. Standard cells include the clock network, which is
+also given alone.
 
-=========== ===================== ============== ============== ============== ==============
-window      time (ns)             standard cells clock network  macros         total
-            and cycles            (mW,           (mW,           (mW,           (mW,
-                                  estimate)      estimate)      estimate)      estimate)
-=========== ===================== ============== ============== ============== ==============
-full load   518.3 to 3,020.3      86.85          22.46          41.49          128.34
-            (3,000 cycles)
-idle        3,367.3 to 5,035.3    26.83          15.19          5.67           32.50
-            (2,000 cycles)
-=========== ===================== ============== ============== ============== ==============
+=========== ============== ============== ============== ============== ==============
+layout      window         standard cells clock network  macros         total
+                           (mW,           (mW,           (mW,           (mW,
+                           estimate)      estimate)      estimate)      estimate)
+=========== ============== ============== ============== ============== ==============
+321d9cc     full load      74.30          18.85          41.49          115.79
+321d9cc     idle           12.57          10.48          5.67           18.25
+c2c3808     full load      80.44          19.77          41.49          121.93
+c2c3808     idle           1.32           0.96           5.67           6.99
+=========== ============== ============== ============== ============== ==============
 
-Idle standard-cell power is 30.89% (estimate) of full load, over the limit
-of 15%. The flops that synthesis left without a clock gate see every clock
-edge while idle (Second whole sign-off run, section Flops behind clock
-gates). The same standard-cell figures are recorded in Second whole
-sign-off run, section The project's own checks. The sign-off command's own
-power check gave 186.1 mW (estimate) in total for the full-load window of
-the same layout at TT, because it adds a charge of its own for each macro to
-the macros' Liberty power.
+The full-load window runs from 518.3 to 3,020.3 ns (3,000 cycles) and the
+idle window from 3,367.3 to 5,035.3 ns in both runs. Idle standard-cell
+power is 16.92% (estimate) of full load on 321d9cc, over the limit of 15%,
+because the clock tree from the ports down to its 3,124 leaf gates runs in
+every idle cycle, and 1.64% (estimate) on c2c3808 (runs/idle_power.rst).
+The macros' idle power is their leakage.
+
+The sign-off command's own power check gave 172.69 mW (estimate) in total
+for the full-load window of the layout of 321d9cc at TT, because it adds a
+charge of its own for each macro to the macros' Liberty power (Third whole
+sign-off run, from a run of the power checks alone on that layout).
 
 Scan
 ----

@@ -116,3 +116,27 @@ repair after the hold repair, gave -2.2 ps and -0.3 ps and were not kept.
 
 The setup miss of 0.3 ps at SS on c2c3808 stands in ``signoff/pending``,
 and no whole sign-off run was made on this layout.
+
+Own checks on c2c3808
+---------------------
+
+====================================== ===============================================
+check                                  result
+====================================== ===============================================
+idle power (``make own-power``)        1.64% of full load, met; its broken input
+                                       (gates held open) reads 52.46% and fails
+scan shift, 16 chains                  passed, every chain's length and inversion;
+                                       every coarse gate opens through its test enable
+four-state reset check                 passed on the RTL and the synthesized netlist
+clock skew (``make own-clocks``)       284.3 ps at SS, over 83.3 ps, missed
+                                       (doc/clock_tree.rst)
+flops behind clock gates, SLVT share   99.73% and 2.94% (``make signoff-targets``)
+utilization                            61.6% placed (floorplan check, CI on a fresh
+                                       clone of 835da6d)
+====================================== ===============================================
+
+CI on a fresh clone of 835da6d, the RTL and flow of c2c3808 with these
+records, passed all nine steps in 36 minutes. Its bench ran all 12 runs
+with both latency figures at 6 cycles; coverage was 100% of lines and
+99.6% of branches, and the mutant check caught 29 of 30 over the block and
+19 of 20 in control logic.

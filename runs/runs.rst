@@ -31,6 +31,15 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `rtl_equivalence`_         routed, ECO round,    +5.5       0.000      +9.7   0        0     20,209       4c12cc3
                            proposed RTL change,
                            RTL check proved
+`ir_grid`_                 placement, power      +31.0      --         --     --       --    --           c1b2f3b
+                           grid to the core's
+                           edges
+`clock_gating`_            routed, ECO round,    +8.5       0.000      +10.4  0        0     19,893       321d9cc
+                           reset registers gated
+`signoff_third`_           whole sign-off, both  +2.9       0.000      +9.8   --       0     19,893       321d9cc
+                           modes
+`idle_power`_              routed, ECO round,    -0.3       -0.000     +10.4  0        0     21,149       c2c3808
+                           coarse clock gates
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -46,3 +55,7 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _route_second: route_second.rst
 .. _signoff_second: signoff_second.rst
 .. _rtl_equivalence: rtl_equivalence.rst
+.. _ir_grid: ir_grid.rst
+.. _clock_gating: clock_gating.rst
+.. _signoff_third: signoff_third.rst
+.. _idle_power: idle_power.rst
