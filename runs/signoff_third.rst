@@ -53,9 +53,10 @@ bear on a figure.
 The whole run then spent 101 minutes, from 23:26 to 01:07 on one thread, in
 the timing audit of func at SS, which decides ``sdc``, ``constrained``,
 ``exceptions`` and ``clocks``; it ran to its end within the time-out of
-``patience = 3``. On the layout of the second run, the same audit session
-run with only those checks beside layout runs, took 86 minutes. ``power``, ``ir``, ``macros``, ``routing`` and the
-closing checks wait for it. To judge those sooner, the same checks ran alone
+``patience = 3``. On the layout of the second run, the same audit session,
+in a run of those checks alone beside layout runs, took 86 minutes.
+``power``, ``ir``, ``macros``, ``routing`` and the closing checks came
+after it. To judge those sooner, the same checks ran alone
 from the same checkout on the same layout (``signoff run
 signoff/mrx_rx.toml --only power,ir,macros,routing,goals -j 4 --out
 build/signoff_rest``), beside the whole run:
