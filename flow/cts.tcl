@@ -146,6 +146,212 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "coarse gates delayed by $coarse_delays buffers"
 
+# early register groups
+# Inside a coarse gate's sub-tree, the tree builder takes the leaf gates' clock pins as plain
+# sinks and does not know the trees below them. In the layout of c2c3808 the registers hung
+# straight on a coarse gate's tree came out up to 120 ps before the clk mean (the crossbar's
+# queue tails at 408 ps against 527), and so did the registers of leaf gates with short trees.
+# The capture registers of the ingress queue came 48 ps before the pin registers that feed
+# them, and setup missed by 0.3 ps. Buffers on each register clock net whose registers are
+# early, placed at the net's driver and feeding those registers alone, delay them until
+# their mean arrival at SS is within a step of that of all clk registers.
+proc register_groups {} {
+  set groups {}
+  foreach net [[ord::get_db_block] getNets] {
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] > 0} {
+      dict set groups [$net getName] $registers
+    }
+  }
+  return $groups
+}
+
+# Groups late by more than half the skew bound of 83 ps (scripts/clock_report.tcl) sit below chains of leaf buffers that carry a
+# few registers each; each round moves them one buffer up, onto the net that feeds their buffer,
+# and removes a buffer that is left with no load.
+set clock_late_ps 41.7
+# A group moves only where the net above stays short. Moved onto a net of 233 um, four
+# registers of the tracker got clock edges of 410 ps.
+set clock_move_span_um 40
+proc upper_span {buffer registers} {
+  set box [[[$buffer findITerm A] getNet] getTermBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set x0 [expr {min($x0, $x)}]; set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]; set y1 [expr {max($y1, $y)}]
+  }
+  expr {($x1 - $x0 + $y1 - $y0) / 1000.0}
+}
+proc group_driver {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The delay buffer grows with the registers that it drives. A BUFx2 alone left 62 registers of
+# the allocator with clock edges of 133 ps at SS, against the tree's aim of 50 ps.
+proc delay_buffer {registers} {
+  foreach {most cell} {12 BUFx2 24 BUFx4 36 BUFx6f 48 BUFx8} {
+    if {$registers <= $most} {
+      return ${cell}_ASAP7_75t_L
+    }
+  }
+  return BUFx12f_ASAP7_75t_L
+}
+
+set group_delays 0
+set group_moves 0
+set group_kept 0
+set group_removed 0
+set moved {}
+set stuck {}
+set candidates {}
+for {set round 0} {$round < 12} {incr round} {
+  set pins [dict get [::clock_arrival::sinks clk] slow]
+  set arrival {}
+  dict for {pin time} $pins {
+    dict set arrival [get_full_name $pin] $time
+  }
+  set core_mean [::clock_arrival::mean $pins]
+  # A move that made its registers later, or their clock edges slower than the tree's aim, is
+  # undone: a buffer that drives a long wire to them is faster than the wire alone.
+  set undone 0
+  dict for {net entry} $moved {
+    lassign $entry found before
+    set after [expr {[tcl::mathop::+ {*}[lmap iterm $found { dict get $arrival \
+      [string map {\\ ""} "[[$iterm getInst] getName]/CLK"] }]] / [llength $found]}]
+    set slew 0.0
+    foreach iterm $found {
+      set pin [get_pins [string cat [[$iterm getInst] getName] /CLK]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$after < $before && $slew <= $clock_max_slew} {
+      incr group_kept
+      continue
+    }
+    set original [$block findNet $net]
+    foreach iterm $found {
+      $iterm disconnect
+      $iterm connect $original
+    }
+    lappend stuck $net
+    incr undone
+  }
+  set moved {}
+  if {$undone > 0} {
+    estimate_parasitics -placement
+    continue
+  }
+  set early {}
+  set late {}
+  set earliest $core_mean
+  set latest $core_mean
+  dict for {net registers} [register_groups] {
+    set total 0.0
+    set found {}
+    foreach iterm $registers {
+      set key [string map {\\ ""} "[[$iterm getInst] getName]/CLK"]
+      if {![dict exists $arrival $key]} continue
+      set total [expr {$total + [dict get $arrival $key]}]
+      lappend found $iterm
+    }
+    if {[llength $found] == 0} continue
+    set mean [expr {$total / [llength $found]}]
+    set earliest [expr {min($earliest, $mean)}]
+    set latest [expr {max($latest, $mean)}]
+    if {$core_mean - $mean > $clock_balance_step} {
+      dict set early $net $found
+    } elseif {$mean - $core_mean > $clock_late_ps && $net ni $stuck} {
+      set driver [group_driver $net]
+      if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+          && [upper_span [$driver getInst] $found] <= $clock_move_span_um} {
+        dict set late $net [list $driver $found $mean]
+      }
+    }
+  }
+  puts [format "register groups, round %d: clk %.1f ps, %d groups early, %d late, from %.1f to %.1f ps" $round \
+    $core_mean [dict size $early] [dict size $late] $earliest $latest]
+  if {[dict size $early] == 0 && [dict size $late] == 0} break
+  dict for {net found} $early {
+    set names [lmap iterm $found { string cat [[$iterm getInst] getName] /CLK }]
+    insert_buffer -net $net -load_pins $names -buffer_cell [delay_buffer [llength $names]] \
+      -buffer_name group_delay_$group_delays -net_name group_delay_$group_delays
+    incr group_delays
+  }
+  dict for {net entry} $late {
+    lassign $entry driver found mean
+    set upper [[[$driver getInst] findITerm A] getNet]
+    foreach iterm $found {
+      $iterm disconnect
+      $iterm connect $upper
+    }
+    dict set moved $net [list $found $mean]
+    lappend candidates [$driver getInst]
+    incr group_moves
+  }
+  estimate_parasitics -placement
+}
+
+# Buffers left with no load go. A held supply net is released meanwhile.
+set supplies [lmap name {VDD VSS} { $block findNet $name }]
+set supplies_held [lmap supply $supplies { $supply isDoNotTouch }]
+foreach supply $supplies { $supply setDoNotTouch 0 }
+foreach buffer [lsort -unique $candidates] {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr group_removed
+  }
+}
+foreach supply $supplies held $supplies_held { $supply setDoNotTouch $held }
+estimate_parasitics -placement
+puts [format "register groups: %d delay buffers, %d groups moved up and %d of them kept, %d buffers removed, clk %.1f ps" \
+  $group_delays $group_moves $group_kept $group_removed [mean_clock_arrival clk slow]]
+
+# Delay buffers sit at the net's driver, so one that feeds registers far apart drives a long
+# wire too: BUFx2 and BUFx4 buffers left 300 register clock pins over the tree's aim of 50 ps at
+# SS, up to 120 ps where three registers lay 100 um from the buffer. Each such buffer is made
+# one size larger until its registers' edges meet the aim.
+set delay_sizes {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+set resized 0
+for {set round 0} {$round < [llength $delay_sizes]} {incr round} {
+  set slow {}
+  foreach inst [$block getInsts] {
+    if {![string match group_delay_* [$inst getName]]} continue
+    set slew 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew > $clock_max_slew} {
+      lappend slow $inst
+    }
+  }
+  puts "delay buffers, round $round: [llength $slow] over the slew aim"
+  if {[llength $slow] == 0} break
+  foreach inst $slow {
+    set size [lsearch $delay_sizes [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {}]]
+    if {$size < 0 || $size + 1 >= [llength $delay_sizes]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $delay_sizes $size+1]_ASAP7_75t_L]
+    incr resized
+  }
+  estimate_parasitics -placement
+}
+puts [format "delay buffers made larger: %d, clk %.1f ps" $resized [mean_clock_arrival clk slow]]
+
 # ctl_clk delayed to the clk tree
 # The ctl_clk tree has 85 flops and ends about 380 ps before the clk tree at SS, which the
 # crossings would pay for in setup one way and in hold the other. The tree builder does not

@@ -20,9 +20,89 @@ hook eco_start
 # patches from the session's copy, and the router's closing check puts them back.
 remove_fillers
 global_route -start_incremental
+
+# early capture registers
+# The tree step balances register groups on estimated wires, and once routed the clk registers'
+# arrivals differ from the estimate by some tens of ps, while the 5% derates turn the part of two
+# clock paths below the point where they part into a further 40 ps or so at SS. In the layout of
+# the register-group balancing, the ingress queue's bit 97 registers were clocked about 10 ps
+# before the range registers that launch the range checks into them, and those paths missed
+# setup by 5 ps at SS after the repairs. Before each repair round, each register clock net that
+# captures a path with less than the aimed slack at SS, and whose registers are clocked no later
+# than that path's launch, gets delay buffers for about the gap, one to three. In the two later
+# rounds a capture net of such a path gets one more buffer if it is clocked less than 50 ps after
+# the launch: there the hold buffers that the first round's hold repair put at the capture pin
+# had taken the setup slack. The hold repair that follows each round sees the later edges.
+set block [ord::get_db_block]
+set capture_delays 0
+set capture_slack_aim 6
+set capture_rounds 3
+set capture_late_ps 50
+proc clock_arrival_of {arrival pin} {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  if {[llength $clock_pin] == 0 || ![dict exists $arrival [get_full_name $clock_pin]]} {
+    return ""
+  }
+  list [dict get $arrival [get_full_name $clock_pin]] [get_full_name [get_nets -of_objects $clock_pin]]
+}
+
+proc delay_early_captures {round} {
+  set pins [dict get [::clock_arrival::sinks clk] slow]
+  set arrival {}
+  dict for {pin time} $pins {
+    dict set arrival [get_full_name $pin] $time
+  }
+  set capture_nets {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $::capture_slack_aim \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set capture [clock_arrival_of $arrival [$path_end pin]]
+    set launch ""
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {![sta::is_clock $pin]} {
+        set launch [clock_arrival_of $arrival $pin]
+        break
+      }
+    }
+    if {$capture eq "" || $launch eq ""} continue
+    set gap [expr {[lindex $launch 0] - [lindex $capture 0]}]
+    set net_name [lindex $capture 1]
+    if {($gap >= 0 || ($round > 0 && $gap > -$::capture_late_ps))
+        && (![dict exists $capture_nets $net_name] || $gap > [dict get $capture_nets $net_name])} {
+      dict set capture_nets $net_name $gap
+    }
+  }
+  foreach net_name [dict keys $capture_nets] {
+    set net [$::block findNet [string map {\[ \\[ \] \\]} $net_name]]
+    set names {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set name "[[$iterm getInst] getName]/CLK"
+      if {![dict exists $arrival [string map {\\ ""} $name]]} continue
+      lappend names $name
+      lappend registers $iterm
+    }
+    if {[llength $names] == 0} continue
+    set gap [dict get $capture_nets $net_name]
+    set count [expr {$round == 0 ? max(1, min(3, int(($gap + 5) / 20))) : 1}]
+    puts [format "capture round %d, %s: %d registers, %.1f ps before a launch, %d delay buffers" \
+      $round $net_name [llength $names] $gap $count]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -net [[[lindex $registers 0] getNet] getName] -load_pins $names \
+        -buffer_cell [expr {[llength $names] <= 12 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}] \
+        -buffer_name capture_delay_$::capture_delays -net_name capture_delay_$::capture_delays
+      incr ::capture_delays
+    }
+  }
+  puts "capture round $round: [dict size $capture_nets] groups, $::capture_delays delay buffers in all"
+}
+
 repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+for {set round 0} {$round < $capture_rounds} {incr round} {
+  delay_early_captures $round
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -end_incremental

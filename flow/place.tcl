@@ -15,6 +15,18 @@ source $flow_dir/scan_stitch.tcl
 # Sign-off wants a buffer at every port. Added here, they are placed and legalized with the
 # logic, rather than crowded in after routing.
 buffer_ports
+# The nets between the ports and their buffers are held, so that no later repair moves logic onto
+# a port or takes its buffer out: in the layout of 321d9cc a timing repair left mp3_pull_valid
+# driving an AND3 directly. The clock ports are left to the tree builder, and the supplies to the
+# power grid and the fill.
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] in {clk ctl_clk} || [$bterm getNet] eq "NULL"} continue
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+  incr held_ports
+}
+puts "port nets held: $held_ports"
 estimate_parasitics -placement
 repair_design
 detailed_placement
