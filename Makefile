@@ -73,22 +73,32 @@ early-place: $(PLACED_DEF)
 FINAL_NETLIST := $(FLOW_BUILD)/7_eco.v
 SIGNOFF_STEPS := signoff-run signoff-targets $(if $(wildcard scripts/ownchecks.mk),own-checks)
 
+# The three steps run side by side once the layout is built, since the sign-off command alone takes hours;
+# each leaves a marker in build/signoff_steps when it passes.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_MARKS := $(BUILD)/signoff_steps
+
 signoff:
 	$(MAKE) --no-print-directory flow-gds
+	@rm -rf $(SIGNOFF_MARKS) && mkdir -p $(SIGNOFF_MARKS)
+	-@$(MAKE) --no-print-directory -k -j 3 -O $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_MARKS)/$(step).passed)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if [ -e $(SIGNOFF_MARKS)/$$step.passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+$(SIGNOFF_MARKS)/%.passed:
+	@$(MAKE) --no-print-directory $* && touch $@
 
 # equivalence of the routed netlist to the RTL
 equivalence-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_NETLIST) EQ_NAME=final
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full --record -j $(SIGNOFF_JOBS)
 
 signoff-targets: $(FINAL_NETLIST)
 	python3 scripts/netlist_figures.py $(FINAL_NETLIST) --check
