@@ -65,7 +65,22 @@ The tree builder balances a coarse gate against the free branches only
 roughly. After the trees are built, each coarse gate whose registers arrive
 on average more than 15 ps before the mean of all ``clk`` registers gets
 BUFx2 delay buffers at its clock pin, one a round, until none is early. On
-the layout of c2c3808 this took nine buffers at seven gates.
+the layout of d2f06ed this took seven buffers in two rounds.
+
+Within a coarse gate's tree the leaf gates' clock pins are plain sinks, and
+the tree builder does not see the trees below them, so the unit's few
+flops without a leaf gate and the registers of leaf gates with short trees
+come early. Every register clock net whose registers arrive on average
+more than 15 ps before the ``clk`` mean therefore gets a delay buffer at its
+driver, for those registers alone, one a round for up to 12 rounds. The
+buffer grows with the registers it drives (BUFx2 up to 12, BUFx4 up to 24,
+BUFx6f up to 36, BUFx8 up to 48, BUFx12f above), and one whose registers'
+clock edges are still slower than 50 ps at SS is made one size larger. A
+group more than 41.7 ps late moves one buffer up, onto the net that feeds
+its buffer, where that net stays within 40 um; a move that leaves the group
+later or its edges slower than the aim is undone. On d2f06ed this took
+1,607 delay buffers, 24 of them made larger, and kept 10 of 11 moves
+(runs/clock_balance.rst).
 
 After the tree
 --------------
@@ -78,6 +93,13 @@ again. In the layout's own sessions ``scan_en`` is left free, so that the
 links of the scan chains get hold repair at both corners. Its paths to the
 scan enables are timed in shift mode only.
 
+The ECO round on the routed database repeats the repairs three times with
+extracted wires. Before each, the register clock nets that capture paths
+with less than 6 ps of setup slack at SS, and are clocked no later than
+those paths' launch, get one to three delay buffers (in the later rounds,
+one more where the capture is up to 50 ps after the launch). On d2f06ed
+this took 14 buffers at 14 nets of the ingress queue.
+
 Scan chains are stitched with the flops of one clock gate next to each other,
 so that most links join flops of one leaf of the tree and need no hold
 buffers.
@@ -87,33 +109,34 @@ Results
 
 The figures are from ``make own-clocks`` with extracted parasitics, one
 corner a run, on two routed layouts: 321d9cc, leaf gates only, which went
-through the whole sign-off run of runs/signoff_third.rst, and c2c3808, with
-the coarse gates. Insertion delay is the mean clock arrival at the
-registers.
+through the whole sign-off run of runs/signoff_third.rst, and d2f06ed, with
+the coarse gates and the balancing above, which is the layout of the
+release run (runs/release_1_0.rst). Insertion delay is the mean clock
+arrival at the registers.
 
 ================================== ==================== =========================== ===========================
-item                               aim                  321d9cc                     c2c3808
+item                               aim                  321d9cc                     d2f06ed
 ================================== ==================== =========================== ===========================
-``clk`` skew, routed, SS           83.3 ps (own bound)  44.6 ps (437.4 to 482.0)    284.3 ps (407.0 to 691.4),
+``clk`` skew, routed, SS           83.3 ps (own bound)  44.6 ps (437.4 to 482.0)    179.6 ps (452.8 to 632.4),
                                                                                     missed
-``clk`` skew, routed, FF           83.3 ps (own bound)  36.9 ps (270.4 to 307.3)    190.3 ps (258.8 to 449.1),
+``clk`` skew, routed, FF           83.3 ps (own bound)  36.9 ps (270.4 to 307.3)    122.3 ps (289.3 to 411.6),
                                                                                     missed
-``ctl_clk`` against its ``clk``    within 41.7 ps       +26.3 ps at SS,             +2.6 ps at SS,
-partners (405 registers)                                -17.6 ps at FF              -38.3 ps at FF
-insertion delay, routed, SS        600 ps               ``clk`` 459.3, ``ctl_clk``  ``clk`` 530.9, ``ctl_clk``
-                                                        487.4 ps                    521.0 ps
-insertion delay, routed, FF        400 ps               ``clk`` 288.6, ``ctl_clk``  ``clk`` 337.1, ``ctl_clk``
+``ctl_clk`` against its ``clk``    within 41.7 ps       +26.3 ps at SS,             +16.3 ps at SS,
+partners (405 registers)                                -17.6 ps at FF              -12.7 ps at FF
+insertion delay, routed, SS        600 ps               ``clk`` 459.3, ``ctl_clk``  ``clk`` 510.3, ``ctl_clk``
+                                                        487.4 ps                    516.2 ps
+insertion delay, routed, FF        400 ps               ``clk`` 288.6, ``ctl_clk``  ``clk`` 316.0, ``ctl_clk``
                                                         271.3 ps                    290.2 ps
-clock gates                        --                   3,124, reached from 267.9   3,142, reached from 200.0
-                                                        to 457.4 ps at SS           to 512.6 ps at SS
+clock gates                        --                   3,124, reached from 267.9   3,142, reached from 197.0
+                                                        to 457.4 ps at SS           to 485.3 ps at SS
 ================================== ==================== =========================== ===========================
 
-On c2c3808 the ``clk`` registers spread over 284.3 ps at SS. The earliest
-is ``u_xbar.queue_tail[2]``, one of a unit's few flops without a leaf gate,
-which hang straight on the tree below its coarse gate, and the latest is
-``g_bank[0].u_bank.read_done_late``, behind a leaf gate. The tree builder
-balances the branches below a coarse gate against each other only roughly,
-and the step that delays early coarse gates evens out their means, not the
-spread within one. This miss is open: a layout that builds the trees below
-the coarse gates once the leaf trees stand, without raising the insertion
-delay over 600 ps, has not been found (runs/idle_power.rst).
+On d2f06ed the ``clk`` registers spread over 179.6 ps at SS (284.3 ps on
+c2c3808, before the register groups were balanced). The earliest is
+``g_port[3].u_port.cmd_pop``, and the latest ``g_bank[0].u_bank.read_done_late``.
+A few dozen registers of the tracker, the ingress unit and banks 0 and 4
+lay 60 to 180 ps after the mean at the tree step, below leaf gates whose few registers lie
+up to 240 um apart: their leaf buffers drive long wires, and taking a
+buffer out leaves a longer one. This miss is open after three attempts
+(coarse gate delays in c2c3808, later coarse trees in b926e4c, register
+groups in d2f06ed; runs/idle_power.rst, runs/clock_balance.rst).

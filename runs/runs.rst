@@ -40,6 +40,9 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            modes
 `idle_power`_              routed, ECO round,    -0.3       -0.000     +10.4  0        0     21,149       c2c3808
                            coarse clock gates
+`clock_balance`_           routed, ECO round,    +1.0       0.000      +10.2  0        0     20,432       d2f06ed
+                           register groups
+                           balanced
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -59,3 +62,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _clock_gating: clock_gating.rst
 .. _signoff_third: signoff_third.rst
 .. _idle_power: idle_power.rst
+.. _clock_balance: clock_balance.rst
