@@ -42,7 +42,9 @@ set_propagated_clock [all_clocks]
 if {$::env(PARASITICS) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
-  set spef [file join [file dirname $::env(DEF)] clock_report_$corner.spef]
+  # The run on the broken input writes its own file, since make signoff runs it beside this one.
+  set spef [file join [file dirname $::env(DEF)] \
+    clock_report_$corner[expr {[info exists ::env(BREAK)] ? "_bad" : ""}].spef]
   write_spef $spef
   read_spef $spef
   set source "extracted"
