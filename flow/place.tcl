@@ -17,12 +17,19 @@ source $flow_dir/scan_stitch.tcl
 buffer_ports
 # The nets between the ports and their buffers are held, so that no later repair moves logic onto
 # a port or takes its buffer out: in the layout of 321d9cc a timing repair left mp3_pull_valid
-# driving an AND3 directly. The clock ports are left to the tree builder, and the supplies to the
-# power grid and the fill.
+# driving an AND3 directly. Only a net that joins its port to one buffer alone is held. The
+# clocks, the supplies and scan_en, which buffer_ports passes by because the constraints hold it
+# at 0, are left free: held in 4b0fec0, scan_en drove the test enables of 3,142 clock gates with
+# no buffer, at a slew of 59 ns.
 set held_ports 0
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getName] in {clk ctl_clk} || [$bterm getNet] eq "NULL"} continue
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk ctl_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    puts "port net not held: [$bterm getName], [llength $iterms] cell pins"
+    continue
+  }
   set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
   incr held_ports
 }
