@@ -173,11 +173,12 @@ is read by ``make own-power`` at the typical corner (TT), with parasitics
 estimated from placement. Every figure below is an estimate, because the
 SRAM macros have a typical view only and their power is that view's.
 
-The figures are those of ``make own-power`` on two routed layouts: that of
-321d9cc, which went through the third whole sign-off run, and that of
-c2c3808, whose units stop at coarse clock gates when idle. The release's
-layout replaces them. Standard cells include the clock network, which is
-also given alone.
+The figures are those of ``make own-power`` on three routed layouts: that
+of 321d9cc, which went through the third whole sign-off run; that of
+c2c3808, whose units stop at coarse clock gates when idle; and that of the
+release, 4b0fec0 (the RTL of c2c3808 with the clock balancing of d2f06ed),
+from the release run (runs/release_1_0.rst). Standard cells include the
+clock network, which is also given alone.
 
 =========== ============== ============== ============== ============== ==============
 layout      window         standard cells clock network  macros         total
@@ -188,14 +189,23 @@ layout      window         standard cells clock network  macros         total
 321d9cc     idle           12.57          10.48          5.67           18.25
 c2c3808     full load      80.44          19.77          41.49          121.93
 c2c3808     idle           1.32           0.96           5.67           6.99
+4b0fec0     full load      76.33          18.55          41.49          117.82
+(release
+run)
+4b0fec0     idle           1.43           1.09           5.67           7.10
+(release
+run)
 =========== ============== ============== ============== ============== ==============
 
 The full-load window runs from 518.3 to 3,020.3 ns (3,000 cycles) and the
-idle window from 3,367.3 to 5,035.3 ns in both runs. Idle standard-cell
-power is 16.92% (estimate) of full load on 321d9cc, over the limit of 15%,
-because the clock tree from the ports down to its 3,124 leaf gates runs in
-every idle cycle, and 1.64% (estimate) on c2c3808 (runs/idle_power.rst).
-The macros' idle power is their leakage.
+idle window from 3,367.3 to 5,035.3 ns in all three runs. Idle
+standard-cell power is 16.92% (estimate) of full load on 321d9cc, over the
+limit of 15%, because the clock tree from the ports down to its 3,124 leaf
+gates runs in every idle cycle; it is 1.64% (estimate) on c2c3808
+(runs/idle_power.rst) and 1.87% (estimate) on the release layout, whose
+idle standard-cell power is 0.11 mW above that of c2c3808, with 0.13 mW
+more in the clock network; that difference was not traced further. The
+macros' idle power is their leakage.
 
 The sign-off command's own power check gave 172.69 mW (estimate) in total
 for the full-load window of the layout of 321d9cc at TT, because it adds a
@@ -290,11 +300,12 @@ would use on it: the GDS in KLayout, the LEF and the netlist in the layout
 tool, and the timing models, the SPEF and both SDC files in OpenSTA at SS
 and at FF. It fails when a session fails or reports an error, or when the
 GDS labels, the LEF, the netlist and the timing models do not name the same
-pins with the same directions. The last such run is recorded in Hand-off
+pins with the same directions. The runs are recorded in Hand-off
 views read back, in runs/. On the views of run C in Second routed layout it
 passed, and the timing models agreed with the netlist and its SPEF in output
-setup but gave up to 62 ps more slack at the block's inputs. Until that is
-explained, paths from the block's inputs should be timed on the netlist with
-its SPEF. In shift mode the timer left 38,600 endpoints of the netlist
+setup but gave up to 62 ps more slack at the block's inputs. On the
+release's views it passed again, and the models gave 100 ps more slack at
+the inputs and 97 ps more at the outputs at SS. Until that is explained, the
+block's port paths should be timed on the netlist with its SPEF. In shift mode the timer left 38,600 endpoints of the netlist
 without a clock check, among them the scan inputs of 18,172 flops, so scan
 shift timing from the hand-off views is not yet complete.

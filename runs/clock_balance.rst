@@ -9,7 +9,9 @@ before it (321d9cc) had failed the sign-off command's electrical check on
 one port. This record gives the three changes of d2f06ed and the routed
 layout that they made. That layout is the one of the release run
 (runs/release_1_0.rst): the checkout of 4b0fec0 rebuilt it from synthesis
-with the same DEF, byte for byte (the same SHA-256 in both runs' logs).
+with the same DEF, byte for byte (the same SHA-256 in both runs' logs). The
+port net holds of d2f06ed held ``scan_en`` too, which failed the sign-off
+electrical check in that run; 006bd5d corrects them (Port nets, below).
 
 Report lines
 ------------
@@ -126,3 +128,46 @@ registers lie up to 240 um apart, where a buffer cannot be taken out without
 a long wire. This is the third attempt at the skew after c2c3808's coarse
 gate delays and b926e4c's later coarse trees (runs/idle_power.rst), and the
 row ``clock_skew`` stays in ``signoff/pending`` with this figure.
+
+Port nets
+---------
+
+The whole sign-off run of the release (runs/release_1_0.rst) passed the
+port buffer item of ``electrical``, but failed its slew items: 3,101 pins,
+the test enables (SE) of 3,100 clock gates and one more, at up to 62.62 ns
+at FF against 0.32 ns. ``buffer_ports`` passes ``scan_en`` by, because the
+constraints hold it at 0 when it runs, so the held port net was the whole
+fan-out of ``scan_en`` and no repair could buffer it. 006bd5d holds only a
+port net that joins its port to one buffer alone (2,585 nets; ``scan_en``
+and the 22 unread inputs stay free). Its layout, from the same RTL:
+
+====================================== ======================
+item                                   006bd5d
+====================================== ======================
+``scan_en`` net                        two buffers (a repair's
+                                       and a hold buffer)
+ECO round, setup at SS                 +1.5 ps
+ECO round, hold at FF                  +9.7 ps
+route check (extracted, own session)   0 markers, setup +1.6
+                                       ps at SS, hold +7.0 ps
+                                       at FF
+slew and capacitance violators,        none
+flow's timer, SS and FF
+clock delay buffers                    5 coarse gates, 2,348
+                                       register groups (109
+                                       made larger), 21 capture
+standard-cell area                     21,095 um2
+``clk`` skew, routed (own check)       179.9 ps at SS (477.9
+                                       to 657.8), 156.1 ps at
+                                       FF, missed
+``clk`` insertion, routed              525.7 ps SS, 339.6 ps FF
+``ctl_clk`` against its partners       -4.4 ps SS, -28.4 ps FF
+====================================== ======================
+
+A run of the sign-off command's ``electrical`` check alone on this layout
+(``signoff run signoff/mrx_rx.toml --only electrical --out
+build/signoff_electrical -j 2``, from 06:35 UTC) wrote the max slew reports
+of its func sessions at SS and TT before the session landed: no pin over
+its limit, the worst slack +37 ps at SS (``hold47305/A``) and +66 ps at TT.
+The shift sessions and the check's verdict had not come when it was
+stopped. No whole sign-off run was made on this layout in this session.

@@ -139,6 +139,43 @@ is 39 ps and the worst input hold 26 ps more optimistic in the model. The
 cause was not found. Until it is, a chip timer should take the paths from
 the block's inputs from the netlist with its SPEF.
 
+Views of the release
+--------------------
+
+The release's views were built by ``make handoff`` (133 s) and read back by
+``make handoff-read`` (1,170 s) in the checkout of 4b0fec0 that made the
+release run (runs/release_1_0.rst), from its own routed database, while
+that run went on. The summary ended with::
+
+  HANDOFF READ PASS: 9 sessions, 9 pin lists, 0 failures
+
+Every session ended with exit 0 and no error, with the same warnings as
+above, and all nine pin lists name the same 2,610 signal pins with the same
+directions. The GDS has 179 cells, the 44 SRAM cells empty; the netlist
+122,408 cells, 44 macros and 1,406,904 fill and tap cells; the shift-mode
+sessions left 50,464 endpoints without a clock check (38,600 on the views
+above), for the cause given above.
+
+=============================== ========== ========== ========== ==========
+path                            netlist SS model SS   netlist FF model FF
+=============================== ========== ========== ========== ==========
+setup, func, all                +1.4       --         +149.6     --
+hold, func, all                 +23.0      --         +10.2      --
+setup, shift, all               +5,615.1   --         +5,760.3   --
+hold, shift, all                +27.6      --         +13.1      --
+setup from inputs, func         +1.4       +101.2     +149.6     +202.9
+setup to outputs, func          +130.4     +226.9     +209.3     +288.7
+hold from inputs, func          +26.1      +81.2      +14.3      +41.5
+hold to outputs, func           +86.3      +63.9      +44.8      +31.7
+=============================== ========== ========== ========== ==========
+
+The worst func setup at SS in OpenSTA on the netlist with its SPEF is
++1.4 ps, on a path from an input; the sign-off command's timer gave the
+same layout +7.4 ps in a run of its slack check alone (runs/release_1_0.rst). The models are now optimistic
+at the inputs by 100 ps at SS and 53 ps at FF, and at the outputs by 97 ps
+and 79 ps in setup, so the advice above stands: a chip timer should take the
+block's port paths from the netlist with its SPEF.
+
 Not read or not checked
 -----------------------
 
@@ -151,8 +188,9 @@ Not read or not checked
   read them as they are.
 - The netlist was not simulated, and no chip-level timing through the model
   with a propagated chip clock was run.
-- The views were copies in the build folder, not the release's. The release
-  reads its own with ``make handoff handoff-read``.
+- The first views above were copies in the build folder, not the
+  release's; the release's own were read as given under Views of the
+  release.
 
 Broken input
 ------------

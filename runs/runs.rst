@@ -43,6 +43,12 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `clock_balance`_           routed, ECO round,    +1.0       0.000      +10.2  0        0     20,432       d2f06ed
                            register groups
                            balanced
+`release_1_0`_             whole sign-off, both  +7.4       0.000      +10.0  --       0     20,432       4b0fec0
+                           modes, stopped before
+                           its verdict
+`clock_balance`_           routed, ECO round,    +1.5       0.000      +9.7   0        0     21,095       006bd5d
+                           port nets held only
+                           at port buffers
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -63,3 +69,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _signoff_third: signoff_third.rst
 .. _idle_power: idle_power.rst
 .. _clock_balance: clock_balance.rst
+.. _release_1_0: release_1_0.rst
