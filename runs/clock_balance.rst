@@ -167,7 +167,9 @@ standard-cell area                     21,095 um2
 A run of the sign-off command's ``electrical`` check alone on this layout
 (``signoff run signoff/mrx_rx.toml --only electrical --out
 build/signoff_electrical -j 2``, from 06:35 UTC) wrote the max slew reports
-of its func sessions at SS and TT before the session landed: no pin over
-its limit, the worst slack +37 ps at SS (``hold47305/A``) and +66 ps at TT.
-The shift sessions and the check's verdict had not come when it was
-stopped. No whole sign-off run was made on this layout in this session.
+of its func sessions at SS, TT and FF before the session landed: no pin
+over its limit, the worst slack +37 ps at SS (``hold47305/A``), +66 ps at TT
+and +76 ps at FF. The shift sessions and the check's verdict had not come
+when it was stopped. No whole sign-off run was made on this layout in this
+session. A local run of CI (``.ci/run``, empty HOME) on a fresh clone of
+006bd5d passed all nine steps in 30 minutes.

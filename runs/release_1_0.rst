@@ -105,9 +105,9 @@ could buffer it. In 321d9cc, where nothing was held, the repairs had built a
 buffer tree on it and the check passed. 006bd5d holds only a port net that
 joins its port to one buffer alone; on its layout ``scan_en`` drives two
 buffers, and a run of the ``electrical`` check alone (stopped before its
-verdict, when the session landed) found in its func sessions at SS and TT
-no pin over the slew limit (worst slack +37 ps at SS, at ``hold47305/A``,
-and +66 ps at TT; runs/clock_balance.rst). No whole sign-off run was made
+verdict, when the session landed) found in its func sessions at SS, TT and
+FF no pin over the slew limit (worst slack +37 ps at SS, at
+``hold47305/A``, +66 ps at TT and +76 ps at FF; runs/clock_balance.rst). No whole sign-off run was made
 on that layout in this session.
 
 Own checks
