@@ -103,10 +103,19 @@ flop's SE pin is at 1 and its CLK pin carries ``clk``, but its clock arrives
 there with one edge only, no path leaves the CLK pin and none reaches the
 next flop's SI, not even unconstrained. The clock gate in front of both has
 its SE pin at 1 from ``scan_en``. The cause was not found in the time of
-this run. The sign-off run's shift timing (+5,562 ps of setup at SS) agrees
-with the worst slack here, and its check of unconstrained endpoints was one
-of the four that it did not judge (Second whole sign-off run), so it does
-not tell whether the sign-off timer sees the same.
+this run. A later probe found it in the open timer: ``sta -no_splash -exit
+tests/probes/icg_held_open.tcl`` times one clock gate in front of two scan
+flops, and with the gate's pins free it finds one path into the second
+flop's SI and one into its D, but none into either once SE is held at 1 by
+case analysis (as ``scan_en`` is in shift mode), nor once ENA is held at 1.
+A clock gate held open so passes no rising edge in this timer, and every
+register below a leaf gate is left without a clock check. The shift-mode
+figures of the netlist sessions below therefore cover only the registers
+that no leaf gate clocks, and shift timing of the whole block rests on the
+sign-off command's timing sessions (+5,562 ps of setup at SS in the Second
+whole sign-off run). A chip team that times shift mode in the same open
+timer must leave ``scan_en`` free rather than hold it at 1, or it loses the
+same paths.
 
 Timing figures
 --------------
