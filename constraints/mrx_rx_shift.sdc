@@ -33,12 +33,24 @@ set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]
 
 # tester budgets
-set core_inputs [get_ports -filter "direction == input" {rx_* cpl_* mp*_* scan_*}]
-set core_outputs [get_ports -filter "direction == output" {rx_* cpl_* mp*_* scan_*}]
+# Chain 15 holds the ctl_clk registers, so its ports are timed against ctl_clk, as in functional
+# mode, and the other chains' against clk. Timed against clk, scan_out[15] missed hold at FF by
+# 11.9 ps in the release run on 96ddac2: the ctl_clk tree there reaches its registers 28 ps before
+# the mean of clk's, and the scan output's path is one buffer.
+set core_inputs [get_ports -filter "direction == input" {rx_* cpl_* mp*_* scan_en}]
+set core_outputs [get_ports -filter "direction == output" {rx_* cpl_* mp*_*}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$control -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$control -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[15]}]
 
 set_input_delay {*}$control -max 4000 [get_ports -filter "direction == input" {s_axi_*}]
 set_input_delay {*}$control -min 0 [get_ports -filter "direction == input" {s_axi_*}]
