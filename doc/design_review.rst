@@ -328,3 +328,17 @@ the RTL of 006b92c, is runs/signoff_second.rst.
      - ``make own-power``
      - 1.64% of full load on the routed layout of c2c3808, against 16.92%
        without the coarse gates (runs/idle_power.rst)
+
+Weaknesses found after review
+-----------------------------
+
+- The flow's repairs time functional mode only, so a hold miss that exists
+  in shift mode alone is found only by the sign-off command. The second
+  release run on 96ddac2 found one: the shift constraints timed chain 15's
+  ports against ``clk`` while its registers and the functional constraints
+  use ``ctl_clk``, and ``scan_out[15]`` missed hold at FF by 11.9 ps.
+  3073192 times those ports against ``ctl_clk`` in both modes, and the
+  ``slack`` check alone then passed on the same layout
+  (runs/release_1_0.rst). The flow still does not repair shift-mode hold.
+- C5's row relies on the flow's own timer at FF in functional mode; shift
+  mode's hold was judged only in the sign-off command's runs.

@@ -151,39 +151,44 @@ the block's inputs from the netlist with its SPEF.
 Views of the release
 --------------------
 
-The release's views were built by ``make handoff`` (133 s) and read back by
-``make handoff-read`` (1,170 s) in the checkout of 4b0fec0 that made the
-release run (runs/release_1_0.rst), from its own routed database, while
-that run went on. The summary ended with::
+The views of the second release run (runs/release_1_0.rst) were built by
+``make handoff`` (72 s) and read back by ``make handoff-read`` (1,272 s) in
+the checkout of 96ddac2 that made that run, from its own routed database,
+while the sign-off command ran beside them. The summary ended with::
 
   HANDOFF READ PASS: 9 sessions, 9 pin lists, 0 failures
 
 Every session ended with exit 0 and no error, with the same warnings as
 above, and all nine pin lists name the same 2,610 signal pins with the same
 directions. The GDS has 179 cells, the 44 SRAM cells empty; the netlist
-122,408 cells, 44 macros and 1,406,904 fill and tap cells; the shift-mode
-sessions left 50,464 endpoints without a clock check (38,600 on the views
-above), for the cause given above.
+129,954 cells, 44 macros, 1,384,271 fill and tap cells and 136,727 nets; the
+shift-mode sessions left 50,464 endpoints without a clock check (38,600 on
+the views above), for the cause given above. The first release run's views
+(4b0fec0) had passed the same read-back, with the same warnings.
 
 =============================== ========== ========== ========== ==========
 path                            netlist SS model SS   netlist FF model FF
 =============================== ========== ========== ========== ==========
-setup, func, all                +1.4       --         +149.6     --
-hold, func, all                 +23.0      --         +10.2      --
-setup, shift, all               +5,615.1   --         +5,760.3   --
-hold, shift, all                +27.6      --         +13.1      --
-setup from inputs, func         +1.4       +101.2     +149.6     +202.9
-setup to outputs, func          +130.4     +226.9     +209.3     +288.7
-hold from inputs, func          +26.1      +81.2      +14.3      +41.5
-hold to outputs, func           +86.3      +63.9      +44.8      +31.7
+setup, func, all                +4.1       --         +137.7     --
+hold, func, all                 +27.8      --         +9.7       --
+setup, shift, all               +5,604.8   --         +5,762.2   --
+hold, shift, all                +39.0      --         +8.3       --
+setup from inputs, func         +4.1       +93.5      +137.7     +207.7
+setup to outputs, func          +73.8      +189.9     +204.6     +304.5
+hold from inputs, func          +30.3      +91.6      +17.8      +41.6
+hold to outputs, func           +80.9      +67.4      +41.8      +32.6
 =============================== ========== ========== ========== ==========
 
 The worst func setup at SS in OpenSTA on the netlist with its SPEF is
-+1.4 ps, on a path from an input; the sign-off command's timer gave the
-same layout +7.4 ps in a run of its slack check alone (runs/release_1_0.rst). The models are now optimistic
-at the inputs by 100 ps at SS and 53 ps at FF, and at the outputs by 97 ps
-and 79 ps in setup, so the advice above stands: a chip timer should take the
-block's port paths from the netlist with its SPEF.
++4.1 ps, on a path from an input. The models are optimistic at the inputs by
+89 ps at SS and 70 ps at FF in setup, and by 61 ps and 24 ps in hold, and at
+the outputs by 116 ps and 100 ps in setup, so the advice above stands: a
+chip timer should take the block's port paths from the netlist with its
+SPEF. The shift-mode hold miss at ``scan_out[15]`` that the sign-off
+command found at FF in the same run (-11.9 ps, runs/release_1_0.rst) does
+not show in the netlist figures (worst shift hold +8.3 ps at FF); the
+difference was not traced. The shift-mode sessions list ``scan_out[2]`` to
+``scan_out[14]`` among the endpoints without a check.
 
 Not read or not checked
 -----------------------

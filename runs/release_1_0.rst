@@ -1,18 +1,225 @@
-Release 1.0: run on 4b0fec0
-===========================
+Release 1.0
+===========
+
+Two release runs of issue 9 have been made, each from a clean checkout with
+``build/`` a link to an empty folder, on a machine of 15 cores and 47 GB.
+Neither gave SIGNOFF PASS, so release 1.0 has not been made.
+
+Second release run, on 96ddac2
+------------------------------
+
+The second release run was made on commit 96ddac2: the layout of 006bd5d,
+whose placement holds only the port nets that join a port to one buffer
+(runs/clock_balance.rst), with the records and a probe of 7928722 and
+96ddac2 that change no input of the layout. The clone was made at 13:42 UTC.
+Beside the run, the machine ran the hand-off views of the same checkout in
+the first 25 minutes of the sign-off command; from 16:00, in a checkout of
+their own, the layout, a run of the ``slack`` check and an early run of the
+constraint fix below; and from 18:00 a local run of CI.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` (with ``SIGNOFF_JOBS=12``) ran as one command from
+13:42:04 UTC until it was stopped by hand at 18:17:50 UTC (4 hours 36
+minutes), before the sign-off command's verdict, so that this session could
+land its records. It rebuilt every stage from synthesis to GDS in 12
+minutes (synthesis 24 s, floorplan 4 s, scan swap 2 s, power grid 2 s,
+placement 67 s, clock trees 266 s, routing 220 s, ECO round 113 s, then the
+GDS merge: 179 cells, 0 errors). The ECO round ended with worst slacks of
++1.51 ps in setup at SS and +9.70 ps in hold at FF, and the routed DEF has
+the same SHA-256 as that of 006bd5d. Then the three steps ran side by side:
+
+- ``signoff-targets`` passed: 129,954 cells, 90,323 of them logic, 24,800
+  flops, 3,142 clock gates, 44 macros, SLVT 2.91% of cells, 99.73% of flops
+  behind clock gates (``TARGETS MET``).
+- ``own-checks`` failed on the clock check's skew alone (Own checks, below).
+- ``signoff-run``: see Sign-off command, below.
+
+Sign-off command
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mrx_rx.toml --out build/signoff_full --record -j 12``
+started at 13:54 UTC, once the GDS was written. When it was stopped, after
+4 hours 23 minutes, it had printed the lines below (notes shortened to
+those that bear on a figure, and the reason of the ``lock`` line put in
+other words), and it had spent the last two hours in the
+timing audit, first of shift mode at SS (16:14 to about 18:12 UTC, on one
+thread), then of functional mode at SS, which had run 5 minutes::
+
+  N/A   lock         (the checkout held no locked limits to compare)
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 116 s
+          note: the design has 78531 of the 160000 cells planned
+  PASS  design       14 of 14 items passed, 117 s
+  PASS  structure    7 of 7 items passed, 144 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 1626 s
+  PASS  equiv        6 of 6 items passed, 1629 s
+  PASS  coverage     3 of 3 items passed, 1637 s
+  PASS  placement    4 of 4 items passed, 1903 s
+  PASS  rtl          7 of 7 items passed, 2573 s
+          note: not a full proof: 55 of 82043 compare points rest on 20000 random cycles
+  PASS  crossings    3 of 3 items passed, 3518 s
+  PASS  gatesim      24 of 24 items passed, 3710 s
+  PASS  mutants      2 of 2 items passed, 3944 s
+          note: survivor 99 (control): rtl/mrx_xbar.sv:157: g_port[3].u_port.pull_select[3] stuck at 1
+  PASS  drc          3 of 3 items passed, 4904 s
+  PASS  grid         7 of 7 items passed, 6135 s
+  PASS  electrical   13 of 13 items passed, 8123 s
+  PASS  parasitics   3 of 3 items passed, 8129 s
+  PASS  corners      11 of 11 items passed, 8140 s
+  FAIL  slack        35 of 36 items passed, 8141 s
+          fail output_hold/shift/FF: -0.0119 ns (at least 0), u_ctl_rst_sync.q$_DFF_P_/QN to scan_out[15];
+          1 of 1697 endpoints miss, by 0.0119 ns in all
+  PASS  lvs          7 of 7 items passed, 14696 s
+  PASS  power        4 of 4 items passed, 15448 s
+
+``electrical`` passes in all 13 items, so the slew of ``scan_en`` that
+failed the first release run is closed by 006bd5d. ``slack`` fails on one
+path (Shift-mode hold at ``scan_out[15]``, below). ``sdc``,
+``constrained``, ``exceptions`` and ``clocks`` (the timing audit),
+``macros``, ``ir``, ``routing``, ``goals``, ``levels``, ``faults`` and
+``record`` had not printed a line, so they are not judged on this layout,
+and runs/signoff.csv was not written. With ``slack`` failed, the run could
+not have ended in SIGNOFF PASS. The ``lock`` check, which compares
+``signoff/mrx_rx.limits.toml`` with the locked limits, found none in this
+checkout; it passes in CI, which has them.
+
+The worst slacks of the run's timing sessions, in ps:
+
+=========== ========== ========== ========== ==========
+mode        setup SS   hold SS    setup FF   hold FF
+=========== ========== ========== ========== ==========
+func        +0.9       +24.5      +137.5     +9.9
+shift       +5,549.2   +24.5      +5,719.1   -11.9
+=========== ========== ========== ========== ==========
+
+At TT, func setup is +91.6 ps and hold +16.3 ps, shift setup +5,661.5 ps
+and hold +16.3 ps.
+
+Own checks
+~~~~~~~~~~
+
+From the run's ``own-checks`` and ``signoff-targets``, unless named
+otherwise.
+
+====================================== ===============================================
+check                                  result
+====================================== ===============================================
+idle power (``own-power``)             2.01% of full load (1.597 mW against 79.375 mW,
+                                       estimates, TT), met; its broken input reads
+                                       52.68% and fails
+scan shift, 16 chains                  passed: 15 chains of 1,647 or 1,648 flops and
+                                       one of 85, 200 or more bits each, 0 wrong; the
+                                       broken input fails one chain
+four-state reset check                 passed on the RTL and the synthesized netlist;
+                                       the broken input leaves ``cpl_valid`` unknown
+clock skew, ``clk`` (own bound 83.3)   179.9 ps at SS, 156.1 ps at FF, missed
+                                       (``signoff/pending``)
+insertion, ``clk`` (600 / 400 ps)      525.7 ps at SS, 339.6 ps at FF, met
+``ctl_clk`` against its partners       -4.4 ps at SS, -28.4 ps at FF, within 41.7 ps
+media pin order                        1,648 pins on the east edge in the order of
+                                       ``flow/pins/media_east.txt``; a moved pin fails
+flops behind clock gates, SLVT share   99.73% and 2.91% of 129,954 cells; the broken
+                                       inputs read 50.00% and 40.00% and fail
+utilization                            61.6% placed (``make flow-check`` in the same
+                                       checkout), target 62%; the broken input reads
+                                       73.6% and fails
+route check                            0 router markers, setup +1.6 ps at SS, hold
+                                       +7.0 ps at FF (``make route-check`` in the same
+                                       checkout)
+====================================== ===============================================
+
+``own-checks`` failed on the clock check alone, as it must while the skew
+misses its bound: every other check passed, and each broken input failed.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` (72 s) and ``make handoff-read`` (1,272 s) ran in the same
+checkout on its own routed database at the start of the sign-off command.
+The read-back passed (``HANDOFF READ PASS: 9 sessions, 9 pin lists, 0
+failures``); its figures are under Views of the release in
+runs/handoff_views.rst. ``make flow-image`` drew ``doc/layout.png`` from the
+same database.
+
+Shift-mode hold at ``scan_out[15]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's shift-mode session at FF found one hold miss, at the
+output ``scan_out[15]``, whose path runs from ``u_ctl_rst_sync.q``, the last
+register of chain 15, through one output buffer::
+
+  Startpoint: u_ctl_rst_sync.q$_DFF_P_ (rising edge-triggered flip-flop clocked by ctl_clk)
+  Endpoint: scan_out[15] (output port clocked by clk)
+     0.2472 ^ u_ctl_rst_sync.q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.3029   data arrival time
+     0.3148   data required time
+    -0.0119   slack (VIOLATED)
+
+Chain 15 holds the 85 ``ctl_clk`` registers, and the functional
+constraints time its two ports against ``ctl_clk``, the others against
+``clk``. The shift constraints timed every scan port against ``clk``. On
+this layout the ``ctl_clk`` tree reaches its registers at FF 28 ps before
+the mean of the ``clk`` registers it exchanges data with (own clock check,
+-28.4 ps), so a path of one register and one buffer falls short of the zero
+hold budget taken at the mean ``clk`` arrival. In the first release run the
+gap was 12.7 ps and the same path passed. The flow's repairs time
+functional mode only, where the port is timed against ``ctl_clk`` and
+passed with +49.6 ps, so they did not see it.
+
+3073192 times chain 15's ports against ``ctl_clk`` in shift mode too, as in
+functional mode; the layout does not read the shift constraints and is not
+changed. A run of the ``slack`` check alone on the layout rebuilt from a
+clean checkout of 3073192 (the same routed DEF, by SHA-256), with its own
+``--out``, from 16:19 to 17:32 UTC beside the release run, gave::
+
+  PASS  slack        36 of 36 items passed, 4333 s
+  figures: period_ns=0.8333 setup_slack_ns=0.000938 hold_slack_ns=0.009877
+
+=================================== =============== ===============
+shift mode, FF, hold (ps)           96ddac2         3073192
+=================================== =============== ===============
+``scan_out[15]``                    -11.9           +49.6
+``scan_in[15]`` to chain 15         +78.8           +17.3
+worst of the mode                   -11.9           +9.9
+=================================== =============== ===============
+
+At SS the two ports pass with +97.9 and +39.9 ps in hold and more than
+5,750 ps in setup. The early run of CI's steps on the placed DEF of the
+same checkout (``make early-place``, 8 minutes, 17:33 to 17:41 UTC) passed
+``placement``, ``exceptions``, ``constrained`` and ``sdc`` with the changed
+constraints. A local run of ``.ci/run`` on a fresh clone of 3073192, with
+an empty home folder, passed from 17:52 to 18:23 UTC (1,826 s, beside the
+release run's timing audit)::
+
+  ci: 9 passed, 0 failed
+
+The whole sign-off run has not been made on 3073192.
+
+Not run
+~~~~~~~
+
+- ``signoff run signoff/mrx_rx.toml --release``: the own row ``clock_skew``
+  stands in ``signoff/pending``, and the run did not pass.
+
+First release run, on 4b0fec0
+-----------------------------
 
 The release run of issue 9 was made on commit 4b0fec0: the RTL of c2c3808
 (coarse clock gates, runs/idle_power.rst) with the clock balancing and port
 net holds of d2f06ed (runs/clock_balance.rst). Everything below was run on
 one checkout of that commit, cloned into an empty folder with ``build/`` a
-link to an empty folder, on this machine (15 cores, 47 GB). The run did not
+link to an empty folder, on a machine of 15 cores and 47 GB. The run did not
 give SIGNOFF PASS: the sign-off command's ``electrical`` check failed on the
 slew of ``scan_en``, and the run was stopped before its verdict. 4b0fec0 is
 therefore not released as signed off; the next release run is to be made on
 006bd5d or later, which corrects the failure (Sign-off command, below).
 
 make signoff
-------------
+~~~~~~~~~~~~
 
 ``make signoff`` ran as one command from 02:55:32 to 03:42:54 UTC (2,842 s)
 and ended with exit 2::
@@ -46,7 +253,7 @@ in runs/clock_balance.rst. Then the three steps ran side by side:
   its end (skew over the bound, below).
 
 Sign-off command
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/mrx_rx.toml --out build/signoff_full --record -j 14``
 ran alone on the same build from 03:50:15 UTC. It was stopped by hand at
@@ -111,7 +318,7 @@ FF no pin over the slew limit (worst slack +37 ps at SS, at
 on that layout in this session.
 
 Own checks
-----------
+~~~~~~~~~~
 
 From the release run's ``own-checks`` unless named otherwise. The clock
 check at SS is from ``make own-clocks`` with the script of 1dfd67e on the
@@ -144,7 +351,7 @@ route check                            0 router markers, setup +5.6 ps at SS, ho
 ====================================== ===============================================
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` (133 s) and ``make handoff-read`` (1,170 s) ran in the same
 checkout on its own routed database while the release run went on. The
@@ -153,7 +360,7 @@ failures``); its figures are under Views of the release in
 runs/handoff_views.rst.
 
 Not run
--------
+~~~~~~~
 
 - ``signoff run signoff/mrx_rx.toml --release``: the own row ``clock_skew``
   stands in ``signoff/pending``, so the release bars were not applied.

@@ -49,6 +49,16 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `clock_balance`_           routed, ECO round,    +1.5       0.000      +9.7   0        0     21,095       006bd5d
                            port nets held only
                            at port buffers
+`release_1_0`_             whole sign-off, both  +0.9       0.000      -11.9  --       0     21,095       96ddac2
+                           modes, second
+                           release run; shift
+                           hold at FF missed;
+                           stopped before its
+                           verdict
+`release_1_0`_             sign-off ``slack``    +0.9       0.000      +9.9   --       0     21,095       3073192
+                           alone, chain 15's
+                           shift ports timed
+                           against ctl_clk
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
