@@ -173,11 +173,13 @@ is read by ``make own-power`` at the typical corner (TT), with parasitics
 estimated from placement. Every figure below is an estimate, because the
 SRAM macros have a typical view only and their power is that view's.
 
-The figures are those of ``make own-power`` on three routed layouts: that
+The figures are those of ``make own-power`` on four routed layouts: that
 of 321d9cc, which went through the third whole sign-off run; that of
-c2c3808, whose units stop at coarse clock gates when idle; and that of the
-release, 4b0fec0 (the RTL of c2c3808 with the clock balancing of d2f06ed),
-from the release run (runs/release_1_0.rst). Standard cells include the
+c2c3808, whose units stop at coarse clock gates when idle; that of the
+first release run, 4b0fec0 (the RTL of c2c3808 with the clock balancing of
+d2f06ed); and that of the second release run, 96ddac2 (the layout of
+006bd5d, with ``scan_en`` buffered), whose figures are the release's
+(runs/release_1_0.rst). Standard cells include the
 clock network, which is also given alone.
 
 =========== ============== ============== ============== ============== ==============
@@ -190,21 +192,33 @@ layout      window         standard cells clock network  macros         total
 c2c3808     full load      80.44          19.77          41.49          121.93
 c2c3808     idle           1.32           0.96           5.67           6.99
 4b0fec0     full load      76.33          18.55          41.49          117.82
-(release
+(first
+release
 run)
 4b0fec0     idle           1.43           1.09           5.67           7.10
-(release
+(first
+release
+run)
+96ddac2     full load      79.38          19.02          41.49          120.87
+(second
+release
+run)
+96ddac2     idle           1.60           1.25           5.67           7.27
+(second
+release
 run)
 =========== ============== ============== ============== ============== ==============
 
 The full-load window runs from 518.3 to 3,020.3 ns (3,000 cycles) and the
-idle window from 3,367.3 to 5,035.3 ns in all three runs. Idle
+idle window from 3,367.3 to 5,035.3 ns in all four runs. Idle
 standard-cell power is 16.92% (estimate) of full load on 321d9cc, over the
 limit of 15%, because the clock tree from the ports down to its 3,124 leaf
 gates runs in every idle cycle; it is 1.64% (estimate) on c2c3808
-(runs/idle_power.rst) and 1.87% (estimate) on the release layout, whose
+(runs/idle_power.rst), 1.87% (estimate) on the first release layout, whose
 idle standard-cell power is 0.11 mW above that of c2c3808, with 0.13 mW
-more in the clock network; that difference was not traced further. The
+more in the clock network, and 2.01% (estimate) on the second, 0.17 mW
+above the first, 0.16 mW of it in the clock network; those differences
+were not traced further. The
 macros' idle power is their leakage.
 
 The sign-off command's own power check gave 172.69 mW (estimate) in total
@@ -304,8 +318,13 @@ pins with the same directions. The runs are recorded in Hand-off
 views read back, in runs/. On the views of run C in Second routed layout it
 passed, and the timing models agreed with the netlist and its SPEF in output
 setup but gave up to 62 ps more slack at the block's inputs. On the
-release's views it passed again, and the models gave 100 ps more slack at
-the inputs and 97 ps more at the outputs at SS. Until that is explained, the
-block's port paths should be timed on the netlist with its SPEF. In shift mode the timer left 38,600 endpoints of the netlist
-without a clock check, among them the scan inputs of 18,172 flops, so scan
-shift timing from the hand-off views is not yet complete.
+views of the first release run it passed again, and the models gave 100 ps
+more slack at the inputs and 97 ps more at the outputs at SS; on those of
+the second, 89 ps and 116 ps. Until that is explained, the block's port
+paths should be timed on the netlist with its SPEF. In shift mode the timer
+left 38,600 endpoints of the netlist without a clock check (50,464 on the
+second release run's views), among them the scan inputs of 18,172 flops,
+because the open timer passes no edge through a clock gate whose test
+enable is held at 1 (runs/handoff_views.rst, Unconstrained endpoints in
+shift mode); a chip team that times shift mode in that timer should leave
+``scan_en`` free.
