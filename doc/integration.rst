@@ -178,9 +178,11 @@ of 321d9cc, which went through the third whole sign-off run; that of
 c2c3808, whose units stop at coarse clock gates when idle; that of the
 first release run, 4b0fec0 (the RTL of c2c3808 with the clock balancing of
 d2f06ed); and that of the second release run, 96ddac2 (the layout of
-006bd5d, with ``scan_en`` buffered), whose figures are the release's
-(runs/release_1_0.rst). Standard cells include the
-clock network, which is also given alone.
+006bd5d, with ``scan_en`` buffered). The third release run, on 5d4c21a,
+rebuilt the same layout (the same routed DEF, by SHA-256) and ``make
+own-power`` gave the same figures to the last digit, so the rows of 96ddac2
+are also those of the third release run (runs/release_1_0.rst). Standard
+cells include the clock network, which is also given alone.
 
 =========== ============== ============== ============== ============== ==============
 layout      window         standard cells clock network  macros         total

@@ -151,10 +151,13 @@ the block's inputs from the netlist with its SPEF.
 Views of the release
 --------------------
 
-The views of the second release run (runs/release_1_0.rst) were built by
-``make handoff`` (72 s) and read back by ``make handoff-read`` (1,272 s) in
-the checkout of 96ddac2 that made that run, from its own routed database,
-while the sign-off command ran beside them. The summary ended with::
+The views of the third release run (runs/release_1_0.rst) were built by
+``make handoff`` (152 s) and read back by ``make handoff-read`` (1,364 s)
+in the checkout of 5d4c21a that made that run, from its own routed
+database, while the sign-off command ran beside them. Every figure below
+equals that of the views of the second release run, on 96ddac2, which were
+built and read back the same way from the same routed database; the shift
+SDC view of 5d4c21a is that of 3073192. The summary ended with::
 
   HANDOFF READ PASS: 9 sessions, 9 pin lists, 0 failures
 
@@ -185,9 +188,11 @@ The worst func setup at SS in OpenSTA on the netlist with its SPEF is
 the outputs by 116 ps and 100 ps in setup, so the advice above stands: a
 chip timer should take the block's port paths from the netlist with its
 SPEF. The shift-mode hold miss at ``scan_out[15]`` that the sign-off
-command found at FF in the same run (-11.9 ps, runs/release_1_0.rst) does
-not show in the netlist figures (worst shift hold +8.3 ps at FF); the
-difference was not traced. The shift-mode sessions list ``scan_out[2]`` to
+command found at FF in the second release run (-11.9 ps,
+runs/release_1_0.rst) did not show in the netlist figures of that run's
+views (worst shift hold +8.3 ps at FF); the difference was not traced. With
+the shift constraints of 3073192 the sign-off command passes that path in
+the third release run. The shift-mode sessions list ``scan_out[2]`` to
 ``scan_out[14]`` among the endpoints without a check.
 
 Not read or not checked

@@ -1,9 +1,186 @@
 Release 1.0
 ===========
 
-Two release runs of issue 9 have been made, each from a clean checkout with
-``build/`` a link to an empty folder, on a machine of 15 cores and 47 GB.
-Neither gave SIGNOFF PASS, so release 1.0 has not been made.
+Three release runs of issue 9 have been made, each from a clean checkout
+with ``build/`` a link to an empty folder, on a machine of 15 cores and
+47 GB. None gave SIGNOFF PASS, so release 1.0 has not been made.
+
+Third release run, on 5d4c21a
+-----------------------------
+
+The third release run was made on commit 5d4c21a: the layout of 006bd5d,
+the shift constraints of 3073192 (chain 15's ports timed against
+``ctl_clk``) and the records of the second release run, none of which
+changes an input of the layout. The clone was made at 20:07 UTC, with the
+locked limits beside it as CI has them. Beside the run, the machine ran
+the hand-off views, their read-back, the route check, the floorplan check
+and the picture of the same checkout in the first 50 minutes; from 20:30
+to 22:20, in a checkout of its own and at low priority, the layout of the
+RTL change proposed in the run record "Compare points of the RTL check left
+to random cycles"; from 23:20 a run of the sign-off command's layout checks
+alone (Layout checks alone, below); and from 00:04 a run of the ``slack``
+check alone on that changed layout.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` (with ``SIGNOFF_JOBS=12``) started at 20:07:17 UTC. It
+rebuilt every stage from synthesis to GDS in 14 minutes (floorplan 10 s,
+scan swap 1 s, power grid 4 s, placement 110 s, clock trees 348 s, routing
+221 s, ECO round 116 s, then the GDS merge). Synthesis reported 78,809
+cells, the same as in the second release run, and the routed DEF has the
+same SHA-256 (d72e1a12a17bdc6f...) as those of 96ddac2 and 006bd5d. Then
+the three steps ran side by side:
+
+- ``signoff-targets`` passed: 129,954 cells, 90,323 of them logic, 24,800
+  flops, 3,142 clock gates, 44 macros, SLVT 2.91% of cells, 99.73% of flops
+  behind clock gates (``TARGETS MET``).
+- ``own-checks`` failed on the clock check's skew alone (Own checks, below).
+- ``signoff-run``: see Sign-off command, below.
+
+Sign-off command
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mrx_rx.toml --out build/signoff_full --record -j 12``
+started at 20:26 UTC, once the GDS was written. The lines below are the
+run's own, with the notes shortened to those that bear on a figure::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 120 s
+  PASS  size         2 of 2 items passed, 123 s
+          note: the design has 78531 of the 160000 cells planned
+  PASS  structure    7 of 7 items passed, 158 s
+  PASS  equiv        6 of 6 items passed, 1796 s
+  PASS  crossings    3 of 3 items passed, 2019 s
+  PASS  coverage     3 of 3 items passed, 2051 s
+  PASS  bench        16 of 16 items passed, 2122 s
+  PASS  lvs          7 of 7 items passed, 2444 s
+  PASS  rtl          7 of 7 items passed, 2905 s
+          note: not a full proof: 55 of 82043 compare points rest on 20000 random cycles
+  PASS  gatesim      24 of 24 items passed, 4414 s
+  PASS  mutants      2 of 2 items passed, 5173 s
+          note: survivor 99 (control): rtl/mrx_xbar.sv:157: g_port[3].u_port.pull_select[3] stuck at 1
+  PASS  drc          3 of 3 items passed, 5754 s
+  PASS  electrical   13 of 13 items passed, 9360 s
+  PASS  parasitics   3 of 3 items passed, 9367 s
+  PASS  slack        36 of 36 items passed, 9373 s
+  PASS  corners      11 of 11 items passed, 9373 s
+
+The run timed the six sessions of both modes at SS, TT and FF one after
+another, from 21:31 to 22:58 UTC, about 13 minutes each, on one thread.
+Then it spent 92 minutes, from 22:59 to 00:31 UTC, in the timing audit of
+shift mode at SS, and began that of functional mode, which decides with it
+``sdc``, ``constrained``, ``exceptions`` and ``clocks``. When this record was written, at 01:20 UTC, that audit had run
+49 minutes. The run was stopped when the session landed, before the audit
+ended, so ``sdc``, ``constrained``, ``exceptions``, ``clocks``,
+``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``,
+``goals``, ``levels``, ``faults`` and ``record`` gave no line in it, and
+runs/signoff.csv was not written. Every check that it judged passed.
+
+The worst slacks of the run's timing sessions, in ps:
+
+=========== ========== ========== ========== ==========
+mode        setup SS   hold SS    setup FF   hold FF
+=========== ========== ========== ========== ==========
+func        +0.9       +24.5      +137.5     +9.9
+shift       +5,549.2   +24.5      +5,719.1   +9.9
+=========== ========== ========== ========== ==========
+
+At TT, func setup is +91.6 ps and hold +16.3 ps, shift setup +5,661.5 ps
+and hold +16.3 ps. The worst func setup path runs from the input
+``mp0_pull_valid`` to ``g_port[0].u_port.outstanding[3]``, and the worst
+hold path at FF in both modes is a scan shift path inside
+``u_ingress.pin_data``. In shift mode at FF the outputs hold with +43.2 ps
+or more (``mp1_cmd[92]``), so the miss at ``scan_out[15]`` of the second
+release run is closed by the constraints of 3073192.
+
+Own checks
+~~~~~~~~~~
+
+Every figure of the run's ``own-checks`` and ``signoff-targets`` equals that
+of the second release run, as the layout does:
+
+====================================== ===============================================
+check                                  result
+====================================== ===============================================
+idle power (``own-power``)             2.01% of full load (1.597 mW against 79.375 mW,
+                                       estimates, TT), met; its broken input reads
+                                       52.68% and fails
+scan shift, 16 chains                  passed: 15 chains of 1,647 or 1,648 flops and
+                                       one of 85, 200 or more bits each, 0 wrong; the
+                                       broken input fails one chain
+four-state reset check                 passed on the RTL and the synthesized netlist;
+                                       the broken input leaves ``cpl_valid`` unknown
+clock skew, ``clk`` (own bound 83.3)   179.9 ps at SS, 156.1 ps at FF, missed
+                                       (``signoff/pending``)
+insertion, ``clk`` (600 / 400 ps)      525.7 ps at SS, 339.6 ps at FF, met
+``ctl_clk`` against its partners       -4.4 ps at SS, -28.4 ps at FF, within 41.7 ps
+media pin order                        1,648 pins on the east edge in the order of
+                                       ``flow/pins/media_east.txt``; a moved pin fails
+flops behind clock gates, SLVT share   99.73% and 2.91% of 129,954 cells; the broken
+                                       inputs read 50.00% and 40.00% and fail
+utilization                            61.6% placed (``make flow-check`` in the same
+                                       checkout, 33 s), target 62%; the broken input
+                                       reads 73.6% and fails
+route check                            0 router markers, setup +1.6 ps at SS, hold
+                                       +7.0 ps at FF (``make route-check`` in the same
+                                       checkout, 36 s)
+====================================== ===============================================
+
+``own-checks`` failed on the clock check alone, as it must while the skew
+misses its bound: every other check passed, and each broken input failed.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` (152 s) and ``make handoff-read`` (1,364 s) ran in the same
+checkout on its own routed database while the sign-off command ran. The
+read-back passed (``HANDOFF READ PASS: 9 sessions, 9 pin lists, 0
+failures``) with the figures of the second release run's views under Views
+of the release in runs/handoff_views.rst, the same routed database. ``make
+flow-image`` drew ``doc/layout.png`` from it.
+
+Layout checks alone
+~~~~~~~~~~~~~~~~~~~
+
+The whole run leaves ``placement``, ``macros``, ``grid``, ``routing``,
+``power`` and ``ir`` until after the timing audit, as in the third whole run
+(runs/signoff_third.rst). To judge them in this session, they ran alone on
+the same checkout and layout, with ``goals``, ``levels`` and ``faults``,
+from 23:20 to 00:49 UTC beside the whole run (``signoff run
+signoff/mrx_rx.toml --only placement,macros,grid,routing,power,ir,goals,levels,faults
+--out build/signoff_rest -j 4``)::
+
+  PASS  placement    4 of 4 items passed, 426 s
+  PASS  power        4 of 4 items passed, 3221 s
+          note: activity is counted from 518.331 to 3020.33 ns of the run's 5084.06
+  PASS  grid         7 of 7 items passed, 3457 s
+  PASS  macros       11 of 11 items passed, 4242 s
+  PASS  ir           2 of 2 items passed, 4536 s
+          note: static, with ideal supplies: VDD at the 108 points of power.sources; VSS at the 108 points of power.sources
+  PASS  routing      6 of 6 items passed, 5312 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  ERROR goals        1 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  figures: die_area_um2=1.2799e+05 core_area_um2=1.2485e+05 cell_area_um2=20499 wire_length_um=2.5231e+06 power_mw=178.08
+  SIGNOFF FAIL mrx_rx (not signed off): 6 passed; failed: goals; ...
+
+Static IR drop is 1.76% on VDD (12.3 mV) and 2.33% on VSS (16.3 mV), against
+the limit of 3%, the first figures on a coarse-gated layout (1.47% and
+2.11% on 321d9cc). ``goals`` passed the die area (437.292 by 292.680 um,
+127,986.6 um2, against at most 127,987) and had nothing to judge in the
+four bench figures, which come from
+the ``bench`` check that this run left out; they are judged in the whole
+run. The power check's figure for the busy window at TT is 178.08 mW
+(estimate), against 172.69 mW on 321d9cc.
+
+Not run
+~~~~~~~
+
+- ``signoff run signoff/mrx_rx.toml --release``: the own row ``clock_skew``
+  stands in ``signoff/pending``.
 
 Second release run, on 96ddac2
 ------------------------------

@@ -59,6 +59,14 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            alone, chain 15's
                            shift ports timed
                            against ctl_clk
+`release_1_0`_             whole sign-off, both  +0.9       0.000      +9.9   --       0     21,095       5d4c21a
+                           modes, third release
+                           run, every check
+                           reached passed;
+                           layout checks and IR
+                           drop passed alone;
+                           stopped before its
+                           verdict
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
