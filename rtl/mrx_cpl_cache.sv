@@ -30,7 +30,7 @@ module mrx_cpl_cache
 
   localparam int MACROS = 4;
   localparam int ROW_BITS = INDEX_BITS - 2;
-  localparam int CHECK_BITS = 6;
+  localparam int CHECK_BITS = CACHE_CHECK_BITS;
 
   typedef logic [CACHE_DATA_BITS-1:0] data_t;
   typedef logic [CACHE_WORD_BITS-1:0] word_t;
@@ -74,6 +74,7 @@ module mrx_cpl_cache
   logic                             l3_held;
   word_t                            l3_held_word;
   word_t                            l3_word;
+  logic [CHECK_BITS:0]              l3_sums;
   data_t                            l4_data;
   logic [CHECK_BITS-1:0]            l4_syndrome;
   logic                             l4_parity;
@@ -81,31 +82,7 @@ module mrx_cpl_cache
   data_t                            corrected;
   logic                             uncorrectable;
 
-  // In the (64,57) extended Hamming code bit 0 is the overall parity, check
-  // bit k sits at position 2^k, and the data bits fill the other positions
-  // in order.
-  function automatic word_t encode(input data_t data);
-    word_t word;
-    int    j;
-    word = '0;
-    j = 0;
-    for (int p = 1; p < CACHE_WORD_BITS; p++) begin
-      if ((p & (p - 1)) != 0) begin
-        word[p] = data[j];
-        j++;
-      end
-    end
-    for (int k = 0; k < CHECK_BITS; k++) begin
-      for (int p = 1; p < CACHE_WORD_BITS; p++) begin
-        if ((p & (p - 1)) != 0 && ((p >> k) & 1) == 1) begin
-          word[1 << k] = word[1 << k] ^ word[p];
-        end
-      end
-    end
-    word[0] = ^word[CACHE_WORD_BITS-1:1];
-    return word;
-  endfunction
-
+  // data bits of a word, in the layout of cache_encode
   function automatic data_t data_of(input word_t word);
     data_t data;
     int    j;
@@ -118,19 +95,6 @@ module mrx_cpl_cache
       end
     end
     return data;
-  endfunction
-
-  function automatic logic [CHECK_BITS-1:0] syndrome_of(input word_t word);
-    logic [CHECK_BITS-1:0] syndrome;
-    syndrome = '0;
-    for (int k = 0; k < CHECK_BITS; k++) begin
-      for (int p = 1; p < CACHE_WORD_BITS; p++) begin
-        if (((p >> k) & 1) == 1) begin
-          syndrome[k] = syndrome[k] ^ word[p];
-        end
-      end
-    end
-    return syndrome;
   endfunction
 
   // the data bit that a syndrome points at, if any
@@ -313,7 +277,7 @@ module mrx_cpl_cache
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       insert_index <= stage_index;
-      insert_code <= encode({stage_addr, stage_key, 1'b1});
+      insert_code <= cache_encode({stage_addr, stage_key, 1'b1});
     end
   end
 
@@ -335,12 +299,13 @@ module mrx_cpl_cache
   end
 
   assign l3_word = l3_held ? l3_held_word : macro_rdata[l3_macro];
+  assign l3_sums = cache_sums(l3_word);
 
   always_ff @(posedge clk) begin
     if (l3_valid) begin
       l4_data <= data_of(l3_word);
-      l4_syndrome <= syndrome_of(l3_word);
-      l4_parity <= ^l3_word;
+      l4_syndrome <= l3_sums[CHECK_BITS-1:0];
+      l4_parity <= l3_sums[CHECK_BITS];
     end
   end
 

@@ -31,6 +31,7 @@ package mrx_pkg;
   parameter int CACHE_DATA_BITS = 57;
   parameter int CACHE_WORD_BITS = 64;
   parameter int CACHE_ADDR_BITS = 36;
+  parameter int CACHE_CHECK_BITS = 6;
 
   // write buffer
   parameter int BANK_BITS = 3;
@@ -77,6 +78,82 @@ package mrx_pkg;
   parameter int CNT_REPLAYED = 6;
   parameter int CNT_CORRECTED = 7;
   parameter int CNT_UNSEEN = 8;
+
+  // counts of ones, wide enough for the largest tracker
+  parameter int COUNT_WIDTH = 256;
+  parameter int COUNT_BITS = $clog2(COUNT_WIDTH) + 1;
+
+  // A count is a tree of ripple adders written in gates, not a chain of
+  // additions, because synthesis keeps that shape and the equivalence prover
+  // then finds every partial sum in the netlist.
+  function automatic logic [COUNT_BITS-1:0] count_ones(input logic [COUNT_WIDTH-1:0] bits);
+    logic [COUNT_BITS-1:0] sum [COUNT_WIDTH];
+    logic [COUNT_BITS-1:0] low;
+    logic [COUNT_BITS-1:0] high;
+    logic                  carry;
+    for (int i = 0; i < COUNT_WIDTH; i++) begin
+      sum[i] = COUNT_BITS'(bits[i]);
+    end
+    for (int level = 0; level < COUNT_BITS - 1; level++) begin
+      for (int i = 0; i < (COUNT_WIDTH >> (level + 1)); i++) begin
+        low = sum[2*i];
+        high = sum[2*i+1];
+        carry = 1'b0;
+        for (int k = 0; k <= level; k++) begin
+          sum[i][k] = low[k] ^ high[k] ^ carry;
+          carry = (low[k] & high[k]) | (carry & (low[k] ^ high[k]));
+        end
+        sum[i][level+1] = carry;
+      end
+    end
+    return sum[0];
+  endfunction
+
+  // completion cache code
+  // In the (64,57) extended Hamming code bit 0 is the overall parity, check
+  // bit k sits at position 2^k, and the data bits fill the other positions
+  // in order. Parity and syndrome come from one tree over aligned blocks of
+  // positions, each block carrying its parity and the syndrome of its inner
+  // positions, and the encoder uses the same tree. Synthesis keeps an XOR
+  // tree written so, and the equivalence prover then matches it, which it
+  // could not do for a separate chain per check bit.
+  function automatic logic [CACHE_CHECK_BITS:0] cache_sums(input logic [CACHE_WORD_BITS-1:0] word);
+    logic [CACHE_WORD_BITS-1:0]  parity;
+    logic [CACHE_CHECK_BITS-1:0] syndrome [CACHE_WORD_BITS];
+    parity = word;
+    for (int p = 0; p < CACHE_WORD_BITS; p++) begin
+      syndrome[p] = '0;
+    end
+    for (int level = 0; level < CACHE_CHECK_BITS; level++) begin
+      for (int i = 0; i < (CACHE_WORD_BITS >> (level + 1)); i++) begin
+        syndrome[i] = syndrome[2*i] ^ syndrome[2*i+1];
+        syndrome[i][level] = parity[2*i+1];
+        parity[i] = parity[2*i] ^ parity[2*i+1];
+      end
+    end
+    return {parity[0], syndrome[0]};
+  endfunction
+
+  // the check bits are the syndrome of the data alone
+  function automatic logic [CACHE_WORD_BITS-1:0] cache_encode(input logic [CACHE_DATA_BITS-1:0] data);
+    logic [CACHE_WORD_BITS-1:0]  word;
+    logic [CACHE_CHECK_BITS:0]   sums;
+    int                          j;
+    word = '0;
+    j = 0;
+    for (int p = 1; p < CACHE_WORD_BITS; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        word[p] = data[j];
+        j++;
+      end
+    end
+    sums = cache_sums(word);
+    for (int k = 0; k < CACHE_CHECK_BITS; k++) begin
+      word[1 << k] = sums[k];
+    end
+    word[0] = sums[CACHE_CHECK_BITS] ^ (^sums[CACHE_CHECK_BITS-1:0]);
+    return word;
+  endfunction
 
   // a header as it leaves the ingress queue
   typedef struct packed {

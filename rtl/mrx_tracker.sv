@@ -360,12 +360,7 @@ module mrx_tracker
   assign events = s5_valid ? s5_events : '0;
 
   // entries in use, for the status register
-  always_comb begin
-    valid_count = '0;
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
-      valid_count = valid_count + 8'(entry_valid[i]);
-    end
-  end
+  assign valid_count = 8'(count_ones(COUNT_WIDTH'(entry_valid)));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -258,10 +258,7 @@ module mrx_wbuf_alloc
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      part_next[b] = '0;
-      for (int i = 0; i < SWEEP_ROWS*GROUP_LINES; i++) begin
-        part_next[b] = part_next[b] + PART_BITS'(sweep_lines[b][i]);
-      end
+      part_next[b] = PART_BITS'(count_ones(COUNT_WIDTH'(sweep_lines[b])));
     end
   end
 

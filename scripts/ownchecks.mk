@@ -10,13 +10,13 @@ OWN_NETLIST = $(OWN_BUILD)/$(OWN_NAME)/netlist.v
 OWN_KIT_CELLS := $(OWN_BUILD)/kit_cells.v
 OWN_MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
-.PHONY: own-checks own-netlist own-scan-trace own-scan-bad-trace own-xcheck-files own-power-files own-power-saif \
-        own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad \
-        own-media-pins own-media-pins-bad media-pins handoff-read-views handoff-read-gds handoff-read-timing \
-        handoff-read handoff-read-bad
+.PHONY: own-checks own-functions own-functions-bad own-netlist own-scan-trace own-scan-bad-trace own-xcheck-files \
+        own-power-files own-power-saif own-power own-power-bad own-clocks own-clocks-bad own-targets-bad \
+        own-utilization-bad own-media-pins own-media-pins-bad media-pins handoff-read-views handoff-read-gds \
+        handoff-read-timing handoff-read handoff-read-bad
 
-own-checks: own-power own-power-bad own-clocks own-clocks-bad own-targets-bad own-utilization-bad \
-            own-media-pins own-media-pins-bad
+own-checks: own-functions own-functions-bad own-power own-power-bad own-clocks own-clocks-bad own-targets-bad \
+            own-utilization-bad own-media-pins own-media-pins-bad
 
 # $(1) log, $(2) line that the check must print on the bad input, $(3) command
 define own_expect_failure
@@ -26,6 +26,26 @@ define own_expect_failure
 @grep -m3 '$(2)' $(1)
 @echo "$@: the check failed on its bad input"
 endef
+
+# the counts and the cache code of the RTL against the forms they replaced
+# Each broken input is a copy of the package with one fault in a new function.
+OWN_FUNCTIONS = yosys -q -c scripts/prove_functions.tcl
+OWN_FUNCTION_FAULTS := count_carry_dropped syndrome_half_swapped
+
+own-functions:
+	PACKAGE=rtl/mrx_pkg.sv OUT=$(OWN_BUILD)/functions $(OWN_FUNCTIONS)
+
+own-functions-bad:
+	@for fault in $(OWN_FUNCTION_FAULTS); do \
+	  mkdir -p $(OWN_BUILD)/functions_bad/$$fault; \
+	  sed -f tests/cases/$$fault.sed rtl/mrx_pkg.sv > $(OWN_BUILD)/functions_bad/$$fault/mrx_pkg.sv; \
+	done
+	$(call own_expect_failure,$(OWN_BUILD)/functions_bad/count_carry_dropped/proof.log,^FAIL function tracker_count,\
+	  PACKAGE=$(OWN_BUILD)/functions_bad/count_carry_dropped/mrx_pkg.sv OUT=$(OWN_BUILD)/functions_bad/count_carry_dropped \
+	  $(OWN_FUNCTIONS))
+	$(call own_expect_failure,$(OWN_BUILD)/functions_bad/syndrome_half_swapped/proof.log,^FAIL function cache_sums,\
+	  PACKAGE=$(OWN_BUILD)/functions_bad/syndrome_half_swapped/mrx_pkg.sv OUT=$(OWN_BUILD)/functions_bad/syndrome_half_swapped \
+	  $(OWN_FUNCTIONS))
 
 # the layout in hand; a missing one fails every check that needs it
 define own_layout_present
