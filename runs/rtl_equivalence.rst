@@ -68,8 +68,8 @@ the text's shape. Written so, the three structures are proved:
   positions, used by both the encoder and the read side of the completion
   cache.
 
-The change is proposed and not applied, so the RTL stays frozen at 006b92c
-and the ``rtl`` check keeps its note until the change lands. Each new
+The change was first made on copies of the RTL, while the RTL stayed frozen
+at 006b92c, and was applied later to the RTL of 5d4c21a (section Applied). Each new
 function was proved equal to the one it replaces (a miter of the old and new
 functions, reduced to a constant by BDDs). On a copy of 4c12cc3 with the
 change, these runs were made:
@@ -157,8 +157,80 @@ The latest path of the changed build runs from ``u_alloc.next_bank[1]`` to
 the enable of a clock gate, through the offer logic of the allocator and
 not through the changed counts.
 
+Applied
+-------
+
+The change was applied to the RTL of 5d4c21a in 734fd8a. Both code functions
+moved into ``mrx_pkg`` beside ``count_ones``, so that ``make own-functions``
+can read them. That check proves each new function equal to the form it
+replaced on a miter, by SAT and then by BDDs: the tracker's count of 72 bits,
+the allocator's count of 32, the count at its full 256 bits, the parity and
+syndrome of a code word, and the encoder (74 s). Its two broken inputs, a
+count whose carry does not ripple and a syndrome that takes the parity of the
+wrong half of a block, both fail it.
+
+734fd8a was synthesized, simulated and laid out to GDS (``make flow-gds``, 847
+s on 8 threads), and the routed layout was checked with ``signoff run --only
+rtl,equiv`` (334 s). The figures before the change are those of 5d4c21a's
+synthesis and of the routed layout of 006bd5d, which has the same RTL
+(runs/clock_balance.rst).
+
+=================================================== ==================== ====================
+figure                                              before               734fd8a
+=================================================== ==================== ====================
+``rtl`` check, routed netlist: points left to       55 of 82,013         none
+random cycles
+registers whose next state the ``rtl`` check        --                   24,853 of 24,853
+proved                                                                   (314 s)
+``equiv`` check, routed against synthesized         passed, none open    passed, none open
+cells, buffers and ties aside                       78,531               79,655
+SLVT share, synthesis                               3.68%                3.93%
+synthesis estimate of the clock                     missed by 18 ps, at  missed by 28 ps, at
+                                                    ``mp3_cmd_valid``    ``cpl_valid``
+latest path between registers, estimate             +9.7 ps, to          +4.6 ps, to
+                                                    ``u_alloc.part[16]`` ``u_ingress.queue[0]``
+project's own equivalence rule                      proved (routed       proved (synthesized
+                                                    netlist, CI)         netlist, 74 s)
+bench in the four-state simulator and in Verilator  --                   12 and 12 passed
+four-state reset check, RTL and synthesized netlist --                   passed
+setup at SS after the ECO round, flow's timer       +1.5 ps              -0.07 ps
+hold at FF after the ECO round, flow's timer        +9.7 ps              +10.35 ps
+route check, setup at SS and hold at FF             +1.6 ps, +7.0 ps     +3.1 ps, +10.4 ps
+router markers after the ECO round                  0                    0
+global route, gcell edges short of tracks           0                    0
+standard-cell area after the ECO round (um2)        21,095               20,706
+utilization, placed                                 61.6%                61.7%
+=================================================== ==================== ====================
+
+Both estimates of the clock miss on a path from a register to an output
+port, which the layouts meet. Before the change the latest path between
+registers ended at the allocator's sweep count. After it, that path ends in
+the ingress queue, outside the changed logic.
+
+The flow's timer misses setup at SS by 0.07 ps on one endpoint, outside the
+changed logic. The path runs from the port ``scan_in[2]``, through its input
+buffer and eight hold buffers, to the scan input of
+``g_bank[4].u_bank.stash[135]``:
+
+::
+
+   500.0 1047.4 v input external delay
+    17.6 1068.3 v input32673/Y (BUFx6f_ASAP7_75t_SL)
+    21.8 1239.9 v hold51190/Y (BUFx2_ASAP7_75t_L)
+   -15.9 1239.9   library setup time
+          -0.1   slack (VIOLATED)
+
+The route check, which extracts the layout in a session of its own and is
+what CI judges, gives +3.1 ps and passes. Global routing left 37 gcell edges
+over their adjusted capacity, each with free tracks.
+
 Not run
 -------
 
-On the changed RTL: the gate-level runs, coverage, mutants and a whole
-sign-off run, on either RTL. The changed RTL of c4b53be was not laid out.
+On the changed RTL of c4b53be: the gate-level runs, coverage, mutants and a
+whole sign-off run. The changed RTL of c4b53be was not laid out.
+
+On 734fd8a: a whole sign-off run, and in particular its timing checks, the
+gate-level runs, coverage and mutants, and the project's own checks other
+than the function proof and the four-state reset check. The 0.07 ps of setup
+that the flow's timer misses was not worked on.

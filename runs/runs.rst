@@ -59,6 +59,9 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            alone, chain 15's
                            shift ports timed
                            against ctl_clk
+`rtl_equivalence`_         routed, ECO round,    -0.07      -0.000     +10.4  0        0     20,706       734fd8a
+                           RTL change applied,
+                           RTL check proved
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
