@@ -67,6 +67,11 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            drop passed alone;
                            stopped before its
                            verdict
+`rtl_equivalence`_         routed, ECO round,    -0.07      -0.000     +10.4  0        0     20,706       734fd8a
+                           RTL change applied,
+                           RTL check proved
+`rtl_equivalence`_         sign-off ``slack``    +2.4       0.000      +9.7   --       0     20,706       734fd8a
+                           alone on that layout
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
