@@ -237,6 +237,10 @@ Its worst setup path at SS runs from ``scan_in[14]`` to the scan input of
 shift path inside ``g_port[3].u_port.store`` (+9.7 ps). The release run's
 layout gives +0.9 ps and +9.9 ps in the same check.
 
+A local run of ``.ci/run`` on a fresh clone of the merge af78c50, with an
+empty home folder, passed beside the release run (``ci: 9 passed, 0
+failed``).
+
 Not run
 -------
 
