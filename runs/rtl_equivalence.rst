@@ -238,8 +238,8 @@ shift path inside ``g_port[3].u_port.store`` (+9.7 ps). The release run's
 layout gives +0.9 ps and +9.9 ps in the same check.
 
 A local run of ``.ci/run`` on a fresh clone of the merge af78c50, with an
-empty home folder, passed beside the release run (``ci: 9 passed, 0
-failed``).
+empty home folder, passed beside the release run from 01:25 to 01:54 UTC
+(``ci: 9 passed, 0 failed``).
 
 Not run
 -------
