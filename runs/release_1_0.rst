@@ -1,9 +1,133 @@
 Release 1.0
 ===========
 
-Three release runs of issue 9 have been made, each from a clean checkout
+Four release runs of issue 9 have been made, each from a clean checkout
 with ``build/`` a link to an empty folder, on a machine of 15 cores and
 47 GB. None gave SIGNOFF PASS, so release 1.0 has not been made.
+
+Fourth release run, on 74ef600
+------------------------------
+
+The fourth release run was made on commit 74ef600, the head of main: the
+RTL of 734fd8a (the counts and the completion cache code written as trees,
+runs/rtl_equivalence.rst, section Applied) with the flow, constraints and
+records of the third release run. The clone was made at 02:50 UTC, with the
+locked limits beside it as CI has them, and ``make signoff`` started at
+once on an otherwise idle machine. Beside it, in the same checkout and at
+low priority, the machine ran a run of the timing audit alone (Timing audit
+alone, below) from 03:01, the route check, the floorplan check, the
+picture, the hand-off views, the media pin table and the read-back of the
+views.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` (with ``SIGNOFF_JOBS=12``) started at 02:50:12 UTC. It
+rebuilt every stage from synthesis to GDS in under 10 minutes (floorplan
+5 s, scan swap 2 s, power grid 2 s, placement 71 s, clock trees 187 s,
+routing 155 s, ECO round 87 s, then the GDS merge at 02:59:51). Synthesis
+reported 79,952 cells (78,809 on the RTL before 734fd8a); the routed DEF
+has the SHA-256 d2fc0f7640092e37..., the layout of 734fd8a's own trial
+(runs/rtl_equivalence.rst). Then the three steps ran side by side:
+
+- ``signoff-targets`` passed: 127,264 cells, 91,731 of them logic, 24,800
+  flops, 3,142 clock gates, 44 macros, SLVT 3.16% of cells, 99.73% of flops
+  behind clock gates (``TARGETS MET``).
+- ``own-checks`` failed on the clock check's skew alone (Own checks, below).
+- ``signoff-run``: see Sign-off command, below.
+
+Sign-off command
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mrx_rx.toml --out build/signoff_full --record -j 12``
+started at 02:59:58 UTC, once the GDS was written. The lines below are the
+run's own, with the notes shortened to those that bear on a figure, as far
+as the run had come when this record was written (04:20 UTC)::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 110 s
+          note: the design has 79655 of the 160000 cells planned
+  PASS  design       14 of 14 items passed, 112 s
+  PASS  structure    7 of 7 items passed, 134 s
+  PASS  equiv        6 of 6 items passed, 1733 s
+  PASS  coverage     3 of 3 items passed, 1899 s
+  PASS  crossings    3 of 3 items passed, 1903 s
+  PASS  bench        16 of 16 items passed, 2176 s
+  PASS  rtl          6 of 6 items passed, 3399 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  gatesim      24 of 24 items passed, 4016 s
+
+``rtl`` proved every compare point: it gave no note of points left to
+random cycles, which every release run before it gave for the 55 points
+of ``u_alloc.part``.
+
+Own checks
+~~~~~~~~~~
+
+====================================== ===============================================
+check                                  result
+====================================== ===============================================
+idle power (``own-power``)             1.92% of full load (1.495 mW against 77.998 mW,
+                                       estimates, TT), met; its broken input reads
+                                       53.40% and fails
+scan shift, 16 chains                  passed: 15 chains of 1,647 or 1,648 flops and
+                                       one of 85, 200 or more bits each, 0 wrong; the
+                                       broken input fails one chain
+four-state reset check                 passed on the RTL and the synthesized netlist;
+                                       the broken input leaves ``cpl_valid`` unknown
+function proof (``own-functions``)     5 functions proved equal to the forms they
+                                       replaced; both broken inputs fail
+clock skew, ``clk`` (own bound 83.3)   154.5 ps at SS, 119.9 ps at FF, missed
+                                       (``signoff/pending``)
+insertion, ``clk`` (600 / 400 ps)      537.7 ps at SS, 334.9 ps at FF, met
+``ctl_clk`` against its partners       -7.1 ps at SS, -35.7 ps at FF, within 41.7 ps
+media pin order                        1,648 pins on the east edge in the order of
+                                       ``flow/pins/media_east.txt``; a moved pin fails
+flops behind clock gates, SLVT share   99.73% and 3.16% of 127,264 cells; the broken
+                                       inputs read 50.00% and 40.00% and fail
+utilization                            61.7% placed (``make flow-check`` in the same
+                                       checkout, 35 s), target 62%; the broken input
+                                       reads 73.7% and fails
+route check                            0 router markers, setup +3.1 ps at SS, hold
+                                       +10.4 ps at FF (``make route-check`` in the
+                                       same checkout, 34 s)
+====================================== ===============================================
+
+``own-checks`` failed on the clock check alone, as it must while the skew
+misses its bound: every other check passed, and each broken input failed.
+The skew is 25 ps lower at SS and 36 ps lower at FF than on the layout of
+the third release run, from the same clock tree scripts; the latest
+register is still in ``u_ingress`` (``wbus_data[2]``).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` (102 s) built the views from the checkout's own routed
+database, and ``make media-pins`` (5 s) wrote ``doc/media_pins.rst`` from
+them: every pin position equals that of the earlier layouts, and only the
+header now names the layout of 74ef600. ``make flow-image`` (52 s) drew
+``doc/layout.png``. The read-back of the views (``make handoff-read``) was
+running when this record was written.
+
+Timing audit alone
+~~~~~~~~~~~~~~~~~~
+
+Issue 8 asks for ``sdc``, ``constrained``, ``exceptions`` and ``clocks``
+to be judged on the routed layout in a run of their own. Since the whole
+run reaches its audit only after its other timing sessions, these four
+checks ran alone on the same checkout and layout from 03:01 UTC, at low
+priority beside the whole run (``signoff run signoff/mrx_rx.toml --only
+sdc,constrained,exceptions,clocks --out build/signoff_audit -j 4``). It
+timed the six sessions one after another, about 14 minutes each, and was
+still running when this record was written.
+
+Not run
+~~~~~~~
+
+- ``signoff run signoff/mrx_rx.toml --release``: the own row ``clock_skew``
+  stands in ``signoff/pending``.
 
 Third release run, on 5d4c21a
 -----------------------------
