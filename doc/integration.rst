@@ -173,7 +173,7 @@ is read by ``make own-power`` at the typical corner (TT), with parasitics
 estimated from placement. Every figure below is an estimate, because the
 SRAM macros have a typical view only and their power is that view's.
 
-The figures are those of ``make own-power`` on four routed layouts: that
+The figures are those of ``make own-power`` on five routed layouts: that
 of 321d9cc, which went through the third whole sign-off run; that of
 c2c3808, whose units stop at coarse clock gates when idle; that of the
 first release run, 4b0fec0 (the RTL of c2c3808 with the clock balancing of
@@ -181,8 +181,10 @@ d2f06ed); and that of the second release run, 96ddac2 (the layout of
 006bd5d, with ``scan_en`` buffered). The third release run, on 5d4c21a,
 rebuilt the same layout (the same routed DEF, by SHA-256) and ``make
 own-power`` gave the same figures to the last digit, so the rows of 96ddac2
-are also those of the third release run (runs/release_1_0.rst). Standard
-cells include the clock network, which is also given alone.
+are also those of the third release run (runs/release_1_0.rst). The fourth
+release run, on 74ef600, laid out the RTL of 734fd8a (the counts and the
+completion cache code written as trees). Standard cells include the clock
+network, which is also given alone.
 
 =========== ============== ============== ============== ============== ==============
 layout      window         standard cells clock network  macros         total
@@ -209,18 +211,26 @@ run)
 (second
 release
 run)
+74ef600     full load      78.00          19.14          41.49          119.49
+(fourth
+release
+run)
+74ef600     idle           1.50           1.16           5.67           7.17
+(fourth
+release
+run)
 =========== ============== ============== ============== ============== ==============
 
 The full-load window runs from 518.3 to 3,020.3 ns (3,000 cycles) and the
-idle window from 3,367.3 to 5,035.3 ns in all four runs. Idle
+idle window from 3,367.3 to 5,035.3 ns in all five runs. Idle
 standard-cell power is 16.92% (estimate) of full load on 321d9cc, over the
 limit of 15%, because the clock tree from the ports down to its 3,124 leaf
 gates runs in every idle cycle; it is 1.64% (estimate) on c2c3808
 (runs/idle_power.rst), 1.87% (estimate) on the first release layout, whose
 idle standard-cell power is 0.11 mW above that of c2c3808, with 0.13 mW
 more in the clock network, and 2.01% (estimate) on the second, 0.17 mW
-above the first, 0.16 mW of it in the clock network; those differences
-were not traced further. The
+above the first, 0.16 mW of it in the clock network, and 1.92% (estimate)
+on the fourth; those differences were not traced further. The
 macros' idle power is their leakage.
 
 The sign-off command's own power check gave 172.69 mW (estimate) in total
