@@ -332,10 +332,11 @@ passed, and the timing models agreed with the netlist and its SPEF in output
 setup but gave up to 62 ps more slack at the block's inputs. On the
 views of the first release run it passed again, and the models gave 100 ps
 more slack at the inputs and 97 ps more at the outputs at SS; on those of
-the second, 89 ps and 116 ps. Until that is explained, the block's port
+the second, 89 ps and 116 ps; on those of the fourth (74ef600), 95 ps and
+82 ps. Until that is explained, the block's port
 paths should be timed on the netlist with its SPEF. In shift mode the timer
 left 38,600 endpoints of the netlist without a clock check (50,464 on the
-second release run's views), among them the scan inputs of 18,172 flops,
+views of the second and fourth release runs), among them the scan inputs of 18,172 flops,
 because the open timer passes no edge through a clock gate whose test
 enable is held at 1 (runs/handoff_views.rst, Unconstrained endpoints in
 shift mode); a chip team that times shift mode in that timer should leave

@@ -151,49 +151,52 @@ the block's inputs from the netlist with its SPEF.
 Views of the release
 --------------------
 
-The views of the third release run (runs/release_1_0.rst) were built by
-``make handoff`` (152 s) and read back by ``make handoff-read`` (1,364 s)
-in the checkout of 5d4c21a that made that run, from its own routed
-database, while the sign-off command ran beside them. Every figure below
-equals that of the views of the second release run, on 96ddac2, which were
-built and read back the same way from the same routed database; the shift
-SDC view of 5d4c21a is that of 3073192. The summary ended with::
+The views of the fourth release run (runs/release_1_0.rst) were built by
+``make handoff`` (102 s) and read back by ``make handoff-read`` (1,217 s,
+04:07 to 04:27 UTC) in the checkout of 74ef600 that made that run, from its
+own routed database, while the sign-off command ran beside them. That
+layout has the RTL of 734fd8a, so its figures differ from those of the
+second and third release runs (96ddac2 and 5d4c21a, the layout of 006bd5d),
+which are given beside them. The summary ended with::
 
   HANDOFF READ PASS: 9 sessions, 9 pin lists, 0 failures
 
 Every session ended with exit 0 and no error, with the same warnings as
 above, and all nine pin lists name the same 2,610 signal pins with the same
-directions. The GDS has 179 cells, the 44 SRAM cells empty; the netlist
-129,954 cells, 44 macros, 1,384,271 fill and tap cells and 136,727 nets; the
-shift-mode sessions left 50,464 endpoints without a clock check (38,600 on
-the views above), for the cause given above. The first release run's views
-(4b0fec0) had passed the same read-back, with the same warnings.
+directions. The GDS has 177 cells (179 on 5d4c21a), the 44 SRAM cells
+empty; the netlist 127,264 cells (129,954), 44 macros, 1,398,454 fill and
+tap cells (1,384,271) and 133,945 nets (136,727); the shift-mode sessions
+left 50,464 endpoints without a clock check, as on 5d4c21a, for the cause
+given above. The views of the first three release runs had passed the same
+read-back, with the same warnings.
 
-=============================== ========== ========== ========== ==========
-path                            netlist SS model SS   netlist FF model FF
-=============================== ========== ========== ========== ==========
-setup, func, all                +4.1       --         +137.7     --
-hold, func, all                 +27.8      --         +9.7       --
-setup, shift, all               +5,604.8   --         +5,762.2   --
-hold, shift, all                +39.0      --         +8.3       --
-setup from inputs, func         +4.1       +93.5      +137.7     +207.7
-setup to outputs, func          +73.8      +189.9     +204.6     +304.5
-hold from inputs, func          +30.3      +91.6      +17.8      +41.6
-hold to outputs, func           +80.9      +67.4      +41.8      +32.6
-=============================== ========== ========== ========== ==========
+=============================== ========== ========== ========== ========== ==========================
+path                            netlist SS model SS   netlist FF model FF   netlist SS / FF, 5d4c21a
+=============================== ========== ========== ========== ========== ==========================
+setup, func, all                +1.3       --         +151.3     --         +4.1 / +137.7
+hold, func, all                 +15.7      --         +10.4      --         +27.8 / +9.7
+setup, shift, all               +5,577.1   --         +5,751.6   --         +5,604.8 / +5,762.2
+hold, shift, all                +39.6      --         +14.5      --         +39.0 / +8.3
+setup from inputs, func         +1.3       +96.7      +151.3     +207.7     +4.1 / +137.7
+setup to outputs, func          +98.0      +179.8     +205.5     +281.5     +73.8 / +204.6
+hold from inputs, func          +27.0      +79.0      +13.3      +40.2      +30.3 / +17.8
+hold to outputs, func           +84.0      +70.0      +42.7      +36.6      +80.9 / +41.8
+=============================== ========== ========== ========== ========== ==========================
 
 The worst func setup at SS in OpenSTA on the netlist with its SPEF is
-+4.1 ps, on a path from an input. The models are optimistic at the inputs by
-89 ps at SS and 70 ps at FF in setup, and by 61 ps and 24 ps in hold, and at
-the outputs by 116 ps and 100 ps in setup, so the advice above stands: a
-chip timer should take the block's port paths from the netlist with its
-SPEF. The shift-mode hold miss at ``scan_out[15]`` that the sign-off
-command found at FF in the second release run (-11.9 ps,
-runs/release_1_0.rst) did not show in the netlist figures of that run's
-views (worst shift hold +8.3 ps at FF); the difference was not traced. With
-the shift constraints of 3073192 the sign-off command passes that path in
-the third release run. The shift-mode sessions list ``scan_out[2]`` to
-``scan_out[14]`` among the endpoints without a check.
++1.3 ps, on a path from an input. The models are optimistic at the inputs by
+95 ps at SS and 56 ps at FF in setup, and by 52 ps and 27 ps in hold, and at
+the outputs by 82 ps and 76 ps in setup (on 5d4c21a: 89 and 70, 61 and 24,
+116 and 100 ps), so the advice above stands: a chip timer should take the
+block's port paths from the netlist with its SPEF. In hold to the outputs
+the models are pessimistic by 14 ps at SS and 6 ps at FF. The shift-mode
+hold miss at ``scan_out[15]`` that the sign-off command found at FF in the
+second release run (-11.9 ps, runs/release_1_0.rst) did not show in the
+netlist figures of that run's views (worst shift hold +8.3 ps at FF); the
+difference was not traced. With the shift constraints of 3073192 the
+sign-off command passes that path in the third release run. The shift-mode
+sessions list ``scan_out[2]`` to ``scan_out[14]`` among the endpoints
+without a check.
 
 Not read or not checked
 -----------------------
