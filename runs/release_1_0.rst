@@ -42,7 +42,7 @@ Sign-off command
 ``signoff run signoff/mrx_rx.toml --out build/signoff_full --record -j 12``
 started at 02:59:58 UTC, once the GDS was written. The lines below are the
 run's own, with the notes shortened to those that bear on a figure, as far
-as the run had come when this record was written (04:09 UTC)::
+as the run had come when this record was written (06:10 UTC)::
 
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
@@ -58,10 +58,49 @@ as the run had come when this record was written (04:09 UTC)::
   PASS  rtl          6 of 6 items passed, 3399 s
   N/A   antenna      the kit has no antenna rules
   PASS  gatesim      24 of 24 items passed, 4016 s
+  PASS  mutants      2 of 2 items passed, 4636 s
+          note: survivor 99 (control): rtl/mrx_xbar.sv:157: g_port[3].u_port.pull_select[3] stuck at 1
+  PASS  drc          3 of 3 items passed, 5030 s
+  PASS  placement    4 of 4 items passed, 5572 s
+  PASS  lvs          7 of 7 items passed, 6340 s
+  PASS  power        4 of 4 items passed, 7210 s
+          note: activity is counted from 518.331 to 3020.33 ns of the run's 5084.06
+  PASS  grid         7 of 7 items passed, 8138 s
+  PASS  ir           2 of 2 items passed, 9563 s
+          note: static, with ideal supplies: VDD at the 108 points of power.sources; VSS at the 108 points of power.sources
+  PASS  electrical   13 of 13 items passed, 10695 s
+  PASS  parasitics   3 of 3 items passed, 10699 s
+  PASS  slack        36 of 36 items passed, 10702 s
+  PASS  corners      11 of 11 items passed, 10702 s
+  PASS  macros       11 of 11 items passed, 10703 s
 
 ``rtl`` proved every compare point: it gave no note of points left to
 random cycles, which every release run before it gave for the 55 points
-of ``u_alloc.part``.
+of ``u_alloc.part``. Unlike the third release run, this one judged
+``placement``, ``power``, ``grid``, ``ir`` and ``macros`` before its timing
+audit. Static IR drop is 1.44% on VDD (10.1 mV) and 2.11% on VSS
+(14.8 mV), against the limit of 3% (1.76% and 2.33% on the layout of the
+third release run).
+
+The run timed the six sessions of both modes at SS, TT and FF one after
+another, from 04:06 to 05:58 UTC, beside its other checks and the audit run
+below, and began its timing audit of shift mode at SS at 05:59. The worst
+slacks of its sessions, in ps:
+
+=========== ========== ========== ========== ==========
+mode        setup SS   hold SS    setup FF   hold FF
+=========== ========== ========== ========== ==========
+func        +2.4       +22.5      +151.6     +9.7
+shift       +5,567.7   +22.5      +5,737.8   +9.7
+=========== ========== ========== ========== ==========
+
+At TT, func setup is +97.7 ps and hold +16.4 ps, shift setup +5,679.8 ps
+and hold +16.4 ps. The worst func setup path at SS runs from the input
+``scan_in[14]`` to the scan input of ``g_bank[4].u_bank.stash[16]``, as in
+the ``slack`` run alone on 734fd8a's layout (runs/rtl_equivalence.rst), and
+the worst hold path at FF in both modes is a scan shift path inside
+``g_port[3].u_port.store``. The outputs hold with +43.7 ps or more at FF in
+both modes (``mp2_cmd[19]``).
 
 Own checks
 ~~~~~~~~~~
