@@ -72,6 +72,12 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            RTL check proved
 `rtl_equivalence`_         sign-off ``slack``    +2.4       0.000      +9.7   --       0     20,706       734fd8a
                            alone on that layout
+`release_1_0`_             whole sign-off, both  +2.4       0.000      +9.7   --       0     20,706       74ef600
+                           modes, fourth release
+                           run; every check
+                           judged passed; in its
+                           timing audit when
+                           recorded
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
