@@ -3,7 +3,11 @@ Release 1.0
 
 Four release runs of issue 9 have been made, each from a clean checkout
 with ``build/`` a link to an empty folder, on a machine of 15 cores and
-47 GB. None gave SIGNOFF PASS, so release 1.0 has not been made.
+47 GB. None gave SIGNOFF PASS, so release 1.0 has not been made. The
+fourth is the first in which every check of the sign-off command but
+``routing`` and the closing checks (``levels``, ``goals``, ``faults``,
+``record``) was judged on one layout, in the whole run or in the audit
+alone beside it.
 
 Fourth release run, on 74ef600
 ------------------------------
@@ -42,7 +46,7 @@ Sign-off command
 ``signoff run signoff/mrx_rx.toml --out build/signoff_full --record -j 12``
 started at 02:59:58 UTC, once the GDS was written. The lines below are the
 run's own, with the notes shortened to those that bear on a figure, as far
-as the run had come when this record was written (06:10 UTC)::
+as the run had come when it was stopped::
 
   N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
@@ -102,6 +106,16 @@ the worst hold path at FF in both modes is a scan shift path inside
 ``g_port[3].u_port.store``. The outputs hold with +43.7 ps or more at FF in
 both modes (``mp2_cmd[19]``).
 
+The whole run's audit of shift mode at SS ran from 05:59 to 07:36 UTC and
+that of func mode began at 07:37; it takes about 110 minutes on this
+layout (Timing audit alone, below). The run was stopped when the session
+landed, at about 08:40 UTC, in that audit, so ``sdc``, ``constrained``,
+``exceptions``, ``clocks``, ``routing``, ``levels``, ``goals``, ``faults``
+and ``record`` gave no line in it and runs/signoff.csv was not written.
+The same layout's audit alone had failed ``clocks`` by then, so this run's
+verdict could not have been SIGNOFF PASS. Every check that it judged
+passed.
+
 Own checks
 ~~~~~~~~~~
 
@@ -157,17 +171,61 @@ Timing audit alone
 Issue 8 asks for ``sdc``, ``constrained``, ``exceptions`` and ``clocks``
 to be judged on the routed layout in a run of their own. Since the whole
 run reaches its audit only after its other timing sessions, these four
-checks ran alone on the same checkout and layout from 03:01 UTC, at low
-priority beside the whole run (``signoff run signoff/mrx_rx.toml --only
-sdc,constrained,exceptions,clocks --out build/signoff_audit -j 4``). It
-timed the six sessions one after another, about 14 minutes each, and was
-still running when this record was written.
+checks ran alone on the same checkout and layout, at low priority beside
+the whole run (``signoff run signoff/mrx_rx.toml --only
+sdc,constrained,exceptions,clocks --out build/signoff_audit -j 4``), from
+03:01 to 07:52 UTC (17,463 s). It timed the six sessions one after another
+(03:05 to 04:27), then audited func mode at SS (04:27 to 06:17) and shift
+mode at SS (06:17 to 07:52), one after the other on one thread each::
+
+  PASS  exceptions   3 of 3 items passed, 17459 s
+  FAIL  clocks       15 of 16 items passed, 17461 s
+          fail port_skew/func/SS/clk: 0.042674 ns (at most 0.041665), u_cpl_queue.out_data[22]$_DFFE_PP_/CLK at 0.5557, mean 0.513; 15 of 2475 port registers over
+  PASS  constrained  19 of 19 items passed, 17461 s
+          note: timed by set_max_delay alone, with no port budget: ctl_rst_n, rst_n
+  PASS  sdc          21 of 21 items passed, 17463 s
+  figures: timed_endpoints=1.1979e+05 exceptions=10 excepted_endpoints=8 max_delays_ns=12.5
+  SIGNOFF FAIL mrx_rx (not signed off): 3 passed; failed: clocks; ...
+
+It is the first run in which these four checks were judged on a layout with
+the coarse clock gates. ``sdc``, ``constrained`` and ``exceptions`` pass.
+``clocks`` passes the tree, the clock slew at TT (39.2 ps, against at most
+60 ps), ``ctl_clk`` at every corner and ``clk`` at TT (32.7 ps) and FF
+(27.2 ps), and fails ``clk`` at SS: the registers on port paths must lie
+within 5% of the period (41.7 ps) of their mean arrival, 513.0 ps, and 15
+of 2,475 do not. From the run's SS session (``sta.tsv``, the arrival at
+each clock pin):
+
+================================= ===== ============================================
+registers                         over  arrival against the mean at SS
+================================= ===== ============================================
+``u_cpl_queue.out_data``          11    +41.7 to +42.7 ps (``out_data[21]`` to
+(``cpl_data`` outputs)                  ``[27]`` and ``[69]`` to ``[74]``); the
+                                        other 70 from +13.9 ps
+``u_ingress.rx_credit``           4     -41.7 to -42.3 ps (``rx_credit[11]``,
+(``rx_credit`` outputs)                 ``[12]``, ``[13]``, ``[15]``); the others
+                                        from -41.4 to +4.9 ps
+================================= ===== ============================================
+
+Cause: the clock tree stage (``flow/cts.tcl``) balances each register
+clock net's group on placement estimates, toward the mean of all ``clk``
+registers, and moves a group up only when its mean is late by more than
+41.7 ps, the same figure as this bound. It has no aim of its own for the
+registers on port paths, and none for a single register that lies far from
+its group's mean. After routing and the ECO round the two output groups
+end just outside the bound, by 1.0 ps late and 0.6 ps early. The fix
+belongs in the clock tree stage (a narrower window for port registers,
+judged register by register) and needs a new layout and a new whole run;
+it has not been made. ``port_skew/func/SS/clk`` stands in
+``signoff/pending``, so the verdict of a run on this layout can at best be
+SIGNOFF OPEN.
 
 Not run
 ~~~~~~~
 
+- The whole run's verdict: stopped in its func-mode audit (above).
 - ``signoff run signoff/mrx_rx.toml --release``: the own row ``clock_skew``
-  stands in ``signoff/pending``.
+  and ``mrx_rx:clocks:port_skew/func/SS/clk`` stand in ``signoff/pending``.
 
 Third release run, on 5d4c21a
 -----------------------------

@@ -75,9 +75,14 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `release_1_0`_             whole sign-off, both  +2.4       0.000      +9.7   --       0     20,706       74ef600
                            modes, fourth release
                            run; every check
-                           judged passed; in its
-                           timing audit when
-                           recorded
+                           judged passed;
+                           stopped before its
+                           verdict
+`release_1_0`_             sign-off audit alone  --         --         --     --       --    20,706       74ef600
+                           (sdc, constrained,
+                           exceptions, clocks):
+                           clocks failed at SS,
+                           15 port registers
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
