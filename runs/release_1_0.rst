@@ -220,6 +220,14 @@ it has not been made. ``port_skew/func/SS/clk`` stands in
 ``signoff/pending``, so the verdict of a run on this layout can at best be
 SIGNOFF OPEN.
 
+Local CI
+~~~~~~~~
+
+A run of ``.ci/run`` with an empty HOME on a fresh clone of d24b84b (the
+records of this run, the pending row of ``clocks`` and the picture, on the
+layout inputs of 74ef600), with the locked limits beside it, passed from
+07:56 to 08:22 UTC (``ci: 9 passed, 0 failed``), beside the whole run.
+
 Not run
 ~~~~~~~
 
