@@ -109,7 +109,7 @@ both modes (``mp2_cmd[19]``).
 The whole run's audit of shift mode at SS ran from 05:59 to 07:36 UTC and
 that of func mode began at 07:37; it takes about 110 minutes on this
 layout (Timing audit alone, below). The run was stopped when the session
-landed, at about 08:40 UTC, in that audit, so ``sdc``, ``constrained``,
+landed, at 08:23 UTC, in that audit, so ``sdc``, ``constrained``,
 ``exceptions``, ``clocks``, ``routing``, ``levels``, ``goals``, ``faults``
 and ``record`` gave no line in it and runs/signoff.csv was not written.
 The same layout's audit alone had failed ``clocks`` by then, so this run's
