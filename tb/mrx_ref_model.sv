@@ -57,7 +57,14 @@ package mrx_ref_pkg;
     int cache_errors;
     bit cpl_seen;
     longint cpl_cycle;
+    logic [127:0] cpl_observed;
     bit bound;
+    bit commanded;
+    bit pulled;
+
+    // a failed write whose number was new writes its cache index invalid
+    bit erase;
+    bit erase_optional;
 
     // how the link layer sends it
     int send_gap;
@@ -141,8 +148,10 @@ package mrx_ref_pkg;
     // completion cache, the inserts of each index in order
     request_queue_t inserts[1024];
 
-    // received sequence numbers, {valid, seq} by seq[9:0]
+    // received sequence numbers, {valid, seq} by seq[9:0], and whether the
+    // first copy of that number failed a check
     logic [12:0] seen[1024];
+    bit first_failed[1024];
 
     // the last new write of each key, the only kind that a duplicate can meet in flight
     mrx_request last_write[int];
@@ -187,8 +196,10 @@ package mrx_ref_pkg;
       end
       for (int index = 0; index < 1024; index++)
         inserts[index].delete();
-      for (int slot = 0; slot < 1024; slot++)
+      for (int slot = 0; slot < 1024; slot++) begin
         seen[slot] = '0;
+        first_failed[slot] = 0;
+      end
       last_write.delete();
       pending.delete();
       expected_cpl.delete();
@@ -404,37 +415,116 @@ package mrx_ref_pkg;
       end
       begin
         bit received = seen[request.seq[9:0]] == {1'b1, request.seq};
+        bit failed_before = received && first_failed[request.seq[9:0]];
         int index = cache_index(request.key);
         int first;
         if (!received)
           add_candidate(list, OUTCOME_NEW_WRITE, 0, 1, 0);
-        first = 0;
-        while (first < inserts[index].size() && settled(inserts[index][first], request))
-          first++;
+        first = first_visible(index, request);
         for (int visible = first; visible <= inserts[index].size(); visible++) begin
           bit hidden_twin = 0;
-          mrx_request entry;
+          bit empty;
+          mrx_request found[$];
           for (int later = visible; later < inserts[index].size(); later++)
-            if (inserts[index][later].key == request.key)
+            if (!inserts[index][later].erase && inserts[index][later].key == request.key)
               hidden_twin = 1;
-          entry = visible == 0 ? null : inserts[index][visible - 1];
-          if (entry != null && entry.cache_errors == 1)
-            may_correct = 1;
+          words_at(index, visible, found, empty);
+          foreach (found[slot])
+            if (found[slot].cache_errors == 1)
+              may_correct = 1;
           if (!received || hidden_twin)
             continue;
-          if (entry == null)
+          if (empty)
             add_candidate(list, OUTCOME_NEW_WRITE, 0, 0, 0);
-          else if (entry.cache_errors >= 2)
-            add_candidate(list, OUTCOME_REFUSED, 4'h5, 0, 0);
-          else if (entry.key == request.key && entry.addr[35:0] == request.addr[35:0])
-            add_candidate(list, OUTCOME_REPLAYED, 0, 0, entry.cache_errors == 1);
-          else
-            add_candidate(list, OUTCOME_REFUSED, 4'h5, 0, entry.cache_errors == 1);
+          foreach (found[slot]) begin
+            mrx_request entry = found[slot];
+            bit corrected = entry.cache_errors == 1;
+            if (entry.cache_errors >= 2)
+              add_candidate(list, OUTCOME_REFUSED, 4'h5, 0, 0);
+            else if (entry.erase)
+              add_candidate(list, OUTCOME_NEW_WRITE, 0, 0, corrected);
+            else if (!failed_before && entry.key == request.key && entry.addr[35:0] == request.addr[35:0])
+              add_candidate(list, OUTCOME_REPLAYED, 0, 0, corrected);
+            else
+              add_candidate(list, OUTCOME_REFUSED, 4'h5, 0, corrected);
+          end
         end
       end
     endfunction
 
+    // The first of the states of the index that a lookup by the request may
+    // find: every insert settled before it arrived is in the cache, and so is
+    // an erase of its own key ahead of it, which the block compares.
+    function int first_visible(int index, mrx_request request);
+      int first = 0;
+      while (first < inserts[index].size() && settled(inserts[index][first], request))
+        first++;
+      for (int slot = first; slot < inserts[index].size(); slot++)
+        if (inserts[index][slot].erase && inserts[index][slot].key == request.key)
+          first = slot + 1;
+      return first;
+    endfunction
+
+    // The words that the index may hold once its first inserts are in the
+    // cache: the last insert, and behind an erase that may not have happened
+    // the inserts before it. An erase stands for an invalid word. Empty is
+    // set when the index may still hold the invalid word of the reset.
+    function void words_at(int index, int visible, ref mrx_request found[$], output bit empty);
+      found.delete();
+      empty = 1;
+      for (int slot = visible - 1; slot >= 0; slot--) begin
+        found.push_back(inserts[index][slot]);
+        if (!inserts[index][slot].erase_optional) begin
+          empty = 0;
+          return;
+        end
+      end
+    endfunction
+
+    function void arm_insert(mrx_request request);
+      request.cache_errors = (arm_a ? 1 : 0) + (arm_b ? 1 : 0);
+      if (arm_a && arm_b && inject_a == inject_b)
+        request.cache_errors = 0;
+      arm_a = 0;
+      arm_b = 0;
+    endfunction
+
+    // A write whose number was new and that failed a check erases the
+    // entry of its index when that holds its key. Where the states that its
+    // lookup may find disagree, the erase may or may not have happened.
+    function void erase_own(mrx_request request, ref bit may_correct);
+      int index = cache_index(request.key);
+      bit holds = 0;
+      bit other = 0;
+      for (int visible = first_visible(index, request); visible <= inserts[index].size(); visible++) begin
+        bit empty;
+        mrx_request found[$];
+        words_at(index, visible, found, empty);
+        if (empty)
+          other = 1;
+        foreach (found[slot]) begin
+          if (found[slot].cache_errors == 1)
+            may_correct = 1;
+          if (!found[slot].erase && found[slot].cache_errors < 2 && found[slot].key == request.key)
+            holds = 1;
+          else
+            other = 1;
+        end
+      end
+      if (!holds)
+        return;
+      request.erase = 1;
+      request.erase_optional = other;
+      if (!other)
+        arm_insert(request);
+      else if (arm_a || arm_b)
+        fail($sformatf("INJECT is armed and the model cannot tell whether %s erased its cache entry", request.describe()));
+      inserts[index].push_back(request);
+    endfunction
+
     function void apply(mrx_request request, candidate_t candidate, bit may_correct, bit alone);
+      bit received = seen[request.seq[9:0]] == {1'b1, request.seq};
+      bit erase_may_correct = 0;
       tally[candidate.outcome]++;
       last_resolved = request;
       request.resolved = 1;
@@ -443,6 +533,8 @@ package mrx_ref_pkg;
         OUTCOME_ERROR: begin
           count_low[candidate.code - 1]++;
           count_high[candidate.code - 1]++;
+          if (request.is_write && !received)
+            erase_own(request, erase_may_correct);
         end
         OUTCOME_DROP: begin
           count_low[COUNT_DUP_DROP]++;
@@ -450,15 +542,13 @@ package mrx_ref_pkg;
         end
         OUTCOME_NEW_WRITE: begin
           int index = cache_index(request.key);
-          request.cache_errors = (arm_a ? 1 : 0) + (arm_b ? 1 : 0);
-          if (arm_a && arm_b && inject_a == inject_b)
-            request.cache_errors = 0;
-          arm_a = 0;
-          arm_b = 0;
+          arm_insert(request);
           inserts[index].push_back(request);
-          while (inserts[index].size() > 1 && inserts[index][1].cpl_seen
+          while (inserts[index].size() > 1 && inserts[index][1].cpl_seen && !inserts[index][1].erase_optional
                  && inserts[index][1].cpl_cycle <= request.arrival)
             void'(inserts[index].pop_front());
+          if (request.replay && received)
+            first_failed[request.seq[9:0]] = 0;
           last_write[request.key] = request;
           if (candidate.unseen) begin
             count_low[COUNT_UNSEEN]++;
@@ -482,6 +572,10 @@ package mrx_ref_pkg;
           count_high[COUNT_CORRECTED]++;
       end else if (request.is_write && request.replay && may_correct)
         count_high[COUNT_CORRECTED]++;
+      if (erase_may_correct)
+        count_high[COUNT_CORRECTED]++;
+      if (!received)
+        first_failed[request.seq[9:0]] = request.is_write && request.check_code != 0;
       seen[request.seq[9:0]] = {1'b1, request.seq};
       if (has_cpl(candidate.outcome))
         expected_cpl.push_back('{request, candidate_word(request, candidate)});
@@ -498,6 +592,7 @@ package mrx_ref_pkg;
                          expected.word, expected.request.describe(), outcome_name(expected.request.outcome)));
         expected.request.cpl_seen = 1;
         expected.request.cpl_cycle = observed.cycle;
+        expected.request.cpl_observed = observed.word;
       end
     endfunction
 
@@ -509,6 +604,8 @@ package mrx_ref_pkg;
           if (!matches_cmd(request, observed.word))
             fail($sformatf("port %0d command %024h at cycle %0d, expected %s", port, observed.word, observed.cycle,
                            request.describe()));
+          else
+            request.commanded = 1;
         end
     endfunction
 
