@@ -247,6 +247,7 @@ module mrx_tb;
   longint ack_cycle[2048];
   logic [10:0] commanded_lines[$];
   bit entry_busy[256];
+  int read_commands = 0;
   int lines_pulled = 0;
   int pull_latency_max = 0;
   int replay_latency_max = 0;
@@ -529,6 +530,7 @@ module mrx_tb;
       else if (entry_busy[id[7:0]])
         fail($sformatf("port %0d read command names entry %0d, which holds another read", port, id));
       entry_busy[id[7:0]] = 1;
+      read_commands++;
       acks[port].push_back('{now + random_range(read_ack_min, read_ack_max), 1, id, 0});
     end
     model.observe_cmd(port, word, now);
@@ -579,6 +581,7 @@ module mrx_tb;
     last_pull_done = now;
     if (job.request != null) begin
       lines_pulled++;
+      job.request.pulled = 1;
       acks[port].push_back('{now + random_range(write_ack_min, write_ack_max), 0, job.handle, 0});
     end
   endfunction
@@ -1463,6 +1466,88 @@ module mrx_tb;
     $display("FIGURE idle_end_ns %0.3f", idle_end);
   endtask
 
+  // A stream of writes against credits in which the given share of the
+  // headers, at random places, are retries of writes sent 40 to 400 headers
+  // earlier, long completed, so that each gets a replayed Cmp. Retries at
+  // even spacing would hide a dequeue rule that needs gaps, since a retry
+  // every fourth header always finds one. Each new write takes the next
+  // cache index, so that no retry finds its index overwritten.
+  task automatic retry_stream(int percent);
+    int window = 3000;
+    int warmup = 300;
+    int sent_before = link_sent;
+    int next_index = 0;
+    int missed = 0;
+    mrx_request recent[$];
+    int recent_position[$];
+    mrx_request written[$];
+    mrx_request retries[$];
+    for (int number = 0; number < warmup + window + 200; number++) begin
+      mrx_request request;
+      int eligible = 0;
+      while (recent.size() > 0 && recent_position[0] < number - 400) begin
+        void'(recent.pop_front());
+        void'(recent_position.pop_front());
+      end
+      while (eligible < recent.size() && recent_position[eligible] <= number - 40)
+        eligible++;
+      if (chance(percent) && eligible > 0) begin
+        request = make_retry(recent[random_range(0, eligible - 1)]);
+        retries.push_back(request);
+      end else begin
+        logic [3:0] ld_id = 4'(random_range(0, 3));
+        logic [15:0] tag = tag_for_index(ld_id, 6'(random32()), 10'(next_index));
+        logic [39:0] addr = port_addr(random_range(0, 3));
+        next_index++;
+        request = chance(20) ? make_partial(ld_id, tag, addr) : make_write(ld_id, tag, addr);
+        recent.push_back(request);
+        recent_position.push_back(number);
+        written.push_back(request);
+      end
+      send(request);
+    end
+    while (link_sent - sent_before < warmup)
+      cycles(1);
+    window_start = cycle + 1;
+    window_length = window;
+    window_requests = 0;
+    window_lines = 0;
+    cycles(window);
+    wait_quiet();
+    window_length = 0;
+
+    foreach (retries[slot])
+      if (!retries[slot].resolved || retries[slot].outcome != OUTCOME_REPLAYED) begin
+        if (missed == 0)
+          expect_outcome(retries[slot], OUTCOME_REPLAYED);
+        missed++;
+      end
+    foreach (written[slot])
+      if (!written[slot].resolved || written[slot].outcome != OUTCOME_NEW_WRITE) begin
+        if (missed == 0)
+          expect_outcome(written[slot], OUTCOME_NEW_WRITE);
+        missed++;
+      end
+    if (missed > 0)
+      fail($sformatf("%0d of %0d headers with %0d%% retries not new writes or replayed as sent", missed,
+                     retries.size() + written.size(), percent));
+    $display("FIGURE requests_per_kcycle_with_%0d_percent_retries %0d", percent, window_requests * 1000 / window);
+    $display("retry stream: %0d requests in %0d cycles with %0d%% retries, %0d retries in the run", window_requests, window,
+             percent, retries.size());
+    if (window_requests < window)
+      fail($sformatf("%0d requests taken in a %0d-cycle window with %0d%% of the headers retries, not %0d", window_requests,
+                     window, percent, window));
+  endtask
+
+  task automatic test_retry_rate();
+    start(16'h000F);
+    retry_stream(10);
+    retry_stream(25);
+    retry_stream(50);
+    check_counters();
+    check_status_idle();
+  endtask
+
   // a replay whose completion word is watched, held to the 7-cycle bound
   task automatic measure_replay(mrx_request again);
     int latency;
@@ -1848,6 +1933,162 @@ module mrx_tb;
     check_counters();
   endtask
 
+  // Writes whose first copy failed a check, and their clean retries, all
+  // with LD-ID 3, tag 08DC and line 55_B970_D62B on port 3.
+  localparam int FAIL_POISON = 0;
+  localparam int FAIL_LDID = 1;
+  localparam int FAIL_RANGE = 2;
+  localparam logic [3:0] CASE_LD_ID = 4'h3;
+  localparam logic [15:0] CASE_TAG = 16'h08DC;
+  localparam logic [39:0] CASE_ADDR = 40'h55_B970_D62B;
+
+  function automatic string failure_name(int failure);
+    case (failure)
+      FAIL_POISON: return "poison";
+      FAIL_LDID: return "LD-ID";
+      default: return "range";
+    endcase
+  endfunction
+
+  task automatic open_case_address();
+    csr_write(12'h008, 32'h1 << CASE_LD_ID);
+    set_range(0, CASE_ADDR - 40'h100, CASE_ADDR + 40'h100, 1);
+  endtask
+
+  // each case from its own core reset, so that sequence numbers start at 0
+  task automatic failure_case_start();
+    core_reset_begin();
+    cycles(4);
+    core_reset_end();
+    wait_pool();
+    open_case_address();
+    next_seq = '0;
+  endtask
+
+  task automatic break_check(int failure);
+    if (failure == FAIL_LDID)
+      csr_write(12'h008, 32'h0000_0001);
+    else if (failure == FAIL_RANGE)
+      set_range(0, CASE_ADDR + 40'h1, CASE_ADDR + 40'h100, 1);
+  endtask
+
+  // a partial write of the case key with new data, failing the check given
+  function automatic mrx_request failing_copy(int failure, logic [11:0] seq);
+    mrx_request request = make_request(4'h3, CASE_LD_ID, CASE_TAG, CASE_ADDR, {random32(), random32()}, failure == FAIL_POISON);
+    return with_seq(request, seq);
+  endfunction
+
+  function automatic mrx_request clean_retry(mrx_request original);
+    mrx_request again = make_retry(original);
+    again.sb[1] = 0;
+    again.poison = 0;
+    return again;
+  endfunction
+
+  function automatic logic [3:0] failure_code(int failure);
+    return failure == FAIL_POISON ? 4'h3 : failure == FAIL_LDID ? 4'h2 : 4'h4;
+  endfunction
+
+  // the completion word of a request as seen at cpl_data, and whether a
+  // write command named it and its line was pulled
+  function automatic void expect_ports(string label, mrx_request request, logic [3:0] kind, logic [3:0] code, bit executed);
+    if (!request.cpl_seen)
+      fail($sformatf("%s: no completion for %s", label, request.describe()));
+    else if (request.cpl_observed[3:0] !== kind || request.cpl_observed[27:24] !== code)
+      fail($sformatf("%s: %s completed with kind %0d code %0d, expected kind %0d code %0d", label, request.describe(),
+                     request.cpl_observed[3:0], request.cpl_observed[27:24], kind, code));
+    if (request.commanded != executed || request.pulled != executed)
+      fail($sformatf("%s: %s had %s write command on port %0d and %s line pulled, expected %s", label, request.describe(),
+                     request.commanded ? "a" : "no", request.addr[1:0], request.pulled ? "its" : "no",
+                     executed ? "both" : "neither"));
+  endfunction
+
+  // W0 executes and its Cmp is taken, W1 reuses the tag and fails the check
+  // given, and W1's clean retry follows once W1's error completion is taken
+  // or 1 to 3 headers behind W1. The retry must execute as a new write, and
+  // a second retry must get a replayed Cmp.
+  task automatic failed_then_retried(int failure, int behind);
+    string label = behind == 0 ? $sformatf("%s failure, retry after its error completion", failure_name(failure))
+                               : $sformatf("%s failure, retry %0d header%s behind", failure_name(failure), behind,
+                                           behind > 1 ? "s" : "");
+    mrx_request first;
+    mrx_request failed;
+    mrx_request again;
+    mrx_request twice;
+    failure_case_start();
+    first = with_seq(make_write(CASE_LD_ID, CASE_TAG, CASE_ADDR), 0);
+    send(first);
+    wait_quiet();
+    expect_ports(label, first, 4'h1, 4'h0, 1);
+
+    break_check(failure);
+    failed = failing_copy(failure, 1);
+    again = clean_retry(failed);
+    send(failed);
+    if (behind == 0) begin
+      wait_quiet();
+      open_case_address();
+      send(again);
+    end else begin
+      for (int number = 1; number < behind; number++)
+        send(with_seq(make_write(CASE_LD_ID, tag_for_index(CASE_LD_ID, 6'(number), 10'h200 + 10'(number)),
+                                 CASE_ADDR + 40'(number)), 12'(number + 1)), 1);
+      send(again, 1);
+    end
+    wait_quiet();
+    expect_ports(label, failed, 4'h3, failure_code(failure), 0);
+    expect_ports(label, again, 4'h1, 4'h0, 1);
+
+    twice = clean_retry(failed);
+    send(twice);
+    wait_quiet();
+    expect_ports(label, twice, 4'h2, 4'h0, 0);
+    expect_counter(failure_code(failure) - 1, 1);
+    expect_counter(COUNT_REPLAYED, 1);
+    expect_counter(COUNT_ERR_REPLAY, 0);
+    expect_counter(COUNT_UNSEEN, 0);
+    check_counters();
+  endtask
+
+  // W1 fails the check given and its error completion is taken, W2 reuses
+  // the tag for the same address and executes, and W1's clean retry then
+  // must be refused with code 5, since executing it would put W1's data
+  // over W2's.
+  task automatic failed_then_reused(int failure);
+    string label = $sformatf("%s failure, tag reused before the retry", failure_name(failure));
+    mrx_request failed;
+    mrx_request second;
+    mrx_request again;
+    failure_case_start();
+    break_check(failure);
+    failed = failing_copy(failure, 1);
+    send(failed);
+    wait_quiet();
+    open_case_address();
+    second = with_seq(make_write(CASE_LD_ID, CASE_TAG, CASE_ADDR), 2);
+    send(second);
+    wait_quiet();
+    expect_ports(label, second, 4'h1, 4'h0, 1);
+    again = clean_retry(failed);
+    send(again);
+    wait_quiet();
+    expect_ports(label, failed, 4'h3, failure_code(failure), 0);
+    expect_ports(label, again, 4'h3, 4'h5, 0);
+    expect_counter(COUNT_ERR_REPLAY, 1);
+    expect_counter(COUNT_REPLAYED, 0);
+    check_counters();
+  endtask
+
+  task automatic test_failed_copy();
+    start(16'h0008);
+    for (int failure = FAIL_POISON; failure <= FAIL_RANGE; failure++)
+      failed_then_retried(failure, 0);
+    for (int behind = 1; behind <= 3; behind++)
+      failed_then_retried(FAIL_POISON, behind);
+    for (int failure = FAIL_POISON; failure <= FAIL_RANGE; failure++)
+      failed_then_reused(failure);
+  endtask
+
   task automatic test_checks();
     logic [39:0] bases[4];
     logic [39:0] limits[4];
@@ -2163,6 +2404,97 @@ module mrx_tb;
 
     check_counters();
     counterexample_dequeue_rule();
+  endtask
+
+  // lets the withheld read acknowledge of a tracker entry go, and says whether there was one
+  function automatic bit release_entry(int entry);
+    for (int port = 0; port < 4; port++)
+      for (int slot = 0; slot < acks[port].size(); slot++)
+        if (acks[port][slot].read && !acks[port][slot].forced && acks[port][slot].id == 11'(entry)) begin
+          acks[port][slot].forced = 1;
+          acks[port][slot].due = cycle;
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  function automatic int reads_outstanding();
+    int count = 0;
+    for (int entry = 0; entry < 256; entry++)
+      count += entry_busy[entry];
+    return count;
+  endfunction
+
+  // Every tracker entry but one holds a read. R1, sampled in cycle 0, takes
+  // that entry in its cycle 2, and R2, sampled in cycle 1, finds none free.
+  // A read acknowledge of the entry sampled in cycle 0, 1 or 2, before R1's
+  // read is held there, must be ignored. R2 then waits until another read
+  // is acknowledged, and takes that entry. Each case starts from its own
+  // core reset with the tracker filled by reads whose acknowledges are
+  // withheld, so that a failure leaves no trace in the next.
+  task automatic read_ack_race(int entry, int ack_at, int port);
+    string label = $sformatf("read acknowledge of entry %0d on port %0d sampled in cycle %0d", entry, port, ack_at);
+    int other = (entry + 1) % mrx_pkg::TRACKER_DEPTH;
+    int commands_before;
+    longint at;
+    mrx_request first;
+    mrx_request second;
+    logic [31:0] status;
+    core_reset_begin();
+    cycles(4);
+    core_reset_end();
+    wait_pool();
+    open_all(16'h0003);
+    hold_read_acks = 1;
+    for (int number = 0; number < mrx_pkg::TRACKER_DEPTH; number++)
+      send(make_read(4'h1, fresh_tag(), port_addr(number % 4)));
+    wait_sent();
+    cycles(40);
+    if (reads_outstanding() != mrx_pkg::TRACKER_DEPTH)
+      fail($sformatf("%s: %0d reads outstanding after %0d reads, not a full tracker", label, reads_outstanding(),
+                     mrx_pkg::TRACKER_DEPTH));
+    if (!release_entry(entry))
+      fail($sformatf("%s: no read holds the entry", label));
+    cycles(12);
+    if (entry_busy[entry] || reads_outstanding() != mrx_pkg::TRACKER_DEPTH - 1)
+      fail($sformatf("%s: %0d reads outstanding before the case, not all entries but one", label, reads_outstanding()));
+
+    at = cycle + 4;
+    commands_before = read_commands;
+    first = make_read(4'h1, fresh_tag(), port_addr(random_range(0, 3)));
+    first.send_at = at;
+    second = make_read(4'h1, fresh_tag(), port_addr(random_range(0, 3)));
+    second.send_at = at + 1;
+    send(first);
+    send(second);
+    acks[port].push_front('{at + ack_at, 1, 11'(entry), 1});
+    cycles(40);
+    if (read_commands != commands_before + 1 || !entry_busy[entry])
+      fail($sformatf("%s: %0d read commands for R1 and R2 while one entry was free, R1 in entry %0d %0s", label,
+                     read_commands - commands_before, entry, entry_busy[entry] ? "held" : "not held"));
+    if (reads_outstanding() != mrx_pkg::TRACKER_DEPTH)
+      fail($sformatf("%s: %0d reads outstanding with %0d tracker entries", label, reads_outstanding(), mrx_pkg::TRACKER_DEPTH));
+    csr_read(12'h004, status);
+    if (status[23:16] !== 8'(mrx_pkg::TRACKER_DEPTH > 255 ? 255 : mrx_pkg::TRACKER_DEPTH))
+      fail($sformatf("%s: STATUS shows %0d tracker entries in use, not all", label, status[23:16]));
+
+    if (!release_entry(other))
+      fail($sformatf("%s: no read holds entry %0d", label, other));
+    cycles(40);
+    if (read_commands != commands_before + 2 || !entry_busy[other] || reads_outstanding() != mrx_pkg::TRACKER_DEPTH)
+      fail($sformatf("%s: R2 did not take entry %0d once its read was acknowledged (%0d read commands, %0d reads outstanding)",
+                     label, other, read_commands - commands_before, reads_outstanding()));
+    hold_read_acks = 0;
+    wait_quiet();
+  endtask
+
+  task automatic test_read_ack_race();
+    int entries[3] = '{0, mrx_pkg::TRACKER_DEPTH / 2, mrx_pkg::TRACKER_DEPTH - 1};
+    start();
+    foreach (entries[slot])
+      for (int ack_at = 0; ack_at < 3; ack_at++)
+        read_ack_race(entries[slot], ack_at, (slot + ack_at) % 4);
+    check_counters();
   endtask
 
   // writes that the link layer sends only in cycles of the parity given
@@ -2873,6 +3205,7 @@ module mrx_tb;
   endtask
 
   task automatic test_random();
+    mrx_request random_written[$];
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
@@ -2884,6 +3217,8 @@ module mrx_tb;
     link_junk = 1;
     pull_delay = 3;
     for (int phase = 0; phase < 6; phase++) begin
+      mrx_request deferred[$];
+      int deferred_at[$];
       cpl_ready_percent = phase % 3 == 0 ? 100 : random_range(40, 95);
       for (int port = 0; port < 4; port++)
         cmd_ready_percent[port] = chance(30) ? random_range(30, 90) : 100;
@@ -2892,12 +3227,21 @@ module mrx_tb;
       for (int number = 0; number < 500; number++) begin
         mrx_request request;
         mrx_request twin;
+        mrx_request failed;
         int roll = random_range(0, 99);
         logic [3:0] ld_id = 4'(random_range(0, 7));
         logic [39:0] addr = {random32(), random32()};
         if (chance(3))
           addr = 40'h80_0000_0000 + 40'(random_range(0, 32'h2000));
         twin = null;
+        failed = null;
+        for (int slot = 0; slot < deferred.size(); slot++)
+          if (deferred_at[slot] <= number) begin
+            send(deferred[slot]);
+            deferred.delete(slot);
+            deferred_at.delete(slot);
+            slot--;
+          end
         if (roll < 30)
           request = make_read(ld_id, fresh_tag(), addr);
         else if (roll < 60)
@@ -2906,9 +3250,10 @@ module mrx_tb;
           request = make_partial(ld_id, fresh_tag(), addr);
         else if (roll < 77)
           request = make_request(4'(random_range(4, 15)), ld_id, fresh_tag(), addr);
-        else if (roll < 79)
-          request = make_request(4'h2, ld_id, fresh_tag(), addr, '1, 1);
-        else if (roll < 84) begin
+        else if (roll < 79) begin
+          request = make_request(4'h2 + 4'(random_range(0, 1)), ld_id, fresh_tag(), addr, {random32(), random32()}, 1);
+          failed = request;
+        end else if (roll < 84) begin
           request = make_write(ld_id, fresh_tag(), addr);
           twin = chance(70) ? make_retry(request) : make_write(ld_id, request.tag, {random32(), random32()});
         end else if (roll < 95 && link_queue.size() > 4)
@@ -2917,12 +3262,32 @@ module mrx_tb;
           request = with_seq(make_write(ld_id, fresh_tag(), addr), skip_seq());
           request.sb[0] = 1;
           request.replay = 1;
+        end else if (roll < 99 && random_written.size() > 40) begin
+          mrx_request earlier = random_written[random_range(0, random_written.size() - 40)];
+          request = make_request(4'h3, earlier.ld_id, earlier.tag, chance(50) ? earlier.addr : addr, {random32(), random32()}, 1);
+          failed = request;
         end else
           request = make_write(ld_id, fresh_tag(), addr);
         send(request, chance(85) ? 0 : random_range(1, 6));
         if (twin != null)
           send(twin, random_range(1, 3));
+        if (request.is_write && !request.replay && !request.poison) begin
+          random_written.push_back(request);
+          if (random_written.size() > 400)
+            void'(random_written.pop_front());
+        end
+
+        // a clean retry of a write whose first copy failed, 0 to 40 headers later
+        if (failed != null && chance(60)) begin
+          mrx_request again = make_retry(failed);
+          again.sb[1] = 0;
+          again.poison = 0;
+          deferred.push_back(again);
+          deferred_at.push_back(number + random_range(1, 40));
+        end
       end
+      foreach (deferred[slot])
+        send(deferred[slot]);
       wait_sent();
       if (phase % 2 == 1) begin
         cpl_ready_percent = 100;
@@ -3199,6 +3564,9 @@ module mrx_tb;
       "wake": test_wake();
       "reset_asleep": test_reset_asleep();
       "idle_gaps": test_idle_gaps();
+      "failed_copy": test_failed_copy();
+      "read_ack_race": test_read_ack_race();
+      "retry_rate": test_retry_rate();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_quiet();
