@@ -36,9 +36,9 @@
       "+test=latency +then=wake",
       "+test=duplicates",
       "+test=replay_refused +then=unseen_all",
-      "+test=checks",
-      "+test=backpressure",
-      "+test=fill",
+      "+test=checks +then=failed_copy",
+      "+test=backpressure +then=read_ack_race",
+      "+test=fill +then=retry_rate",
       "+test=pulls +then=pull_ahead",
       "+test=axi",
       "+test=reset_core +then=reset_asleep",
