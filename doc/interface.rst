@@ -171,8 +171,10 @@ buffered write returns two beats of unspecified data and mask.
 Acknowledges. A write is acknowledged only after its line has been pulled,
 and its line is free again from the third cycle after the acknowledge. An
 acknowledge of a line that is free, or a read acknowledge of an entry that
-holds no read, is ignored. Acknowledges on the four ports in one cycle are
-all taken.
+holds no read in the cycle in which the acknowledge is sampled, is ignored.
+A read holds its entry from the second cycle after it leaves the ingress
+queue, which is cycle 3 after its header is sampled when the queue is
+empty. Acknowledges on the four ports in one cycle are all taken.
 
 Control (``s_axi_``, ``ctl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,10 +216,10 @@ offset          name        access reset          fields
 0x014           ERR_LDID    RC     0              requests failing the LD-ID check
 0x018           ERR_POISON  RC     0              writes failing the poison check
 0x01C           ERR_RANGE   RC     0              requests failing the range check
-0x020           ERR_REPLAY  RC     0              replays refused (index held by another key or address, or uncorrectable word)
+0x020           ERR_REPLAY  RC     0              replays refused (index held by another key or address, by any word after a failed first copy, or uncorrectable)
 0x024           DUP_DROP    RC     0              duplicates of in-flight writes dropped
 0x028           REPLAYED    RC     0              cached completions replayed
-0x02C           CORRECTED   RC     0              single-bit errors corrected in completion cache words
+0x02C           CORRECTED   RC     0              single-bit errors corrected in completion cache words read by replays
 0x030           UNSEEN      RC     0              replays whose sequence number never arrived, executed as new writes
 0x100 + 16i     BASE_LO i   RW     0              range i (0 to 3) base, line address [31:0]
 0x104 + 16i     BASE_HI i   RW     0              [7:0] base line address [39:32], [31] range enable
@@ -244,6 +246,20 @@ The core reset clears the table. A number therefore counts as received
 only while no header with the same ``seq[9:0]`` and other upper bits has
 arrived since.
 
+The table also marks a number whose first copy failed a check. A header
+whose number was not received when it arrived sets the mark if it is a
+write that fails a check, and clears it otherwise. A header whose number
+was received leaves the mark as it is. A later copy that executes as a new
+write clears the mark of its number.
+
+A write whose number was not received when it arrived and that fails a
+check also erases the completion cache entry of its index if that entry
+holds its key, with any address. The entry is written invalid as a cache
+insert in the header's cycle 5, so an armed INJECT applies to it. The host
+reuses a tag only after the Cmp of its last write, so the erased completion
+can no longer be asked for. A replay classified one to three cycles after
+the erase finds the index as the erase leaves it.
+
 ====== ================================================ =============================================
 req    state found                                      outcome
 ====== ================================================ =============================================
@@ -251,6 +267,10 @@ any    fails a check                                    error completion (its co
 write  an in-flight write with the key                  dropped: no completion, no media write, line released, counted in DUP_DROP
 write  ``replay`` clear                                 new write
 write  ``replay`` set, sequence number not received     new write, counted in UNSEEN
+write  ``replay`` set, first copy marked as failed,     new write, mark cleared
+       cache index invalid
+write  ``replay`` set, first copy marked as failed,     error completion (code 5), line released, not executed, counted in
+       any other word at the index                      ERR_REPLAY
 write  ``replay`` set, cache holds key and address      replayed Cmp, line released, no media write, counted in REPLAYED
 write  ``replay`` set, cache index invalid              new write
 write  ``replay`` set, index holds another key or       error completion (code 5), line released, not executed, counted in
@@ -301,6 +321,10 @@ from the pending buffer to the array                     array, never neither
 a tag reused in the cycle after its Cmp is taken         a new write; the old write is no longer in flight
 a replay just ahead of a new write that reuses its tag   the replay is classified first and is not in flight, so the
                                                          new write executes
+a retry of a write whose first copy failed a check,      a new write; the failed copy erased the older completion of
+after an older write of its key completed                its key
+a retry of a write whose first copy failed a check,      error completion with code 5; executing it would put older
+after its tag was reused by a write that executed        data over newer
 a write and a read to one address                        commands go to the same media port in queue order; the
                                                          controller keeps that order, so a read after a write returns
                                                          the write's data

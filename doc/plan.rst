@@ -56,7 +56,7 @@ parameter         value                                        use
 ``CPLQ_DEPTH``    16                                           completion queue entries
 ``CMDQ_DEPTH``    8                                            command queue entries of each media port
 ``PULL_DEPTH``    8                                            pull intake entries of each media port
-``PENDING_DEPTH`` 4                                            pending buffer entries of the completion cache
+``PENDING_DEPTH`` 7                                            pending buffer entries of the completion cache
 ``SEEN_ENTRIES``  1,024                                        entries of the received sequence-number table
 ================= ============================================ ==================================================
 
@@ -108,8 +108,8 @@ cycle unit           header                                                     
 1     ingress        checks, key fold, sequence number looked up in and entered into   line reserved in a bank whose write slot
                      the received table, header into the ingress queue                 matches its arrival, launched on the write bus
 2     tracker        key matched against all D entries and an entry allocated, and     carried along the spine, through the write bus
-                     for a replay the cache lookup launched and the pending buffer     register in ``mrx_xbar``
-                     searched
+                     for a replay or a failed first copy the cache lookup launched     register in ``mrx_xbar``
+                     and the pending buffer searched
 3     cache          cache word read, or the pending word found in cycle 2 taken       written into its bank in the bank's write slot
 4     cache, tracker word corrected and compared with key and address, header
                      classified
@@ -146,6 +146,14 @@ A replay whose sequence number was never received repeats a header that was
 lost on the link before it reached the block. It is executed as a new
 write, whatever the cache holds at its index (see Received sequence
 numbers).
+
+A write whose first copy failed a check left no completion in the cache, so
+a completion of its key found there belongs to another write. The failed
+copy erases the older completion of its key, which the host can no longer
+ask for, and the received table marks its number. A marked retry is then
+executed only while its index is still invalid. Any word found there was
+written after the failure, and executing the retry could put older data
+over newer, so it is refused.
 
 The protocol models of these rules, and what they found, are described in
 the section Replay protocol at the end of this plan.
@@ -288,9 +296,9 @@ correct any single-bit error and an overall parity bit tells a double-bit
 error from it. A corrected word is used and counted in CORRECTED. An
 uncorrectable word refuses the replay that reads it.
 
-Only a write with ``replay`` set reads the cache, and its lookup has priority
-over an insert to the same macro. An insert that loses waits in a four-entry
-pending buffer and moves to the array in a later cycle in which its macro is
+Only a write with ``replay`` set and a first copy that fails a check read
+the cache, and a lookup has priority over an insert to the same macro. An
+insert that loses waits in a seven-entry pending buffer and moves to the array in a later cycle in which its macro is
 free. A pending entry holds the full 64-bit encoded word, check bits and any
 bit inverted through INJECT included, so that a word read from it is decoded
 and corrected like an array word. Every lookup searches the pending
@@ -300,11 +308,15 @@ the pending buffer to the array between launch and compare is thus found in
 one of the two, never in neither. Without that, a replay could miss both
 and write media a second time.
 
-A replay header leaves the ingress queue only while the free pending entries
-outnumber the writes past the queue that may still insert. Each such write
-then finds room, and the buffer cannot overflow. Stopping replays only once
-the buffer was full was not enough, because writes already past the queue
-could still need entries.
+A header that looks up the cache leaves the ingress queue only while the
+free pending entries outnumber the writes past the queue that may still
+insert. Each such write then finds room, and the buffer cannot overflow.
+Stopping replays only once the buffer was full was not enough, because
+writes already past the queue could still need entries. The four headers
+in cycles 2 to 5 and the lookup itself need five free entries, and
+inserts that lose their macro hold some, so seven entries let a stream
+with one retry in ten headers run at one request per cycle. With four,
+every retry waited for a gap in the stream.
 
 After each core reset the cache is cleared. All 1,024 entries are written
 invalid, the four macros in parallel, over 256 cycles. No credit is returned
@@ -787,10 +799,22 @@ step  condition                                                      outcome
 3     the key matches a tracker entry that is a match target         dropped, no completion
 4     ``replay`` clear                                               new write
 5     ``replay`` set, sequence number not received                   new write, counted in UNSEEN
-6     the cache word of the index holds the key and the address      replayed Cmp
-7     the cache word of the index is invalid                         new write
-8     otherwise (another key or address, or an uncorrectable word)   error completion, code 5
+6     ``replay`` set, first copy marked as failed                    new write if the cache word of the
+                                                                     index is invalid, else error
+                                                                     completion, code 5
+7     the cache word of the index holds the key and the address      replayed Cmp
+8     the cache word of the index is invalid                         new write
+9     otherwise (another key or address, or an uncorrectable word)   error completion, code 5
 ===== ============================================================== ==================================
+
+A write that fails a check at step 1, and whose number was not received when
+it arrived, also looks up the cache in cycle 2. If the word of its index
+holds its key, with any address, the header inserts an invalid word there in
+cycle 5, which erases that completion. It is not a match target and is freed
+at the end of cycle 4 like every failed header. A replay that looked up the
+cache compares its key in cycle 4 with the keys of the erases one to three
+cycles ahead of it, whose inserts its lookup could not see, and takes its
+index as invalid on a match.
 
 The sequence number table has 1,024 entries of {valid, seq[11:10]}, indexed
 by seq[9:0]. Every header that is accepted looks it up and writes it in cycle
@@ -799,15 +823,23 @@ sequence numbers). A number counts as received when its entry is valid and
 holds seq[11:10] of the header. The model looks up and writes the table in
 cycle 2, in queue order, which gives the same result because the queue keeps
 arrival order. The cache is therefore read only for a replay whose number
-was received, and a replay whose first copy never arrived executes as a new
-write.
+was received and for a failed first copy, and a replay whose first copy
+never arrived executes as a new write.
+
+The failure marks are kept beside the table, 1,024 bits indexed by
+seq[9:0]. A header whose number was not received writes its mark in cycle 1,
+set for a write that fails a check and clear otherwise. A replay reads the
+mark of its number in cycle 2, and a replay that step 6 makes a new write
+clears it in cycle 5. A copy of that replay one to three cycles behind reads
+the mark before it is cleared, but it is dropped by the rule below or
+matches the target entry, so it never reaches step 6.
 
 Every header takes a tracker entry in cycle 2, but only some entries are
 match targets. An entry is a target when its header may execute: a write
 with ``replay`` clear that matched nothing, or a replay whose sequence number
 was not received. The entry of a replay whose number was received is not a
 target when it is allocated, because such a replay can execute only by step
-7, which is decided in cycle 4. The entry of a header that step 7 makes a
+6 or 8, which are decided in cycle 4. The entry of a header that step 6 or 8 makes a
 new write is a target in cycle 5 only, the last cycle of the entry, so it is
 matched by a header three cycles behind. Copies one or two cycles behind are
 covered by the rule found after model checking, below. A target entry is
@@ -823,7 +855,8 @@ encoded word) is carried to cycle 4. Cycle 4 decodes, corrects and compares
 the carried pending word if there is one, and otherwise the array word read
 in cycle 3, in the same way. The pending buffer is not searched again in
 cycle 4. An insert of the same key between cycles 2 and 4 can come only from
-a write that step 7 made new one or two cycles ahead, which the rule below
+a write that step 6 or 8 made new one or two cycles ahead, or from an erase
+one to three cycles ahead, which the rules above and below
 covers. Any other write of the key would still be a match target in the
 replay's cycle 2, and the replay would be dropped. An insert of another key
 of the same index in that window is not seen, so the replay is answered from
@@ -872,13 +905,13 @@ step 7. In them every first copy executes and inserts its completion before
 its Cmp, and the core reset clears the sequence number table and the cache
 together.
 
-A header that step 7 makes a new write becomes a match target only in cycle
+A header that step 6 or 8 makes a new write becomes a match target only in cycle
 5. A copy of it one or two cycles behind matches nothing in its own cycle 2,
 and its lookup, issued in that cycle, reads the index before the first
 copy's insert in cycle 5. Both copies would find the index invalid, and the
 write would reach the media twice. Cycle 4 therefore also compares the key
 of a replay that looked up the cache with the keys of the headers one and
-two cycles ahead of it that step 7 made new writes. On a match the replay is
+two cycles ahead of it that steps 6 and 8 made new writes. On a match the replay is
 dropped as at step 3, with no completion, its line released and DUP_DROP
 counted. A copy three cycles behind matches the target entry in its own
 cycle 2, and a later copy looks up after the insert, finds the completion

@@ -12,7 +12,9 @@ module mrx_cpl_cache
   input  logic [INDEX_BITS-1:0]      stage_index,
   input  logic [KEY_BITS-1:0]        stage_key,
   input  logic [CACHE_ADDR_BITS-1:0] stage_addr,
+  input  logic                       stage_erase,
   output logic                       lookup_hit,
+  output logic                       lookup_key_hit,
   output logic                       lookup_invalid,
   output logic                       lookup_corrected,
 
@@ -277,7 +279,7 @@ module mrx_cpl_cache
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       insert_index <= stage_index;
-      insert_code <= cache_encode({stage_addr, stage_key, 1'b1});
+      insert_code <= stage_erase ? '0 : cache_encode({stage_addr, stage_key, 1'b1});
     end
   end
 
@@ -315,8 +317,8 @@ module mrx_cpl_cache
   assign corrected = l4_parity ? l4_data ^ l4_flip : l4_data;
   assign uncorrectable = !l4_parity && l4_syndrome != '0;
 
-  assign lookup_hit = !uncorrectable && corrected[0] && corrected[KEY_BITS:1] == stage_key
-                      && corrected[CACHE_DATA_BITS-1:KEY_BITS+1] == stage_addr;
+  assign lookup_key_hit = !uncorrectable && corrected[0] && corrected[KEY_BITS:1] == stage_key;
+  assign lookup_hit = lookup_key_hit && corrected[CACHE_DATA_BITS-1:KEY_BITS+1] == stage_addr;
   assign lookup_invalid = !uncorrectable && !corrected[0];
   assign lookup_corrected = l4_parity;
 

@@ -34,6 +34,10 @@ module mrx_ingress
   input  logic                             cpl_room,
   input  logic                             pending_room,
   input  logic                             replay_room,
+  input  logic                             mark_clear,
+  input  logic [9:0]                       mark_clear_seq,
+  input  logic [9:0]                       mark_check_seq,
+  output logic                             mark_check,
   input  logic [PORTS-1:0]                 cmd_pop,
   input  logic [PORTS-1:0]                 cmd_cancel,
   output logic                             deq_valid,
@@ -79,6 +83,12 @@ module mrx_ingress
   logic [2:0]                seen_entry;
   logic [6:0]                seen_row;
   logic [2:0]                seen_slot;
+
+  logic [SEEN_ROWS-1:0][SEEN_SLOTS-1:0] mark_rows;
+  logic                      mark_arrive;
+  logic [6:0]                mark_clear_row;
+  logic [SEEN_SLOTS-1:0]     mark_arrive_update;
+  logic [SEEN_SLOTS-1:0]     mark_clear_update;
 
   request_t                  queue [QUEUE_DEPTH];
   logic [3:0]                write_ptr;
@@ -184,6 +194,40 @@ module mrx_ingress
     end
   end
 
+  // first copies that failed a check
+  // A mark is written when a new number arrives and cleared when a later
+  // copy of that number executes, which can fall in another row in the same
+  // cycle, so each row loads one of two updates.
+  assign mark_arrive = accept && !seen;
+  assign mark_clear_row = mark_clear_seq[9:3];
+
+  always_comb begin
+    mark_clear_update = mark_rows[mark_clear_row];
+    mark_clear_update[mark_clear_seq[2:0]] = 1'b0;
+    mark_arrive_update = mark_clear && mark_clear_row == seen_row ? mark_clear_update : mark_rows[seen_row];
+    mark_arrive_update[seen_slot] = is_write && error != ERR_NONE;
+  end
+
+  for (genvar r = 0; r < SEEN_ROWS; r++) begin : g_mark
+    logic row_clk;
+    logic arrive_here;
+
+    assign arrive_here = mark_arrive && seen_row == 7'(r);
+
+    mrx_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(rst || arrive_here || (mark_clear && mark_clear_row == 7'(r))),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      mark_rows[r] <= rst ? '0 : arrive_here ? mark_arrive_update : mark_clear_update;
+    end
+  end
+
+  assign mark_check = mark_rows[mark_check_seq[9:3]][mark_check_seq[2:0]];
+
   // line reservation and write bus
   assign alloc_take = accept && is_write && alloc_ok;
 
@@ -226,7 +270,7 @@ module mrx_ingress
     assign cmd_room[p] = cmd_used[p] < 4'(CMDQ_DEPTH);
   end
 
-  assign room = tracker_room && cpl_room && pending_room && cmd_room[head.addr[1:0]] && (!(head.write && head.replay) || replay_room);
+  assign room = tracker_room && cpl_room && pending_room && cmd_room[head.addr[1:0]] && (!(head.write && (head.replay || head.error != ERR_NONE)) || replay_room);
   assign deq_valid = head_valid && room;
   assign deq_request = head;
   assign enqueue = accept && !(empty && room);

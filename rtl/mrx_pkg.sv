@@ -10,7 +10,7 @@ package mrx_pkg;
   parameter int PORTS = 4;
   parameter int BANKS = 8;
   parameter int LINES_PER_BANK = 256;
-  parameter int PENDING_DEPTH = 4;
+  parameter int PENDING_DEPTH = 7;
   parameter int SEEN_ENTRIES = 1024;
 
   // widths

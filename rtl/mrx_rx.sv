@@ -147,6 +147,12 @@ module mrx_rx
   logic [KEY_BITS-1:0]                   stage_key;
   logic [CACHE_ADDR_BITS-1:0]            stage_addr;
   logic                                  lookup_hit;
+  logic                                  lookup_key_hit;
+  logic                                  stage_erase;
+  logic                                  mark_clear;
+  logic [9:0]                            mark_clear_seq;
+  logic [9:0]                            mark_check_seq;
+  logic                                  mark_check;
   logic                                  lookup_invalid;
   logic                                  lookup_corrected;
   logic                                  insert_valid;
@@ -225,7 +231,7 @@ module mrx_rx
   // or acknowledge is held there and opens the gates for the edge at which
   // the units first take it, so waking costs no cycle. The quiet time covers
   // the work that runs on with no input, the longest being the recount of
-  // freed lines (at most 21 cycles), with a wide margin.
+  // freed lines (at most 22 cycles), with a wide margin.
   assign core_activity = ingress_busy || port_busy != '0 || cpl_valid || !cache_ready;
 
   always_ff @(posedge clk) begin
@@ -315,6 +321,10 @@ module mrx_rx
     .cpl_room      (cpl_room),
     .pending_room  (pending_room),
     .replay_room   (replay_room),
+    .mark_clear    (mark_clear),
+    .mark_clear_seq(mark_clear_seq),
+    .mark_check_seq(mark_check_seq),
+    .mark_check    (mark_check),
     .cmd_pop       (cmd_pop),
     .cmd_cancel    (cmd_cancel),
     .deq_valid     (deq_valid),
@@ -337,10 +347,16 @@ module mrx_rx
     .stage_index      (stage_index),
     .stage_key        (stage_key),
     .stage_addr       (stage_addr),
+    .stage_erase      (stage_erase),
     .lookup_hit       (lookup_hit),
+    .lookup_key_hit   (lookup_key_hit),
     .lookup_invalid   (lookup_invalid),
     .lookup_corrected (lookup_corrected),
     .insert_valid     (insert_valid),
+    .mark_clear       (mark_clear),
+    .mark_clear_seq   (mark_clear_seq),
+    .mark_check_seq   (mark_check_seq),
+    .mark_check       (mark_check),
     .cpl_push         (cpl_push),
     .cpl_word         (cpl_word),
     .cpl_cancel       (cpl_cancel),
@@ -365,7 +381,9 @@ module mrx_rx
     .stage_index      (stage_index),
     .stage_key        (stage_key),
     .stage_addr       (stage_addr),
+    .stage_erase      (stage_erase),
     .lookup_hit       (lookup_hit),
+    .lookup_key_hit   (lookup_key_hit),
     .lookup_invalid   (lookup_invalid),
     .lookup_corrected (lookup_corrected),
     .insert_valid     (insert_valid),

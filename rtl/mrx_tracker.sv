@@ -17,10 +17,17 @@ module mrx_tracker
   output logic [INDEX_BITS-1:0]          stage_index,
   output logic [KEY_BITS-1:0]            stage_key,
   output logic [CACHE_ADDR_BITS-1:0]     stage_addr,
+  output logic                           stage_erase,
   input  logic                           lookup_hit,
+  input  logic                           lookup_key_hit,
   input  logic                           lookup_invalid,
   input  logic                           lookup_corrected,
   output logic                           insert_valid,
+
+  output logic                           mark_clear,
+  output logic [9:0]                     mark_clear_seq,
+  output logic [9:0]                     mark_check_seq,
+  input  logic                           mark_check,
 
   output logic                           cpl_push,
   output logic [CPL_USED_BITS-1:0]       cpl_word,
@@ -68,6 +75,7 @@ module mrx_tracker
   request_t                      s3;
   logic                          s3_match;
   logic                          s3_lookup;
+  logic                          s3_marked;
   logic [ENTRY_BITS-1:0]         s3_entry;
 
   // cycle 4
@@ -75,11 +83,16 @@ module mrx_tracker
   request_t                      s4;
   logic                          s4_match;
   logic                          s4_lookup;
+  logic                          s4_marked;
   logic [ENTRY_BITS-1:0]         s4_entry;
   logic                          failed;
   logic                          read_ok;
   logic                          write_ok;
   logic                          shadowed;
+  logic                          erased_ahead;
+  logic                          index_hit;
+  logic                          index_invalid;
+  logic                          erase;
   logic                          dropped;
   logic                          unseen;
   logic                          looked_up;
@@ -94,6 +107,11 @@ module mrx_tracker
   logic                          s5_valid;
   logic                          s5_new;
   logic                          s5_new_by_lookup;
+  logic                          s5_erase;
+  logic                          s6_erase;
+  logic                          s7_erase;
+  logic [KEY_BITS-1:0]           s6_erase_key;
+  logic [KEY_BITS-1:0]           s7_erase_key;
   logic                          s5_completion;
   logic                          s5_command;
   logic                          s5_release;
@@ -140,6 +158,9 @@ module mrx_tracker
   assign s2_read = s2.read && s2.error == ERR_NONE;
 
   // read acknowledges
+  // An acknowledge reaches the entries two cycles after the pins. An entry
+  // allocated in either of those cycles held no read when the acknowledge
+  // was sampled, so the acknowledge is ignored there.
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_valid <= '0;
@@ -188,7 +209,8 @@ module mrx_tracker
       end
     end
 
-    assign free = (free_at_4 && at_4) || (s5_valid && s5_new && at_5) || (acked && entry_read[i]);
+    assign free = (free_at_4 && at_4) || (s5_valid && s5_new && at_5)
+                  || (acked && entry_read[i] && !(s3_valid && at_3) && !(s4_valid && at_4));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -225,9 +247,11 @@ module mrx_tracker
     end
   end
 
-  // cache lookup, for a replay whose number was received
-  assign lookup_valid = s2_valid && s2.write && s2.error == ERR_NONE && s2.replay && s2.seen;
+  // cache lookup, for a replay whose number was received and for a first
+  // copy that failed a check, which erases an older completion of its key
+  assign lookup_valid = s2_valid && s2.write && (s2.error == ERR_NONE ? s2.replay && s2.seen : !s2.seen);
   assign lookup_index = s2.index;
+  assign mark_check_seq = s2.seq[9:0];
 
   // cycles 3 and 4
   always_ff @(posedge clk) begin
@@ -245,6 +269,7 @@ module mrx_tracker
       s3 <= s2;
       s3_match <= match != '0;
       s3_lookup <= lookup_valid;
+      s3_marked <= mark_check;
       s3_entry <= alloc_id;
     end
   end
@@ -254,11 +279,13 @@ module mrx_tracker
       s4 <= s3;
       s4_match <= s3_match;
       s4_lookup <= s3_lookup;
+      s4_marked <= s3_marked;
       s4_entry <= s3_entry;
     end
   end
 
-  assign stage_valid = s4_valid && s4.write && s4.error == ERR_NONE;
+  assign stage_valid = s4_valid && s4.write;
+  assign stage_erase = failed;
   assign stage_index = s4.index;
   assign stage_key = {s4.ld_id, s4.tag};
   assign stage_addr = s4.addr[CACHE_ADDR_BITS-1:0];
@@ -275,10 +302,21 @@ module mrx_tracker
                                   || (s6_new_by_lookup && s6_key == stage_key));
   assign dropped = write_ok && (s4_match || shadowed);
   assign unseen = write_ok && !s4_match && s4.replay && !s4.seen;
-  assign looked_up = s4_lookup && !s4_match && !shadowed;
-  assign replayed = looked_up && lookup_hit;
-  assign new_by_lookup = looked_up && lookup_invalid;
-  assign refused = looked_up && !lookup_hit && !lookup_invalid;
+
+  // An erase one to three cycles ahead came after this header's lookup.
+  assign erased_ahead = (s5_valid && s5_erase && {s5_ld_id, s5_tag} == stage_key)
+                        || (s6_erase && s6_erase_key == stage_key)
+                        || (s7_erase && s7_erase_key == stage_key);
+  assign index_hit = lookup_hit && !erased_ahead;
+  assign index_invalid = lookup_invalid || erased_ahead;
+
+  // A replay whose first copy failed a check has no completion of its own
+  // in the cache, so a valid word there belongs to another write.
+  assign looked_up = write_ok && s4_lookup && !s4_match && !shadowed;
+  assign replayed = looked_up && !s4_marked && index_hit;
+  assign new_by_lookup = looked_up && index_invalid;
+  assign refused = looked_up && !index_invalid && (s4_marked || !index_hit);
+  assign erase = failed && s4_lookup && lookup_key_hit;
   assign new_write = (write_ok && !s4_match && (!s4.replay || !s4.seen)) || new_by_lookup;
 
   // a target entry is freed by its insert in cycle 5, a read's by its
@@ -294,7 +332,7 @@ module mrx_tracker
     outcome_events[CNT_ERR_REPLAY] = refused;
     outcome_events[CNT_DUP_DROP] = dropped;
     outcome_events[CNT_REPLAYED] = replayed;
-    outcome_events[CNT_CORRECTED] = s4_lookup && lookup_corrected;
+    outcome_events[CNT_CORRECTED] = s4_lookup && write_ok && lookup_corrected;
     outcome_events[CNT_UNSEEN] = unseen;
   end
 
@@ -310,6 +348,7 @@ module mrx_tracker
     if (s4_valid) begin
       s5_new <= new_write;
       s5_new_by_lookup <= new_by_lookup;
+      s5_erase <= erase;
       s5_completion <= failed || new_write || replayed || refused;
       s5_command <= new_write || read_ok;
       s5_release <= s4.write && !new_write;
@@ -340,6 +379,29 @@ module mrx_tracker
     end
   end
 
+  // erases of the last three cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s6_erase <= 1'b0;
+      s7_erase <= 1'b0;
+    end else if (s5_valid || s6_erase || s7_erase) begin
+      s6_erase <= s5_valid && s5_erase;
+      s7_erase <= s6_erase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid && s5_erase) begin
+      s6_erase_key <= {s5_ld_id, s5_tag};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s6_erase) begin
+      s7_erase_key <= s6_erase_key;
+    end
+  end
+
   // cycle 5 outputs
   assign cpl_push = s5_valid && s5_completion;
   assign cpl_cancel = s5_valid && !s5_completion;
@@ -356,7 +418,9 @@ module mrx_tracker
 
   assign release_valid = s5_valid && s5_release;
   assign release_handle = s5_handle;
-  assign insert_valid = s5_valid && s5_new;
+  assign insert_valid = s5_valid && (s5_new || s5_erase);
+  assign mark_clear = s5_valid && s5_new_by_lookup;
+  assign mark_clear_seq = s5_seq[9:0];
   assign events = s5_valid ? s5_events : '0;
 
   // entries in use, for the status register
