@@ -43,18 +43,21 @@ There is no ready. The link layer sends a header only against a credit, and
 one credit covers one header and, for a write, its line. The pool is 16
 credits. After each core reset the link layer holds no credit, and the block
 returns the whole pool (``rx_credit`` = 16'hFFFF for one cycle) once the
-completion cache has been cleared. After that, one credit is returned
+completion cache has been cleared (``rx_credit`` = 16'hFFFF sampled at
+``clk`` edge 262 of the core reset's release, edge 0 being as defined under
+Resets). After that, one credit is returned
 (``rx_credit[0]``) in the cycle after each header leaves the ingress queue,
 and only while each write slot phase of the buffer has more free lines than
 there are credits held by the link layer. For this rule a line stops
 counting as free when its write arrives, but a released line counts again
-only after a delay: at most 18 cycles after the write acknowledge that frees
-it is sampled, or at most 21 cycles after a write that releases its line
+only after a delay: at most 19 cycles after the write acknowledge that frees
+it is sampled, or at most 22 cycles after a write that releases its line
 without a media write (failed, dropped, replayed or refused) leaves the
 ingress queue. A credit that the rule holds back is returned in a later
-cycle. A header that arrives while the link layer holds no credit, as
-counted by the block, is ignored: it is not executed, gets no completion and
-returns no credit.
+cycle, in the cycle after the rule allows it, one credit per cycle. A header
+that arrives while the link layer holds no credit, as counted by the block,
+is ignored: it is not executed, gets no completion, returns no credit and
+leaves no trace in the received table or the buffer.
 
 ``rx_hdr`` fields:
 
@@ -166,7 +169,8 @@ arrival and then of port number, so a later pull of a port waits behind its
 delayed one. A pull sampled in the cycle after an accepted pull of its port,
 or while eight are outstanding on it, is ignored, and an ignored pull does
 not count for the spacing of the next one. A pull of a line that holds no
-buffered write returns two beats of unspecified data and mask.
+buffered write returns two beats of unspecified data and mask. The two
+beats of a pull are in consecutive cycles.
 
 Acknowledges. A write is acknowledged only after its line has been pulled,
 and its line is free again from the third cycle after the acknowledge. An
@@ -174,7 +178,8 @@ acknowledge of a line that is free, or a read acknowledge of an entry that
 holds no read in the cycle in which the acknowledge is sampled, is ignored.
 A read holds its entry from the second cycle after it leaves the ingress
 queue, which is cycle 3 after its header is sampled when the queue is
-empty. Acknowledges on the four ports in one cycle are all taken.
+empty. An acknowledge may come on any port. Acknowledges on the four ports
+in one cycle are all taken.
 
 Control (``s_axi_``, ``ctl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,8 +192,9 @@ AXI4-Lite slave with 32-bit data and 12-bit byte addresses: ``s_axi_awvalid``,
 ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``,
 ``s_axi_rresp[1:0]``. There is no ``prot`` signal.
 
-One access is served at a time. A write is accepted when address and data
-are both valid (``awready`` and ``wready`` rise together). A read and a
+One access is served at a time. A write is waiting when ``awvalid`` and
+``wvalid`` are both high, and it is accepted when address and data are both
+valid (``awready`` and ``wready`` rise together). A read and a
 write that are both waiting are served write first. Address bits [1:0] are
 ignored, and ``wstrb`` selects the bytes written. A read of an offset that
 has no register returns 0, and a write to one is ignored; both answer OKAY.
@@ -197,13 +203,16 @@ high for one ``ctl_clk`` cycle, the cycle after the idle slave samples the
 request, and the access is accepted in that cycle. Its answer (``bvalid`` or
 ``rvalid``) rises at the second ``ctl_clk`` edge after the edge that
 accepted it, so it is first sampled at the third, and is held until it is
+taken. The slave is idle from the ``ctl_clk`` edge at which its answer is
 taken.
 
 Registers
 ---------
 
-Registers are in the core domain. Counters are 16 bits wide, count up to
-16'hFFFF and stay there, and any write to a counter clears it.
+Registers are in the core domain. Counters are 16 bits wide and count up to
+16'hFFFF and stay there. A read leaves a counter unchanged. Any write clears
+all 16 bits, whatever its ``wstrb``. Bits that a register's row does not name
+read as 0, and writes to them are ignored.
 
 =============== =========== ====== ============== =================================================
 offset          name        access reset          fields
@@ -211,7 +220,7 @@ offset          name        access reset          fields
 0x000           ID          RO     32'h4D52_5801  identification
 0x004           STATUS      RO     --             [0] ready: the completion cache is cleared; [12:8] headers in the ingress queue; [23:16] tracker entries in use, saturating at 255
 0x008           LD_ENABLE   RW     16'h0001       [15:0] one bit per LD-ID; a request of a disabled LD-ID fails the LD-ID check
-0x00C           INJECT      RW     0              [5:0] bit A, [13:8] bit B, [16] arm A, [17] arm B; each armed bit of the next completion cache insert's 64-bit word is inverted, and both arm bits then clear
+0x00C           INJECT      RW     0              [5:0] bit A, [13:8] bit B, [16] arm A, [17] arm B; each armed bit of the next completion cache insert's 64-bit word is inverted, and both arm bits then clear; when both bits are armed and A equals B, the bit is inverted twice and the word is unchanged
 0x010           ERR_OPCODE  RC     0              requests failing the opcode check
 0x014           ERR_LDID    RC     0              requests failing the LD-ID check
 0x018           ERR_POISON  RC     0              writes failing the poison check
@@ -239,12 +248,12 @@ Classification
 Each header that leaves the ingress queue is classified once, in the order
 in which headers left the queue. A header's sequence number counts as
 received when the received table holds it: the table has 1,024 entries
-indexed by ``seq[9:0]``, every arriving header writes {valid, ``seq[11:10]``}
-into its entry, and a replay's number is received when its entry, read
-before the replay's own write, is valid and holds the same ``seq[11:10]``.
-The core reset clears the table. A number therefore counts as received
-only while no header with the same ``seq[9:0]`` and other upper bits has
-arrived since.
+indexed by ``seq[9:0]``, every header that is not ignored writes {valid,
+``seq[11:10]``} into its entry, and a replay's number is received when its
+entry, read before the replay's own write, is valid and holds the same
+``seq[11:10]``. The core reset clears the table. A number therefore counts
+as received only while no header with the same ``seq[9:0]`` and other upper
+bits has arrived since.
 
 The table also marks a number whose first copy failed a check. A header
 whose number was not received when it arrived sets the mark if it is a
@@ -333,7 +342,7 @@ two keys with one cache index                            the later completion ov
 two ports pulling one bank in one cycle                  lower port number first, the other two cycles later
 a pull or acknowledge of a free handle                   pull: unspecified beats; acknowledge: ignored
 AXI read and write waiting together                      write first
-AXI access during a core reset                           not accepted (no ready); an access accepted before the reset
+AXI access during a core reset                           not accepted; an access accepted before the reset
                                                          and cut off by it is answered with SLVERR (section Resets)
 AXI access during a control reset                        not accepted; an access in progress is abandoned
 ======================================================== ===============================================================
@@ -364,12 +373,13 @@ which is the only case in which the media can see one write twice.
 
 The AXI slave takes the core reset from the synchroniser's output, three
 ``clk`` cycles ahead of the core registers, and its readies are registered.
-It accepts no access after ``clk`` edge 4, and raises no ready from edge 5
-until the core reset has ended. An
-access accepted before the core reset that the reset cuts off is answered
-with SLVERR (``bresp`` or ``rresp`` 2'b10, ``rdata`` 0) at the usual time.
-An access that completes before edge 5 is executed and answered as usual,
-and the core reset then returns the registers to their reset values.
+It accepts no access from ``clk`` edge 5 of the assertion until the first
+``ctl_clk`` edge from edge 5 of the release. Its ready can rise at the
+``ctl_clk`` edge before that one. An access accepted at ``clk`` edge 1 of
+the assertion or earlier is executed and answered as usual, and the core
+reset then returns the registers to their reset values. One accepted at
+edges 2 to 4 is answered with SLVERR (``bresp`` or ``rresp`` 2'b10,
+``rdata`` 0) at the usual time and leaves no effect.
 
 While the control domain alone is in reset, the AXI slave raises no ready
 and no response, an access in progress is abandoned, and nothing else
