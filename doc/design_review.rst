@@ -310,7 +310,7 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        them.
      - low
      - The comment and the plan give the longest chain with no input, the
-       recount of freed lines (21 cycles), and keep 127 as a wide margin.
+       recount of freed lines (22 cycles), and keep 127 as a wide margin.
      - a scratch copy with the quiet time cut to 3 cycles fails ``wake``
      - done
    * - C5

@@ -120,6 +120,10 @@ every port      shift clock   4.0 ns                  tester, scan shift
 Every input is taken as driven by a BUFx4_ASAP7_75t_L cell and every output
 as loaded with 4 fF.
 
+Paths that start or end at the 44 SRAM macros rest on the macros' only
+timing view, which is typical (0.7 V, 25 C) and derated by 10%. Setup and
+hold figures of those paths, at SS and at FF, are therefore estimates.
+
 Pins and outline
 ----------------
 

@@ -429,7 +429,7 @@ for 127 cycles after the last of these. The held input opens the gates for
 the edge at which the units first take it, so a wake-up costs no cycle and
 both latency bounds hold on the first request and the first pull after an
 idle period. The quiet time covers the work that runs on with no input
-(the recount of freed lines takes at most 21 cycles, the tracker pipeline
+(the recount of freed lines takes at most 22 cycles, the tracker pipeline
 six) with a wide margin. In ``shift`` every gate is open through its test
 enable.
 
