@@ -4,8 +4,9 @@ set database [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$build_d
 set drc_report [expr {[info exists ::env(DRC_REPORT)] ? $::env(DRC_REPORT) : "$build_dir/7_eco.drc.rpt"}]
 set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
 set spef_file [expr {[info exists ::env(SPEF_OUT)] ? $::env(SPEF_OUT) : "$build_dir/route_check.spef"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/mrx_rx_shift.sdc"}]
 
-# layout and constraints
+# layout
 # A DEF serves a tool that cannot read the layout tool's database, at the cost of its markers.
 read_libraries {slow fast}
 if {[file extension $database] eq ".def"} {
@@ -17,18 +18,30 @@ if {[file extension $database] eq ".def"} {
 } else {
   read_db $database
 }
+
+# functional constraints
+# The first mode named takes over the session's default mode and its slow and fast scenes.
+set_mode func
 read_tree_constraints
 
+# shift constraints
+# The shift scenes take the corners' libraries, and the parasitics below serve them too.
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+define_scene shift_fast -mode shift -liberty [concat $fast_libs $macro_libs]
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+set_mode func
+
 # parasitics
-# The timer sees the extraction only once it is written out and read back at each corner.
-# A layout with shorts may be refused, and its slack then counts as failed.
+# The timer sees the extraction only once it is written out and read back, and one reading
+# serves every scene of both modes. A layout with shorts may be refused, and its slack then
+# counts as failed.
 set extracted [expr {![catch {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef_file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_file
-  }
+  read_spef $spef_file
 } extraction_error]}]
 file delete $spef_file
 
@@ -193,16 +206,20 @@ verdict macros [expr {[llength $macros] > 0 && [llength $misplaced] == 0}] \
   "[llength $misplaced] faults in [llength $macros] macros[examples $misplaced]"
 
 # slack
-foreach corner {slow fast} item_corner {SS FF} {
-  foreach kind {setup hold} limit {max min} {
-    if {!$extracted} {
-      verdict $kind-$corner 0 "not timed, because the extraction stopped with $extraction_error"
-      continue
+# The functional scenes keep the corners' own names.
+foreach mode {func shift} {
+  foreach corner {slow fast} item_corner {SS FF} {
+    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    foreach kind {setup hold} limit {max min} {
+      if {!$extracted} {
+        verdict $kind-$mode-$corner 0 "not timed, because the extraction stopped with $extraction_error"
+        continue
+      }
+      set worst [sta::worst_slack -corner $scene -$limit]
+      set total [sta::total_negative_slack -corner $scene -$limit]
+      verdict $kind-$mode-$corner [expr {$worst >= 0}] [format "worst %.1f ps, total %.1f ps" $worst $total] \
+        slack $kind/$mode/$item_corner
     }
-    set worst [sta::worst_slack -corner $corner -$limit]
-    set total [sta::total_negative_slack -corner $corner -$limit]
-    verdict $kind-$corner [expr {$worst >= 0}] [format "worst %.1f ps, total %.1f ps" $worst $total] \
-      slack $kind/func/$item_corner
   }
 }
 

@@ -1,6 +1,6 @@
-# a routed design with five faults: a signal net without its wire, a flop off VDD, a
-# macro moved onto its neighbour, a router marker and a completion budget that no path
-# meets; the check must fail on each
+# a routed design with six faults: a signal net without its wire, a flop off VDD, a macro
+# moved onto its neighbour, a router marker, a completion budget that no path meets and a
+# shift-mode hold budget at scan_out[15] that no path meets; the check must fail on each
 
 set block [ord::get_db_block]
 
@@ -34,3 +34,7 @@ $moved setLocation [[$neighbour getBBox] xMin] [[$neighbour getBBox] yMin]
 odb::dbMarker_create [odb::dbMarkerCategory_createOrGet $block DRC]
 
 set_output_delay -clock clk -max 2000 [get_ports cpl_valid]
+
+set_mode shift
+set_output_delay -clock ctl_clk -min -2000 [get_ports {scan_out[15]}]
+set_mode func
