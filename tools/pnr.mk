@@ -5,6 +5,7 @@
 FLOW_BUILD ?= build/flow
 NETLIST ?= build/synth/mrx_rx.v
 SDC ?= constraints/mrx_rx_func.sdc
+SHIFT_SDC ?= constraints/mrx_rx_shift.sdc
 PNR ?= laypnr
 OPENROAD ?= openroad
 FLOW_HOOKS ?= tools/laypnr_hooks.tcl
@@ -111,21 +112,21 @@ flow-check-bad: $(FLOW_BUILD)/4_place.def scripts/check_floorplan.tcl tests/case
 # It runs in laypnr, because OpenROAD cannot read laypnr's database. The bad input is
 # checked with no open items, so that its marker and its slack fail too.
 ROUTE_CHECK_OUT ?= $(FLOW_BUILD)
-ROUTE_CHECK = ROUTE_DB=$< DRC_REPORT=$(FLOW_BUILD)/7_eco.drc.rpt $(PNR) -exit -threads 4 scripts/check_route.tcl
+ROUTE_CHECK = ROUTE_DB=$< DRC_REPORT=$(FLOW_BUILD)/7_eco.drc.rpt SHIFT_SDC=$(SHIFT_SDC) $(PNR) -exit -threads 4 scripts/check_route.tcl
 
-route-check: $(FLOW_BUILD)/7_eco.odb scripts/check_route.tcl flow/settings.tcl
+route-check: $(FLOW_BUILD)/7_eco.odb scripts/check_route.tcl flow/settings.tcl $(SHIFT_SDC)
 	@mkdir -p $(ROUTE_CHECK_OUT)
 	@SPEF_OUT=$(ROUTE_CHECK_OUT)/route_check.spef $(ROUTE_CHECK) > $(ROUTE_CHECK_OUT)/route_check.log 2>&1; status=$$?; \
 	  grep '^\(PASS\|OPEN\|FAIL\|route check\)' $(ROUTE_CHECK_OUT)/route_check.log || tail -20 $(ROUTE_CHECK_OUT)/route_check.log; \
 	  exit $$status
 
-route-check-bad: $(FLOW_BUILD)/7_eco.odb scripts/check_route.tcl flow/settings.tcl tests/cases/route_bad.tcl
+route-check-bad: $(FLOW_BUILD)/7_eco.odb scripts/check_route.tcl flow/settings.tcl $(SHIFT_SDC) tests/cases/route_bad.tcl
 	@mkdir -p $(ROUTE_CHECK_OUT)
 	@if SPEF_OUT=$(ROUTE_CHECK_OUT)/route_check_bad.spef PENDING=/dev/null BREAK=tests/cases/route_bad.tcl \
 	  $(ROUTE_CHECK) > $(ROUTE_CHECK_OUT)/route_check_bad.log 2>&1; then \
 	  echo "route check passed a broken layout"; tail -20 $(ROUTE_CHECK_OUT)/route_check_bad.log; exit 1; \
 	fi
-	@for line in 'routed-nets:' 'router-markers:' 'supply-pins:' 'macros:' 'setup-slow: worst'; do \
+	@for line in 'routed-nets:' 'router-markers:' 'supply-pins:' 'macros:' 'setup-func-slow: worst' 'hold-shift-fast: worst'; do \
 	  grep "^FAIL $$line" $(ROUTE_CHECK_OUT)/route_check_bad.log \
 	    || { echo "route check printed no line FAIL $$line"; tail -20 $(ROUTE_CHECK_OUT)/route_check_bad.log; exit 1; }; \
 	done
