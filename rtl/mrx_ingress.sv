@@ -197,15 +197,19 @@ module mrx_ingress
   // first copies that failed a check
   // A mark is written when a new number arrives and cleared when a later
   // copy of that number executes, which can fall in another row in the same
-  // cycle, so each row loads one of two updates.
-  assign mark_arrive = accept && !seen;
+  // cycle, so each row loads one of two updates. A row is loaded on every
+  // accepted header and keeps its mark for a number already received, which
+  // keeps the table lookup out of the clock gate's enable.
+  assign mark_arrive = accept;
   assign mark_clear_row = mark_clear_seq[9:3];
 
   always_comb begin
     mark_clear_update = mark_rows[mark_clear_row];
     mark_clear_update[mark_clear_seq[2:0]] = 1'b0;
     mark_arrive_update = mark_clear && mark_clear_row == seen_row ? mark_clear_update : mark_rows[seen_row];
-    mark_arrive_update[seen_slot] = is_write && error != ERR_NONE;
+    if (!seen) begin
+      mark_arrive_update[seen_slot] = is_write && error != ERR_NONE;
+    end
   end
 
   for (genvar r = 0; r < SEEN_ROWS; r++) begin : g_mark
