@@ -492,7 +492,7 @@ package mrx_ref_pkg;
     // A write whose number was new and that failed a check erases the
     // entry of its index when that holds its key. Where the states that its
     // lookup may find disagree, the erase may or may not have happened.
-    function void erase_own(mrx_request request, ref bit may_correct);
+    function void erase_own(mrx_request request);
       int index = cache_index(request.key);
       bit holds = 0;
       bit other = 0;
@@ -503,8 +503,6 @@ package mrx_ref_pkg;
         if (empty)
           other = 1;
         foreach (found[slot]) begin
-          if (found[slot].cache_errors == 1)
-            may_correct = 1;
           if (!found[slot].erase && found[slot].cache_errors < 2 && found[slot].key == request.key)
             holds = 1;
           else
@@ -524,7 +522,6 @@ package mrx_ref_pkg;
 
     function void apply(mrx_request request, candidate_t candidate, bit may_correct, bit alone);
       bit received = seen[request.seq[9:0]] == {1'b1, request.seq};
-      bit erase_may_correct = 0;
       tally[candidate.outcome]++;
       last_resolved = request;
       request.resolved = 1;
@@ -534,7 +531,7 @@ package mrx_ref_pkg;
           count_low[candidate.code - 1]++;
           count_high[candidate.code - 1]++;
           if (request.is_write && !received)
-            erase_own(request, erase_may_correct);
+            erase_own(request);
         end
         OUTCOME_DROP: begin
           count_low[COUNT_DUP_DROP]++;
@@ -571,8 +568,6 @@ package mrx_ref_pkg;
         if (may_correct)
           count_high[COUNT_CORRECTED]++;
       end else if (request.is_write && request.replay && may_correct)
-        count_high[COUNT_CORRECTED]++;
-      if (erase_may_correct)
         count_high[COUNT_CORRECTED]++;
       if (!received)
         first_failed[request.seq[9:0]] = request.is_write && request.check_code != 0;
