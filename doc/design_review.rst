@@ -10,7 +10,8 @@ was reviewed again in the same way, which gave S1 to S5. T1 was found while
 the tracker was written, after the protocol models had been run, and the
 models do not cover it. The coarse clock gates were reviewed before their
 layout by a reviewer who had only the interface specification, the plan
-and the change, which gave C1 to C6.
+and the change, which gave C1 to C6. F1 to F4 were found with directed cases
+at the block's ports after the block had been laid out.
 
 Each row names the testbench run (``test=NAME``), the protocol model run by
 ``make model``, or the layout run that covers the fix. The status column
@@ -329,6 +330,59 @@ the RTL of 006b92c, is runs/signoff_second.rst.
      - 1.64% of full load on the routed layout of c2c3808, against 16.92%
        without the coarse gates (runs/idle_power.rst)
 
+   * - F1
+     - A write W1 that reused the tag of a completed write W0 to the same
+       address failed the poison, LD-ID or range check, and its clean retry
+       found W0's completion at its index and got a replayed Cmp with no
+       media write. In the other order, a retry of a failed W1 that came
+       after a write W2 of the reused tag got a replayed Cmp from W2's
+       completion.
+     - high
+     - The received table marks a number whose first copy failed a check.
+       The failed copy erases the completion of its key at its index, and a
+       marked retry executes only on an invalid index and is refused with
+       code 5 otherwise (plan, Rules for the RTL, step 6). The protocol
+       models take failed first copies and the new step.
+     - ``test=failed_copy`` (run ``checks``), the random run, and
+       ``make model``
+     - passed at tracker depths 72 and 224 in both simulators on the RTL of
+       4c056bb; each case failed on the RTL of 734fd8a
+       (tests/cases/bench_runs.rst)
+   * - F2
+     - A read acknowledge of an entry that held no read, sampled in the
+       cycle after a new read was given that entry, reached the entries two
+       cycles later and freed the new read's entry, so a second read took it
+       while the first still held it.
+     - medium
+     - An acknowledge is ignored for an entry allocated in either of the
+       two cycles before it reaches the entries.
+     - ``test=read_ack_race`` (run ``backpressure``)
+     - passed at tracker depths 72 and 224 in both simulators on the RTL of
+       4c056bb; each case failed on the RTL of 734fd8a
+       (tests/cases/bench_runs.rst)
+   * - F3
+     - With one header in ten a retry, a full stream of writes took 2,786 to
+       2,804 requests in 3,000 cycles, because a retry left the ingress
+       queue only while more pending entries were free than headers in
+       cycles 2 to 5, which four entries never allowed.
+     - medium
+     - Seven pending entries, with the same rule, so the buffer still
+       cannot overflow.
+     - ``test=retry_rate`` (run ``fill``), 10%, 25% and 50% retries
+     - passed at tracker depths 72 and 224 in both simulators on the RTL of
+       4c056bb; each case failed on the RTL of 734fd8a
+       (tests/cases/bench_runs.rst)
+   * - F4
+     - The route check timed functional mode only, so a shift-mode hold
+       miss passed CI.
+     - medium
+     - The route check also times the shift constraints at SS and FF on the
+       same extraction and fails on negative slack that
+       ``signoff/pending`` does not list.
+     - ``make route-check`` and ``make route-check-bad``
+     - passed on the layout of afb0558, and the broken input fails on
+       shift-mode hold (runs/port_faults.rst)
+
 Weaknesses found after review
 -----------------------------
 
@@ -342,3 +396,13 @@ Weaknesses found after review
   (runs/release_1_0.rst). The flow still does not repair shift-mode hold.
 - C5's row relies on the flow's own timer at FF in functional mode; shift
   mode's hold was judged only in the sign-off command's runs.
+- A clean retry of a write whose first copy failed a check is refused with
+  code 5 whenever its index holds a valid word, also when that word is the
+  completion of another key that was there before the failure and no write
+  of the failed write's key has executed since. The failed copy does not
+  erase another key's completion, which that key may still need, and the
+  cache cannot tell when the word was written.
+- A failed first copy that meets a retry of an older write of its key one to
+  three cycles ahead, which step 8 makes a new write, does not see that
+  write's insert and leaves its completion in place, so the clean retry of
+  the failed write is then refused with code 5.

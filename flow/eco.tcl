@@ -97,12 +97,41 @@ proc delay_early_captures {round} {
   puts "capture round $round: [dict size $capture_nets] groups, $::capture_delays delay buffers in all"
 }
 
+# The router's extraction here reads long nets into the macros' data pins some 25 ps faster at
+# SS than sign-off's extraction of the same wires, so the setup repair keeps 30 ps in hand.
+set eco_setup_margin 30
 repair_design
 for {set round 0} {$round < $capture_rounds} {incr round} {
   delay_early_captures $round
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 }
+# drivers into the macros
+# A few paths into the macros' data pins run through small inverters and buffers on long
+# wires, which the setup repair leaves alone once its margin stops paying for its area. Their
+# wires read slower in sign-off's extraction, so every inverter and buffer of such a path that
+# is not a hold buffer is made at least x8.
+set macro_masters_pattern fakeram_*
+set macro_driver_sizes {INV INVx8 BUF BUFx8}
+set macro_drivers 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+    -group_path_count 500 -endpoint_path_count 1] {
+  set end_cell [get_cells -of_objects [$path_end pin]]
+  if {![string match $macro_masters_pattern [get_property [get_lib_cells -of_objects $end_cell] name]]} continue
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match hold* [get_full_name $cell]]} continue
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {^(INV|BUF)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> kind drive vt]} continue
+    set target [dict get $macro_driver_sizes $kind]
+    if {$drive >= 8} continue
+    replace_cell $cell ${target}_$vt
+    incr macro_drivers
+  }
+}
+puts "drivers into the macros made larger: $macro_drivers"
+
 detailed_placement
 check_placement
 global_route -end_incremental
