@@ -1,8 +1,8 @@
 Clock balance of the coarse-gated layout
 ========================================
 
-Issue 8 asks for setup met at SS and the project's own clock checks met on
-the coarse-gated layout. The layout of c2c3808 (runs/idle_power.rst)
+The aim was setup met at SS and the project's own clock checks met on the
+coarse-gated layout. The layout of c2c3808 (runs/idle_power.rst)
 missed setup at SS by 0.3 ps in the flow's own timer, its ``clk`` registers
 spread over 284.3 ps at SS against the own bound of 83.3 ps, and the layout
 before it (321d9cc) had failed the sign-off command's electrical check on

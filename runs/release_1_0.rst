@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Four release runs of issue 9 have been made, each from a clean checkout
+Four release runs have been made, each from a clean checkout
 with ``build/`` a link to an empty folder, on a machine of 15 cores and
 47 GB. None gave SIGNOFF PASS, so release 1.0 has not been made. The
 fourth is the first in which every check of the sign-off command but
@@ -168,8 +168,8 @@ the figures under Views of the release in runs/handoff_views.rst.
 Timing audit alone
 ~~~~~~~~~~~~~~~~~~
 
-Issue 8 asks for ``sdc``, ``constrained``, ``exceptions`` and ``clocks``
-to be judged on the routed layout in a run of their own. Since the whole
+The checks ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` were
+judged on the routed layout in a run of their own. Since the whole
 run reaches its audit only after its other timing sessions, these four
 checks ran alone on the same checkout and layout, at low priority beside
 the whole run (``signoff run signoff/mrx_rx.toml --only
@@ -615,7 +615,7 @@ Not run
 First release run, on 4b0fec0
 -----------------------------
 
-The release run of issue 9 was made on commit 4b0fec0: the RTL of c2c3808
+The first release run was made on commit 4b0fec0: the RTL of c2c3808
 (coarse clock gates, runs/idle_power.rst) with the clock balancing and port
 net holds of d2f06ed (runs/clock_balance.rst). Everything below was run on
 one checkout of that commit, cloned into an empty folder with ``build/`` a
