@@ -836,16 +836,16 @@ matches the target entry, so it never reaches step 6.
 
 Every header takes a tracker entry in cycle 2, but only some entries are
 match targets. An entry is a target when its header may execute: a write
-with ``replay`` clear that matched nothing, or a replay whose sequence number
-was not received. The entry of a replay whose number was received is not a
-target when it is allocated, because such a replay can execute only by step
-6 or 8, which are decided in cycle 4. The entry of a header that step 6 or 8 makes a
-new write is a target in cycle 5 only, the last cycle of the entry, so it is
-matched by a header three cycles behind. Copies one or two cycles behind are
-covered by the rule found after model checking, below. A target entry is
-freed at the end of the cycle in which its completion is written into the
-array or enters the pending buffer (cycle 5), and every other entry is freed
-at the end of cycle 4.
+with ``replay`` clear that matched nothing, or a replay whose sequence
+number was not received. The entry of a replay whose number was received is
+not a target when it is allocated, because such a replay can execute only by
+step 6 or 8, which are decided in cycle 4. The entry of a header that step 6
+or 8 makes a new write is a target in cycle 5 only, the last cycle of the
+entry, so it is matched by a header three cycles behind. Copies one or two
+cycles behind are covered by the rule found after model checking, below. A
+target entry is freed at the end of the cycle in which its completion is
+written into the array or enters the pending buffer (cycle 5), and every
+other entry is freed at the end of cycle 4.
 
 A replay write issues its cache lookup in cycle 2, whether or not it matches
 a tracker entry, because the match and the macro enable are in the same
@@ -897,13 +897,12 @@ Rule found after model checking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rule in this section was found while the tracker was written, after the
-models had been run, and the models do not check it. Step 7 is reached when
-the first copy of a write was received but left no completion in the cache,
-and no other key has filled the index since, for example when the first copy
-failed the poison check and its retry arrives clean. The models never reach
-step 7. In them every first copy executes and inserts its completion before
-its Cmp, and the core reset clears the sequence number table and the cache
-together.
+models had been run, and the models do not check it. It concerns the
+replays that steps 6 and 8 make new writes. Step 6 is reached when the first
+copy of a write failed a check and its retry arrives clean while the index is
+invalid. Step 8 is reached when the first copy was received, left no
+completion in the cache and is not marked, and no other key has filled the
+index since.
 
 A header that step 6 or 8 makes a new write becomes a match target only in cycle
 5. A copy of it one or two cycles behind matches nothing in its own cycle 2,
