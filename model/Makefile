@@ -8,6 +8,15 @@ stream = 's/^  STREAM : false;/  STREAM : true;/' \
          's/^  ENTRIES : 4;/  ENTRIES : 8;/' \
          's/^  QUEUE : 2;/  QUEUE : 4;/' \
          's/^  CPL_SLOTS : 4;/  CPL_SLOTS : 8;/'
+one_key = 's/^  KEYS : 2;/  KEYS : 1;/' 's/^  ADDRS : 2;/  ADDRS : 1;/'
+
+# the rule before the first copy mark
+messages_old = '$(call off,FIRST_COPY_MARK)' '$(call off,FAILED_WRITE_ERASE)' \
+               '$(call off,RETRY_MATCHED_BY_RETRIES)' '$(call off,INVALID_WORD_REFUSES)' \
+               '$(call off,UNSEEN_REPLAY_MARKED)'
+
+never_cached = "replay refused although its completion was never cached"
+older = "retry of a failed write refused on a completion older than its failure"
 
 .PHONY: model rumur fixed counterexamples
 
@@ -23,16 +32,23 @@ fixed: rumur
 	$(CHECK) pipeline replay_pipeline.m pass
 	$(CHECK) pipeline_stream replay_pipeline.m pass $(stream)
 
-# each fix removed, and one broken drain, must be refuted; one thread
+# each fix removed, the old rule, and one broken drain, must be refuted; one thread
 # keeps the traces the shortest and the same from run to run
 counterexamples: THREADS = 1
 counterexamples: rumur
-	$(CHECK) messages_no_seen_table replay_messages.m \
-	  "replay refused although its completion was never cached" '$(call off,SEEN_TABLE)'
-	$(CHECK) messages_early_cmp replay_messages.m \
-	  "replay refused although its completion was never cached" '$(call off,CMP_AFTER_INSERT)'
-	$(CHECK) messages_reset_keeps_tables replay_messages.m \
-	  "replay refused although its completion was never cached" '$(call off,RESET_CLEARS_TABLES)'
+	$(CHECK) messages_no_seen_table replay_messages.m $(never_cached) '$(call off,SEEN_TABLE)'
+	$(CHECK) messages_early_cmp replay_messages.m $(never_cached) '$(call off,CMP_AFTER_INSERT)'
+	$(CHECK) messages_reset_keeps_tables replay_messages.m $(never_cached) '$(call off,RESET_CLEARS_TABLES)'
+	$(CHECK) messages_old_rule_one_key replay_messages.m "no lost write" $(messages_old) $(one_key)
+	$(CHECK) messages_old_rule replay_messages.m $(never_cached) $(messages_old)
+	$(CHECK) messages_no_mark replay_messages.m $(never_cached) '$(call off,FIRST_COPY_MARK)'
+	$(CHECK) messages_no_erase replay_messages.m $(older) '$(call off,FAILED_WRITE_ERASE)'
+	$(CHECK) messages_retry_matched_by_all replay_messages.m $(never_cached) \
+	  '$(call off,RETRY_MATCHED_BY_RETRIES)'
+	$(CHECK) messages_invalid_word_executes replay_messages.m "no second media write" \
+	  '$(call off,INVALID_WORD_REFUSES)'
+	$(CHECK) messages_unseen_replay_unmarked replay_messages.m $(never_cached) \
+	  '$(call off,UNSEEN_REPLAY_MARKED)'
 	$(CHECK) pipeline_no_pending_search replay_pipeline.m \
 	  "no second media write" '$(call off,FIX_PENDING_SEARCH)'
 	$(CHECK) pipeline_match_all replay_pipeline.m \

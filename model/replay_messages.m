@@ -1,5 +1,7 @@
 -- Writes are numbered by their sequence number. Both keys fold to one
--- completion cache index, so the cache is a single entry here.
+-- completion cache index, so the cache is a single entry here. Any copy of
+-- a write may fail a check, which stands for poison set by the host or the
+-- link and for the LD-ID and range checks.
 
 const
   WRITES : 3;
@@ -14,22 +16,29 @@ const
   SEEN_TABLE : true;
   CMP_AFTER_INSERT : true;
   RESET_CLEARS_TABLES : true;
+  FIRST_COPY_MARK : true;
+  FAILED_WRITE_ERASE : true;
+  RETRY_MATCHED_BY_RETRIES : true;
+  INVALID_WORD_REFUSES : true;
+  UNSEEN_REPLAY_MARKED : true;
 
 type
   Seq : 0..WRITES-1;
-  Key : 0..KEYS-1;
-  Addr : 0..ADDRS-1;
+  Key : scalarset(KEYS);
+  Addr : scalarset(ADDRS);
   Entry : 0..ENTRIES-1;
   Slot : 0..SLOTS-1;
   Count : 0..SLOTS;
 
-  HostPhase : enum { UNSENT, WAITING, DONE_OK, DONE_REFUSED };
+  -- a write whose error completion was taken is FAILED, may be retried,
+  -- and its tag may be reused
+  HostPhase : enum { UNSENT, WAITING, FAILED, DONE_OK, DONE_REFUSED };
 
   Kind : enum {
     HEADER,
-    LOOKUP, INSERT,
-    HIT, INVALID, OTHER, INSERTED,
-    CMP, REPLAYED, REFUSED,
+    LOOKUP, INSERT, REJECT,
+    HIT, INVALID, OTHER, INSERTED, REJECTED,
+    CMP, REPLAYED, REFUSED, FAILURE,
     WRITE
   };
 
@@ -39,6 +48,9 @@ type
     key : Key;
     addr : Addr;
     replay : boolean;
+    fails : boolean;
+    marked : boolean;
+    erase : boolean;
     entry : Entry;
   end;
 
@@ -67,14 +79,19 @@ var
     valid : boolean;
     key : Key;
     seq : Seq;
+    replay : boolean;
   end;
   waiting : boolean;
   current : Message;
   received : array [Seq] of boolean;
+  marked : array [Seq] of boolean;
+  -- stale is a ghost bit, set on the completion of its own key that a
+  -- failed first copy finds in the cache
   cache : record
     valid : boolean;
     key : Key;
     addr : Addr;
+    stale : boolean;
   end;
   resets : 0..RESETS;
 
@@ -119,9 +136,14 @@ begin
   push(channel, message);
 end;
 
-function in_flight(key : Key) : boolean;
+-- A retry that executes can run beside a write that reused its tag after
+-- the error completion of its first copy, so only a retry matches it.
+function in_flight(key : Key; replay : boolean) : boolean;
 begin
-  return exists e : Entry do tracker[e].valid & tracker[e].key = key end;
+  return exists e : Entry do
+    tracker[e].valid & tracker[e].key = key
+    & (replay | !tracker[e].replay | !RETRY_MATCHED_BY_RETRIES)
+  end;
 end;
 
 function free_entry() : boolean;
@@ -158,8 +180,12 @@ begin
       tracker[e].valid := true;
       tracker[e].key := header.key;
       tracker[e].seq := header.seq;
-      message := header;
+      tracker[e].replay := header.replay;
+      undefine message;
       message.kind := INSERT;
+      message.seq := header.seq;
+      message.key := header.key;
+      message.addr := header.addr;
       message.entry := e;
       push(to_cache, message);
       return;
@@ -187,6 +213,7 @@ begin
     undefine host[s].key;
     undefine host[s].addr;
     received[s] := false;
+    marked[s] := false;
     executed[s] := 0;
     durable[s] := false;
     performed[s] := false;
@@ -203,22 +230,25 @@ begin
     tracker[e].valid := false;
     undefine tracker[e].key;
     undefine tracker[e].seq;
+    undefine tracker[e].replay;
   end;
   waiting := false;
   undefine current;
   cache.valid := false;
   undefine cache.key;
   undefine cache.addr;
+  undefine cache.stale;
   resets := 0;
   retries := 0;
 end;
 
 -- host
-ruleset s : Seq; k : Key; a : Addr; lost : boolean do
+ruleset s : Seq; k : Key; a : Addr; lost : boolean; fails : boolean do
   rule "host sends a new write"
     host[s].phase = UNSENT
     & (s = 0 | host[s - 1].phase != UNSENT)
     & (forall t : Seq do host[t].phase = WAITING -> host[t].key != k end)
+    & !(lost & fails)
     & room(link)
   ==>
   var message : Message;
@@ -235,14 +265,16 @@ ruleset s : Seq; k : Key; a : Addr; lost : boolean do
       message.key := k;
       message.addr := a;
       message.replay := false;
+      message.fails := fails;
       push(link, message);
     end;
   end;
 end;
 
-ruleset s : Seq; lost : boolean do
+ruleset s : Seq; lost : boolean; fails : boolean do
   rule "host retries a write"
-    host[s].phase = WAITING & retries < RETRIES & room(link)
+    (host[s].phase = WAITING | host[s].phase = FAILED)
+    & retries < RETRIES & !(lost & fails) & room(link)
   ==>
   var message : Message;
   begin
@@ -256,6 +288,7 @@ ruleset s : Seq; lost : boolean do
       message.key := host[s].key;
       message.addr := host[s].addr;
       message.replay := true;
+      message.fails := fails;
       push(link, message);
     end;
   end;
@@ -271,18 +304,21 @@ begin
   switch host[message.seq].phase
   case UNSENT:
     error "completion of a write that was never sent";
-  case WAITING:
+  case WAITING, FAILED:
     switch message.kind
     case CMP, REPLAYED:
       host[message.seq].phase := DONE_OK;
     case REFUSED:
       host[message.seq].phase := DONE_REFUSED;
+    case FAILURE:
+      host[message.seq].phase := FAILED;
     else
       error "host got an unexpected message";
     end;
   else
     -- a late copy for a write already answered
-    if message.kind != CMP & message.kind != REPLAYED & message.kind != REFUSED then
+    if message.kind != CMP & message.kind != REPLAYED & message.kind != REFUSED
+       & message.kind != FAILURE then
       error "host got an unexpected message";
     end;
   end;
@@ -312,13 +348,27 @@ begin
 
   seen := received[header.seq] | !SEEN_TABLE;
   received[header.seq] := true;
+  if !seen & FIRST_COPY_MARK then
+    marked[header.seq] := header.fails | (header.replay & UNSEEN_REPLAY_MARKED);
+  end;
 
-  if in_flight(header.key) then
+  -- a failed header's completion passes the cache in order, with its erase
+  if header.fails then
+    header.kind := REJECT;
+    header.marked := !seen;
+    header.erase := !seen & FAILED_WRITE_ERASE;
+    undefine header.addr;
+    undefine header.replay;
+    undefine header.fails;
+    push(to_cache, header);
+  elsif in_flight(header.key, header.replay) then
     -- duplicate of an in-flight write, dropped
   elsif !header.replay | !seen then
+    marked[header.seq] := false;
     classify_new(header);
   else
     waiting := true;
+    header.marked := marked[header.seq];
     current := header;
     header.kind := LOOKUP;
     push(to_cache, header);
@@ -340,20 +390,39 @@ begin
     tracker[message.entry].valid := false;
     undefine tracker[message.entry].key;
     undefine tracker[message.entry].seq;
+    undefine tracker[message.entry].replay;
     if CMP_AFTER_INSERT then
       send(to_host, CMP, message.seq);
     end;
+  case REJECTED:
+    send(to_host, FAILURE, message.seq);
   case HIT, INVALID, OTHER:
     if !waiting | current.seq != message.seq then
       error "lookup answer that the tracker does not wait for";
     end;
-    switch message.kind
-    case HIT:
-      send(to_host, REPLAYED, message.seq);
-    case INVALID:
-      classify_new(current);
-    case OTHER:
-      send(to_host, REFUSED, message.seq);
+    if current.marked then
+      -- the first copy failed a check
+      if message.kind = INVALID then
+        marked[current.seq] := false;
+        classify_new(current);
+      else
+        send(to_host, REFUSED, message.seq);
+      end;
+    else
+      -- with the mark, an invalid word here was erased by a failed write
+      -- of the same key, and this write has executed
+      switch message.kind
+      case HIT:
+        send(to_host, REPLAYED, message.seq);
+      case INVALID:
+        if INVALID_WORD_REFUSES then
+          send(to_host, REFUSED, message.seq);
+        else
+          classify_new(current);
+        end;
+      case OTHER:
+        send(to_host, REFUSED, message.seq);
+      end;
     end;
     waiting := false;
     undefine current;
@@ -375,16 +444,33 @@ begin
     cache.valid := true;
     cache.key := message.key;
     cache.addr := message.addr;
+    cache.stale := false;
     cached[message.seq] := true;
     message.kind := INSERTED;
+  case REJECT:
+    if message.marked & cache.valid & cache.key = message.key then
+      cache.stale := true;
+    end;
+    if message.erase & cache.valid & cache.key = message.key then
+      cache.valid := false;
+      undefine cache.key;
+      undefine cache.addr;
+      undefine cache.stale;
+    end;
+    message.kind := REJECTED;
   case LOOKUP:
     if cache.valid & cache.key = message.key & cache.addr = message.addr then
       message.kind := HIT;
     elsif !cache.valid then
       message.kind := INVALID;
     else
-      assert cached[message.seq] "replay refused although its completion was never cached";
       message.kind := OTHER;
+    end;
+    if message.marked then
+      assert !cache.valid | (executed[message.seq] = 0 & !(cache.key = message.key & cache.stale))
+        "retry of a failed write refused on a completion older than its failure";
+    elsif message.kind = OTHER | (message.kind = INVALID & INVALID_WORD_REFUSES) then
+      assert cached[message.seq] "replay refused although its completion was never cached";
     end;
   else
     error "cache got an unexpected message";
@@ -429,6 +515,7 @@ begin
     tracker[e].valid := false;
     undefine tracker[e].key;
     undefine tracker[e].seq;
+    undefine tracker[e].replay;
   end;
   waiting := false;
   undefine current;
@@ -436,9 +523,11 @@ begin
     cache.valid := false;
     undefine cache.key;
     undefine cache.addr;
+    undefine cache.stale;
     for s : Seq do
       cached[s] := false;
       received[s] := false;
+      marked[s] := false;
     end;
   end;
 end;
@@ -451,10 +540,14 @@ invariant "no lost write"
     host[s].phase = DONE_OK & !excused[s] -> durable[s]
   end;
 
+-- one key is held twice only by a retry of a write whose error completion
+-- the host took and the write that reused its tag
 invariant "one entry per key and write"
   forall e : Entry do forall f : Entry do
     e != f & tracker[e].valid & tracker[f].valid
-    -> tracker[e].key != tracker[f].key & tracker[e].seq != tracker[f].seq
+    -> tracker[e].seq != tracker[f].seq
+       & (tracker[e].key != tracker[f].key
+          | host[tracker[e].seq].phase != WAITING | host[tracker[f].seq].phase != WAITING)
   end end;
 
 invariant "entry held by its executed write"
