@@ -7,16 +7,22 @@ off = s/^  $(1) : true;/  $(1) : false;/
 stream = 's/^  STREAM : false;/  STREAM : true;/' \
          's/^  ENTRIES : 4;/  ENTRIES : 8;/' \
          's/^  QUEUE : 2;/  QUEUE : 4;/' \
-         's/^  CPL_SLOTS : 4;/  CPL_SLOTS : 8;/'
+         's/^  CPL_SLOTS : 4;/  CPL_SLOTS : 8;/' \
+         's/^  OUTCOMES : 1;/  OUTCOMES : 4;/'
 one_key = 's/^  KEYS : 2;/  KEYS : 1;/' 's/^  ADDRS : 2;/  ADDRS : 1;/'
 
-# the rule before the first copy mark
+# the rule before the first copy mark, in each model
 messages_old = '$(call off,FIRST_COPY_MARK)' '$(call off,FAILED_WRITE_ERASE)' \
                '$(call off,RETRY_MATCHED_BY_RETRIES)' '$(call off,INVALID_WORD_REFUSES)' \
                '$(call off,UNSEEN_REPLAY_MARKED)'
+pipeline_old = '$(call off,FIX_FIRST_COPY_MARK)' '$(call off,FIX_FAILED_WRITE_ERASE)' \
+               '$(call off,FIX_ERASE_COMPARE)' '$(call off,FIX_ERASE_FORWARD)' \
+               '$(call off,FIX_RETRY_MATCHED_BY_RETRIES)' '$(call off,FIX_INVALID_WORD_REFUSES)' \
+               '$(call off,FIX_UNSEEN_REPLAY_MARKED)'
 
 never_cached = "replay refused although its completion was never cached"
 older = "retry of a failed write refused on a completion older than its failure"
+unanswered = "every write answered unless something was lost"
 
 .PHONY: model rumur fixed counterexamples
 
@@ -32,8 +38,8 @@ fixed: rumur
 	$(CHECK) pipeline replay_pipeline.m pass
 	$(CHECK) pipeline_stream replay_pipeline.m pass $(stream)
 
-# each fix removed, the old rule, and one broken drain, must be refuted; one thread
-# keeps the traces the shortest and the same from run to run
+# each fix removed, the old rule, and one broken drain, must be refuted;
+# one thread keeps the traces the shortest and the same from run to run
 counterexamples: THREADS = 1
 counterexamples: rumur
 	$(CHECK) messages_no_seen_table replay_messages.m $(never_cached) '$(call off,SEEN_TABLE)'
@@ -49,11 +55,25 @@ counterexamples: rumur
 	  '$(call off,INVALID_WORD_REFUSES)'
 	$(CHECK) messages_unseen_replay_unmarked replay_messages.m $(never_cached) \
 	  '$(call off,UNSEEN_REPLAY_MARKED)'
+	$(CHECK) pipeline_old_rule_one_key replay_pipeline.m "no lost write" $(pipeline_old) $(one_key)
+	$(CHECK) pipeline_old_rule replay_pipeline.m $(never_cached) $(pipeline_old)
 	$(CHECK) pipeline_no_pending_search replay_pipeline.m \
-	  "no second media write" '$(call off,FIX_PENDING_SEARCH)'
-	$(CHECK) pipeline_match_all replay_pipeline.m \
-	  "every write answered unless something was lost" '$(call off,FIX_MATCH_TARGETS)'
+	  "erase of another key's completion" '$(call off,FIX_PENDING_SEARCH)'
+	$(CHECK) pipeline_match_all replay_pipeline.m $(unanswered) \
+	  '$(call off,FIX_MATCH_TARGETS)' '$(call off,FIX_RETRY_MATCHED_BY_RETRIES)'
+	$(CHECK) pipeline_no_shadow_compare replay_pipeline.m "no second media write" \
+	  '$(call off,FIX_SHADOW_COMPARE)'
+	$(CHECK) pipeline_no_mark replay_pipeline.m $(never_cached) '$(call off,FIX_FIRST_COPY_MARK)'
+	$(CHECK) pipeline_no_erase replay_pipeline.m $(older) '$(call off,FIX_FAILED_WRITE_ERASE)'
+	$(CHECK) pipeline_no_erase_compare replay_pipeline.m $(older) '$(call off,FIX_ERASE_COMPARE)'
+	$(CHECK) pipeline_no_erase_forward replay_pipeline.m \
+	  "erase of another key's completion" '$(call off,FIX_ERASE_FORWARD)'
+	$(CHECK) pipeline_retry_matched_by_all replay_pipeline.m $(unanswered) \
+	  '$(call off,FIX_RETRY_MATCHED_BY_RETRIES)'
+	$(CHECK) pipeline_invalid_word_executes replay_pipeline.m "no second media write" \
+	  '$(call off,FIX_INVALID_WORD_REFUSES)'
 	$(CHECK) pipeline_stream_no_gate replay_pipeline.m \
 	  "pending buffer overflow" $(stream) '$(call off,FIX_REPLAY_GATE)'
-	$(CHECK) pipeline_stream_no_drain replay_pipeline.m \
-	  "block drains" $(stream) 's/^    if !lookup & pending_count > 0 then/    if false then/'
+	$(CHECK) pipeline_stream_no_drain replay_pipeline.m "block drains" \
+	  's/^  STREAM : false;/  STREAM : true;/' 's/^  OUTCOMES : 1;/  OUTCOMES : 4;/' \
+	  's/^  if !lookup & pending_count > 0 then/  if false then/'
