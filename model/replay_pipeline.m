@@ -753,7 +753,5 @@ invariant "every write answered unless something was lost"
 invariant "completions within their reservations"
   cpl_count <= cpl_reserved;
 
--- progress depends only on the classification, which the stream run
--- chooses freely, so the run with data leaves this to it
 liveness "block drains"
-  !STREAM | block_idle();
+  block_idle();
