@@ -194,9 +194,9 @@ module mrx_ingress
     end
   end
 
-  // first copies that failed a check
-  // A mark is written when a new number arrives and cleared when a later
-  // copy of that number executes, which can fall in another row in the same
+  // first copies that failed a check or never arrived
+  // A mark is written when a new number arrives and cleared when a copy of
+  // that number with replay set executes, which can fall in another row in the same
   // cycle, so each row loads one of two updates. A row is loaded on every
   // accepted header and keeps its mark for a number already received, which
   // keeps the table lookup out of the clock gate's enable.
@@ -208,7 +208,7 @@ module mrx_ingress
     mark_clear_update[mark_clear_seq[2:0]] = 1'b0;
     mark_arrive_update = mark_clear && mark_clear_row == seen_row ? mark_clear_update : mark_rows[seen_row];
     if (!seen) begin
-      mark_arrive_update[seen_slot] = is_write && error != ERR_NONE;
+      mark_arrive_update[seen_slot] = is_write && (error != ERR_NONE || pin_replay);
     end
   end
 

@@ -47,10 +47,15 @@ module mrx_tracker
   output logic [7:0]                     in_use
 );
 
+  function automatic logic [INDEX_BITS-1:0] fold(input logic [KEY_BITS-1:0] key);
+    return key[9:0] ^ key[19:10];
+  endfunction
+
   // entries
   logic [TRACKER_DEPTH-1:0]      entry_valid;
   logic [TRACKER_DEPTH-1:0]      entry_target;
   logic [TRACKER_DEPTH-1:0]      entry_read;
+  logic [TRACKER_DEPTH-1:0]      entry_replay;
   logic [KEY_BITS-1:0]           entry_key [TRACKER_DEPTH];
   logic [TRACKER_DEPTH-1:0]      allocate;
   logic [TRACKER_DEPTH-1:0]      match;
@@ -93,6 +98,10 @@ module mrx_tracker
   logic                          index_hit;
   logic                          index_invalid;
   logic                          erase;
+  logic                          write_1;
+  logic                          write_2;
+  logic                          write_3;
+  logic                          key_found;
   logic                          dropped;
   logic                          unseen;
   logic                          looked_up;
@@ -108,10 +117,13 @@ module mrx_tracker
   logic                          s5_new;
   logic                          s5_new_by_lookup;
   logic                          s5_erase;
+  logic                          s5_replay;
+  logic                          s6_write;
+  logic                          s7_write;
   logic                          s6_erase;
   logic                          s7_erase;
-  logic [KEY_BITS-1:0]           s6_erase_key;
-  logic [KEY_BITS-1:0]           s7_erase_key;
+  logic [KEY_BITS-1:0]           s6_write_key;
+  logic [KEY_BITS-1:0]           s7_write_key;
   logic                          s5_completion;
   logic                          s5_command;
   logic                          s5_release;
@@ -181,7 +193,9 @@ module mrx_tracker
   // A dropped duplicate took an entry with the target bit of a new write,
   // so it is kept out of the match in cycles 3 and 4, until it is freed. A
   // replay that cycle 4 makes a new write is a target in cycle 5 only,
-  // which is the last cycle of its entry.
+  // which is the last cycle of its entry. A replay that executes is matched
+  // only by headers with replay set, because the host may reuse the tag of
+  // a failed write while its retry still executes.
   for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_entry
     logic at_3;
     logic at_4;
@@ -198,7 +212,7 @@ module mrx_tracker
 
     assign target = (entry_target[i] && !(s3_valid && s3_match && at_3) && !(s4_valid && s4_match && at_4))
                     || (s5_valid && s5_new_by_lookup && at_5);
-    assign match[i] = entry_valid[i] && target && entry_key[i] == s2_key;
+    assign match[i] = entry_valid[i] && target && entry_key[i] == s2_key && (!entry_replay[i] || s2.replay);
 
     always_comb begin
       acked = 1'b0;
@@ -224,6 +238,7 @@ module mrx_tracker
       if (allocate[i]) begin
         entry_target[i] <= s2_target;
         entry_read[i] <= s2_read;
+        entry_replay[i] <= s2.replay;
         entry_key[i] <= s2_key;
       end
     end
@@ -305,18 +320,38 @@ module mrx_tracker
 
   // An erase one to three cycles ahead came after this header's lookup.
   assign erased_ahead = (s5_valid && s5_erase && {s5_ld_id, s5_tag} == stage_key)
-                        || (s6_erase && s6_erase_key == stage_key)
-                        || (s7_erase && s7_erase_key == stage_key);
+                        || (s6_erase && s6_write_key == stage_key)
+                        || (s7_erase && s7_write_key == stage_key);
   assign index_hit = lookup_hit && !erased_ahead;
   assign index_invalid = lookup_invalid || erased_ahead;
 
-  // A replay whose first copy failed a check has no completion of its own
-  // in the cache, so a valid word there belongs to another write.
+  // A marked replay has no completion of its own in the cache, so a valid
+  // word there belongs to another write. An unmarked replay executed once,
+  // so an invalid word means that its completion was erased.
   assign looked_up = write_ok && s4_lookup && !s4_match && !shadowed;
   assign replayed = looked_up && !s4_marked && index_hit;
-  assign new_by_lookup = looked_up && index_invalid;
-  assign refused = looked_up && !index_invalid && (s4_marked || !index_hit);
-  assign erase = failed && s4_lookup && lookup_key_hit;
+  assign new_by_lookup = looked_up && s4_marked && index_invalid;
+  assign refused = looked_up && !replayed && !new_by_lookup;
+
+  // An erase goes by the youngest cache write into its index in its cycles
+  // 2 to 4, which its lookup could not see, and by the word read otherwise.
+  assign write_1 = s5_valid && (s5_new || s5_erase) && fold({s5_ld_id, s5_tag}) == s4.index;
+  assign write_2 = s6_write && fold(s6_write_key) == s4.index;
+  assign write_3 = s7_write && fold(s7_write_key) == s4.index;
+
+  always_comb begin
+    if (write_1) begin
+      key_found = {s5_ld_id, s5_tag} == stage_key;
+    end else if (write_2) begin
+      key_found = s6_write_key == stage_key;
+    end else if (write_3) begin
+      key_found = s7_write_key == stage_key;
+    end else begin
+      key_found = lookup_key_hit;
+    end
+  end
+
+  assign erase = failed && s4_lookup && key_found;
   assign new_write = (write_ok && !s4_match && (!s4.replay || !s4.seen)) || new_by_lookup;
 
   // a target entry is freed by its insert in cycle 5, a read's by its
@@ -349,6 +384,7 @@ module mrx_tracker
       s5_new <= new_write;
       s5_new_by_lookup <= new_by_lookup;
       s5_erase <= erase;
+      s5_replay <= s4.replay;
       s5_completion <= failed || new_write || replayed || refused;
       s5_command <= new_write || read_ok;
       s5_release <= s4.write && !new_write;
@@ -379,26 +415,30 @@ module mrx_tracker
     end
   end
 
-  // erases of the last three cycles
+  // cache writes of the last three cycles
   always_ff @(posedge clk) begin
     if (rst) begin
+      s6_write <= 1'b0;
+      s7_write <= 1'b0;
       s6_erase <= 1'b0;
       s7_erase <= 1'b0;
-    end else if (s5_valid || s6_erase || s7_erase) begin
+    end else if (s5_valid || s6_write || s7_write) begin
+      s6_write <= s5_valid && (s5_new || s5_erase);
+      s7_write <= s6_write;
       s6_erase <= s5_valid && s5_erase;
       s7_erase <= s6_erase;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid && s5_erase) begin
-      s6_erase_key <= {s5_ld_id, s5_tag};
+    if (s5_valid && (s5_new || s5_erase)) begin
+      s6_write_key <= {s5_ld_id, s5_tag};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s6_erase) begin
-      s7_erase_key <= s6_erase_key;
+    if (s6_write) begin
+      s7_write_key <= s6_write_key;
     end
   end
 
@@ -419,7 +459,7 @@ module mrx_tracker
   assign release_valid = s5_valid && s5_release;
   assign release_handle = s5_handle;
   assign insert_valid = s5_valid && (s5_new || s5_erase);
-  assign mark_clear = s5_valid && s5_new_by_lookup;
+  assign mark_clear = s5_valid && s5_new && s5_replay;
   assign mark_clear_seq = s5_seq[9:0];
   assign events = s5_valid ? s5_events : '0;
 
