@@ -342,7 +342,8 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        The failed copy erases the completion of its key at its index, and a
        marked retry executes only on an invalid index and is refused with
        code 5 otherwise (plan, Rules for the RTL, step 6). The protocol
-       models take failed first copies and the new step.
+       models take failed first copies and the new step, and found four
+       more rules, which the RTL follows (plan, Rules the models add).
      - ``test=failed_copy`` (run ``checks``), the random run, and
        ``make model``
      - passed at tracker depths 72 and 224 in both simulators on the RTL of

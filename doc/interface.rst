@@ -255,19 +255,20 @@ entry, read before the replay's own write, is valid and holds the same
 as received only while no header with the same ``seq[9:0]`` and other upper
 bits has arrived since.
 
-The table also marks a number whose first copy failed a check. A header
-whose number was not received when it arrived sets the mark if it is a
-write that fails a check, and clears it otherwise. A header whose number
-was received leaves the mark as it is. A later copy that executes as a new
-write clears the mark of its number.
+The table also marks a number whose first copy failed a check or never
+arrived. A header whose number was not received when it arrived sets the
+mark if it is a write that fails a check or has ``replay`` set, and clears
+it otherwise. A header whose number was received leaves the mark as it is.
+A copy with ``replay`` set that executes as a new write clears the mark of
+its number.
 
 A write whose number was not received when it arrived and that fails a
 check also erases the completion cache entry of its index if that entry
-holds its key, with any address. The entry is written invalid as a cache
-insert in the header's cycle 5, so an armed INJECT applies to it. The host
-reuses a tag only after the Cmp of its last write, so the erased completion
-can no longer be asked for. A replay classified one to three cycles after
-the erase finds the index as the erase leaves it.
+holds its key, with any address, counting the completions and erases of the
+headers that left the ingress queue one to three cycles before it. The
+entry is written invalid as a cache insert in the header's fifth cycle after
+it left the queue, so an armed INJECT applies to it. A replay classified one
+to three cycles after the erase finds the index as the erase leaves it.
 
 ====== ================================================ =============================================
 req    state found                                      outcome
@@ -281,9 +282,8 @@ write  ``replay`` set, first copy marked as failed,     new write, mark cleared
 write  ``replay`` set, first copy marked as failed,     error completion (code 5), line released, not executed, counted in
        any other word at the index                      ERR_REPLAY
 write  ``replay`` set, cache holds key and address      replayed Cmp, line released, no media write, counted in REPLAYED
-write  ``replay`` set, cache index invalid              new write
-write  ``replay`` set, index holds another key or       error completion (code 5), line released, not executed, counted in
-       address, or an uncorrectable word                ERR_REPLAY
+write  ``replay`` set, index invalid, holds another     error completion (code 5), line released, not executed, counted in
+       key or address, or an uncorrectable word         ERR_REPLAY
 read   passes the checks                                executed: read command to its media port (a duplicate re-executes)
 ====== ================================================ =============================================
 
@@ -292,16 +292,16 @@ written into the completion cache. A write is in flight from its tracker
 allocation until its completion is in the cache (array or pending buffer),
 and only a write that may execute counts: a write with ``replay`` clear that
 matched nothing, or a replay that becomes a new write. A replay that becomes
-a new write because its cache index is invalid is in flight from its
-allocation for a later replay of its key, but for a write with ``replay``
-clear only in the third cycle after it left the ingress queue, the last
-before its completion is in the cache. A write with ``replay`` clear and the
-same key that leaves the ingress queue one or two cycles after such a replay
-therefore executes as a new write. Any other replay whose sequence number
-was received never counts as in flight, so a tag reused right after its Cmp
-is never dropped as its duplicate. A Cmp reaches ``cpl_valid`` only after
-its write has left the in-flight set. A read holds its tracker entry until
-its read acknowledge.
+a new write counts as in flight only for a later header with ``replay`` set,
+because the host may reuse the tag of a failed write while its retry still
+executes. A replay whose number was not received is in flight for such a
+header from its allocation. A marked replay that finds its index invalid is
+in flight for it only in the third cycle after it left the ingress queue,
+the last before its completion is in the cache. Any other replay whose
+sequence number was received never counts as in flight, so a tag reused
+right after its Cmp is never dropped as its duplicate. A Cmp reaches
+``cpl_valid`` only after its write has left the in-flight set. A read holds
+its tracker entry until its read acknowledge.
 
 The completion cache has 1,024 entries. The index of key K is
 ``K[9:0] ^ K[19:10]``, its macro is index bits [1:0] and its row index bits
@@ -334,6 +334,8 @@ a retry of a write whose first copy failed a check,      a new write; the failed
 after an older write of its key completed                its key
 a retry of a write whose first copy failed a check,      error completion with code 5; executing it would put older
 after its tag was reused by a write that executed        data over newer
+a new write that reuses the tag of a failed write while  both execute, in queue order; the new write is not a duplicate
+the failed write's clean retry executes                  of the retry
 a write and a read to one address                        commands go to the same media port in queue order; the
                                                          controller keeps that order, so a read after a write returns
                                                          the write's data

@@ -775,15 +775,21 @@ Replay protocol
 ---------------
 
 Transaction-layer retry, duplicate detection and the completion cache were
-model-checked before ``mrx_tracker`` and ``mrx_cpl_cache`` were written. Two
-Murphi models in ``model/`` do this. ``replay_messages.m`` has the host, the
-tracker, the completion cache and the media as actors that exchange messages
-over ordered channels, and a message that its receiver does not expect in
-its state is an error. ``replay_pipeline.m`` has the request pipeline cycle by
-cycle, with the ingress queue, the tracker, the sequence number table, the
-cache array, the pending buffer and the completion queue. ``make model`` runs
-both with the fixes below, and then runs each model with one fix taken out,
-which must be refuted. The rules in this section are binding on the RTL.
+model-checked before ``mrx_tracker`` and ``mrx_cpl_cache`` were written, and
+again when the received table gained its first copy mark. Two Murphi models
+in ``model/`` do this. ``replay_messages.m`` has the host, the tracker, the
+completion cache and the media as actors that exchange messages over ordered
+channels, and a message that its receiver does not expect in its state is an
+error. ``replay_pipeline.m`` has the request pipeline cycle by cycle, with
+the ingress queue, the tracker, the sequence number table and its marks, the
+cache array, the pending buffer and the completion queue. In both models any
+copy of a write may fail a check, which stands for poison set by the host or
+the link and for the LD-ID and range checks. The host then gets an error
+completion. It may retry the write, clean or failing again, and may reuse the
+tag once the error completion is taken, as after a Cmp. ``make model`` runs
+both models with the fixes below, and then runs each model with one fix
+taken out, which must be refuted. The rules in this section are binding on
+the RTL.
 
 Rules for the RTL
 ~~~~~~~~~~~~~~~~~
@@ -803,14 +809,16 @@ step  condition                                                      outcome
                                                                      index is invalid, else error
                                                                      completion, code 5
 7     the cache word of the index holds the key and the address      replayed Cmp
-8     the cache word of the index is invalid                         new write
+8     the cache word of the index is invalid                         error completion, code 5
 9     otherwise (another key or address, or an uncorrectable word)   error completion, code 5
 ===== ============================================================== ==================================
 
 A write that fails a check at step 1, and whose number was not received when
-it arrived, also looks up the cache in cycle 2. If the word of its index
-holds its key, with any address, the header inserts an invalid word there in
-cycle 5, which erases that completion. It is not a match target and is freed
+it arrived, also looks up the cache in cycle 2. It inserts an invalid word
+at its index in cycle 5, which erases the completion there, when the
+youngest insert or erase into that index in its cycles 2 to 4 has its key,
+or, when there is none, when the word that its lookup read holds its key,
+with any address. It is not a match target and is freed
 at the end of cycle 4 like every failed header. A replay that looked up the
 cache compares its key in cycle 4 with the keys of the erases one to three
 cycles ahead of it, whose inserts its lookup could not see, and takes its
@@ -828,9 +836,9 @@ never arrived executes as a new write.
 
 The failure marks are kept beside the table, 1,024 bits indexed by
 seq[9:0]. A header whose number was not received writes its mark in cycle 1,
-set for a write that fails a check and clear otherwise. A replay reads the
-mark of its number in cycle 2, and a replay that step 6 makes a new write
-clears it in cycle 5. A copy of that replay one to three cycles behind reads
+set for a write that fails a check or has ``replay`` set and clear
+otherwise. A replay reads the mark of its number in cycle 2, and a replay
+that step 5 or 6 makes a new write clears it in cycle 5. A copy of that replay one to three cycles behind reads
 the mark before it is cleared, but it is dropped by the rule below or
 matches the target entry, so it never reaches step 6.
 
@@ -839,7 +847,7 @@ match targets. An entry is a target when its header may execute: a write
 with ``replay`` clear that matched nothing, or a replay whose sequence
 number was not received. The entry of a replay whose number was received is
 not a target when it is allocated, because such a replay can execute only by
-step 6 or 8, which are decided in cycle 4. The entry of a header that step 6
+step 6, which is decided in cycle 4. The entry of a header that step 6
 or 8 makes a new write is a target in cycle 5 only, the last cycle of the
 entry, so it is matched by a header three cycles behind. Copies one or two
 cycles behind are covered by the rule found after model checking, below. A
@@ -855,7 +863,7 @@ encoded word) is carried to cycle 4. Cycle 4 decodes, corrects and compares
 the carried pending word if there is one, and otherwise the array word read
 in cycle 3, in the same way. The pending buffer is not searched again in
 cycle 4. An insert of the same key between cycles 2 and 4 can come only from
-a write that step 6 or 8 made new one or two cycles ahead, or from an erase
+a write that step 6 made new one or two cycles ahead, or from an erase
 one to three cycles ahead, which the rules above and below
 covers. Any other write of the key would still be a match target in the
 replay's cycle 2, and the replay would be dropped. An insert of another key
@@ -893,24 +901,73 @@ This is the only case in which one write is executed twice. The block keeps
 no state across the reset that could tell whether the first copy reached the
 media, and the controllers' outstanding commands are reset with it.
 
+Rules the models add
+~~~~~~~~~~~~~~~~~~~~
+
+The models check the classification table above with the received table's
+first copy mark and the erase of row 1 as stated. As stated, the rule is
+refuted in four ways, and each of the rules below removes one of them. The
+fixed models include all four, and ``make model`` takes each one out and
+sees it refuted.
+
+A write that executes with ``replay`` set (rows 5, 6 and 8) is a match
+target only for a header with ``replay`` set. A header with ``replay`` clear
+never matches its entry, in cycle 5 or in any other cycle. The host may reuse
+the tag of a failed write once its error completion is taken, while the
+failed write's clean retry still executes. Otherwise the write that reused
+the tag is dropped with no completion, and its own retry later gets a
+replayed Cmp made from the failed write's completion, so the write is lost.
+A retry never matches a header with ``replay`` clear as its duplicate,
+because that header is a first copy. Two target entries then hold one key,
+the retry's and the new write's, and both execute in queue order.
+
+A write with ``replay`` set whose number was received, whose mark is clear
+and whose cache word is invalid (row 8) gets an error completion with code
+5, is counted in ERR_REPLAY, and its line is released. With the mark in
+place, such a write has executed, and its completion was erased by a failed
+write of the same key. The erase's premise fails when the entry holds the
+completion of a write whose first copy failed and whose retry then executed.
+That write's error completion let the host reuse the tag, and the write can
+still be retried. Executing the retry would write it to the media a second
+time.
+
+A write with ``replay`` set whose number was not received also sets the
+mark, whether or not it executes, and clears it when it executes (row 5), in
+the same cycle as the row 6 write. After a core reset a failed write's retry
+arrives unseen. When it is dropped as a duplicate of the write that reused
+its tag, it would otherwise leave its number received with the mark clear,
+and the next retry would get a replayed Cmp made from that other write's
+completion.
+
+The erase of row 1 compares its key with the youngest cache write into its
+index among the inserts and erases of its own cycles 2, 3 and 4, and with
+the word that its lookup found only when there is none. The lookup in cycle
+2 does not see those writes. A completion of another key inserted in them
+would otherwise be erased, and a completion of the write's own key that a
+retry of an earlier failed write inserted in them would be kept.
+
+The compare of a replay with the keys of the writes that its lookup made new
+one and two cycles ahead, which drops the replay as at row 3, is checked by
+the pipeline model. With the mark, row 6 makes new writes in every run in
+which a first copy fails, and without the compare a second copy of the
+clean retry executes the write twice.
+
 Rule found after model checking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rule in this section was found while the tracker was written, after the
-models had been run, and the models do not check it. It concerns the
-replays that steps 6 and 8 make new writes. Step 6 is reached when the first
-copy of a write failed a check and its retry arrives clean while the index is
-invalid. Step 8 is reached when the first copy was received, left no
-completion in the cache and is not marked, and no other key has filled the
-index since.
+models had been run, and the extended models check it. It concerns the
+replays that step 6 makes new writes, which is reached when the first copy
+of a write failed a check or never arrived and its retry arrives clean while
+the index is invalid.
 
-A header that step 6 or 8 makes a new write becomes a match target only in cycle
+A header that step 6 makes a new write becomes a match target only in cycle
 5. A copy of it one or two cycles behind matches nothing in its own cycle 2,
 and its lookup, issued in that cycle, reads the index before the first
 copy's insert in cycle 5. Both copies would find the index invalid, and the
 write would reach the media twice. Cycle 4 therefore also compares the key
 of a replay that looked up the cache with the keys of the headers one and
-two cycles ahead of it that steps 6 and 8 made new writes. On a match the replay is
+two cycles ahead of it that step 6 made new writes. On a match the replay is
 dropped as at step 3, with no completion, its line released and DUP_DROP
 counted. A copy three cycles behind matches the target entry in its own
 cycle 2, and a later copy looks up after the insert, finds the completion
@@ -933,80 +990,148 @@ property                                  how it is checked
 ========================================= =========================================================================
 no second media write                     every write is classified new at most once between core resets
 no lost write                             a write whose Cmp or replayed Cmp the host accepts was executed, and its
-                                          media command was performed or is still queued
-refusal only after overwrite              a replay is refused only when its own completion entered the cache
-                                          earlier and the index has since been written with another key or address
-tracker entry ownership                   no two target entries hold one key or one write, every target entry
-                                          belongs to a write classified new, and an insert frees only the entry
-                                          of its own write
-every write answered                      when the block is idle and the host has no retry left, every unanswered
-                                          write had its header or its completion lost
-pending buffer overflow                   an insert into a full pending buffer is an error
+                                          media command was performed or is still queued, also when the host took
+                                          an error completion for it first
+refusal only after overwrite              a replay whose mark is clear is refused (rows 8 and 9) only when its own
+                                          completion entered the cache since the last core reset, so the index has
+                                          since been written with another key or address or erased. A replay
+                                          whose mark is set is refused (row 6) only when no copy of its write has
+                                          executed and the word that it looked up is valid and is not the
+                                          completion of its own key that the index held when its failed first copy
+                                          arrived. The word may be of another key, which is the limit kept on
+                                          purpose, or of its key and written since
+erase of its own key only                 when an erase is written, the youngest word of its index in the pending
+                                          buffer or the array is invalid or holds the erase's key
+tracker entry ownership                   no two target entries hold one write, two target entries hold one key
+                                          only when the host has taken an error completion for one of the two
+                                          writes, every target entry belongs to a write classified new, and an
+                                          insert frees only the entry of its own write
+every write answered                      when the block is idle and the host has no retry left, every write has
+                                          a Cmp, a replayed Cmp or an error completion, or had its header or its
+                                          completion lost
+pending buffer overflow                   an insert or erase into a full pending buffer is an error
 no deadlock                               from every state the block can reach idle (a liveness property)
 unexpected message                        a message that its receiver does not expect in its state is an error
 ========================================= =========================================================================
 
+The refusal check for row 6 is stricter than the condition of row 6 itself,
+which accepts any valid word. A check of any valid word would also accept
+a refusal on the completion of the write's own key that the failed first
+copy found, and that refusal is exactly what the erase removes. The models
+mark that word with a ghost bit when the failed first copy arrives.
+
+A retry can still get a replayed Cmp made from another write's completion
+when its own write has executed. In the message model, write 0 executes and
+its Cmp is lost, a poisoned retry of it gets an error completion, the host
+reuses the tag for write 1 at the same address, and the next clean retry of
+write 0 is answered from write 1's completion. No write is lost, so the
+models accept it, but the cache cannot tell the two completions apart.
+
 Results
 ~~~~~~~
 
-``make model`` ran on one machine with four threads for the fixed models and
-one thread for the refutations. The message model and the pipeline model with
-data are run at the sizes in the next section. The stream run is the pipeline
-model with any mix of new and replay headers and a free choice in cycle 4 of
-whether a header inserts.
+``make model`` ran on one machine with 15 cores, which other runs shared
+during the measurement. The fixed models ran with four threads and the
+refutations with one. The message model and the pipeline model with data
+are run at the sizes given under "What the models leave out". The stream run
+is the pipeline model with any mix of headers that look up the cache or do
+not, and a free choice in cycle 4 of whether a header is dropped, answered,
+inserts or erases. The old rule is the rule without the first copy mark, the
+erase and the rules that the models add.
 
-=============================== ============================= ========== ============ ======= ===================
-run                             fix taken out                 states     rules fired  time    result
-=============================== ============================= ========== ============ ======= ===================
-messages                        none                          1,756,778  6,105,865    25 s    no error
-pipeline                        none                          333,965    1,183,701    56 s    no error
-pipeline, stream                none                          43,270     430,492      8 s     no error
-messages                        sequence number table         5,091      12,604       0 s     refusal property
-messages                        Cmp only after the insert     178,619    504,266      3 s     refusal property
-messages                        core reset clears the tables  20,655     51,987       0 s     refusal property
-pipeline                        pending search in cycle 2     56,265     136,683      5 s     second media write
-pipeline                        match targets only            133,139    362,835      14 s    write not answered
-pipeline, stream                replay dequeue rule           10,781     75,720       2 s     overflow
-pipeline, stream                drain (broken on purpose)     48,472     479,162      30 s    deadlock
-=============================== ============================= ========== ============ ======= ===================
+================== ===================================== ========= ========== ======= ======= ===================================
+run                fix taken out                         states    rules      time    threads result
+                                                                   fired
+================== ===================================== ========= ========== ======= ======= ===================================
+messages           none                                  7,876,095 27,660,942 158 s   4       no error
+pipeline           none                                  2,800,958 10,046,036 159 s   4       no error
+pipeline, stream   none                                  116,173   4,593,688  59 s    4       no error
+messages           sequence number table                 1,110     1,820      0 s     1       refusal property
+messages           Cmp only after the insert             276,868   765,803    3 s     1       refusal property
+messages           core reset clears the tables          4,634     9,908      0 s     1       refusal property
+messages           old rule, one key and one address     20,064    49,920     0 s     1       lost write
+messages           old rule                              24,103    60,915     0 s     1       refusal property
+messages           first copy mark                       4,850     11,148     0 s     1       refusal property
+messages           erase of a failed write               163,866   397,583    2 s     1       refusal property (row 6)
+messages           retry matched by retries only         1,483,509 4,401,054  27 s    1       refusal property
+messages           invalid word refuses                  2,995,333 9,483,189  57 s    1       second media write
+messages           unseen replay sets the mark           1,458,463 4,320,767  25 s    1       refusal property
+pipeline           old rule, one key and one address     8,188     19,164     0 s     1       lost write
+pipeline           old rule                              277,597   591,173    7 s     1       refusal property
+pipeline           pending search in cycle 2             1,089,657 3,352,201  45 s    1       erase of another key
+pipeline           match targets only, and retry         702,434   2,024,159  26 s    1       write not answered
+                   matched by retries only
+pipeline           compare with writes made new ahead    77,343    119,556    2 s     1       second media write
+pipeline           first copy mark                       16,393    20,924     0 s     1       refusal property
+pipeline           erase of a failed write               1,761,243 5,431,005  70 s    1       refusal property (row 6)
+pipeline           retry's compare with erases ahead     1,811,486 5,496,802  75 s    1       refusal property (row 6)
+pipeline           erase compares the writes since its   1,003,235 3,079,014  41 s    1       erase of another key
+                   lookup
+pipeline           retry matched by retries only         894,096   2,702,275  34 s    1       write not answered
+pipeline           invalid word refuses                  1,301,966 3,837,661  50 s    1       second media write
+pipeline, stream   replay dequeue rule                   58,375    2,077,864  19 s    1       overflow
+pipeline, stream,  drain (broken on purpose)             13,357    428,896    15 s    1       deadlock
+data run's sizes
+================== ===================================== ========= ========== ======= ======= ===================================
 
-The whole of ``make model`` took 3 minutes 28 seconds.
+The whole of ``make model`` took 17 minutes 51 seconds. The two fixed runs
+with data take about two and a half minutes each, and two thirds of that is
+the liveness check.
 
-Without each fix the models find these counterexamples. Each one is a
-directed case in ``tests/cases/replay_counterexamples.rst``.
+Match targets alone are no longer refuted. The old counterexample, a write
+with ``replay`` clear dropped on the entry of a replay that shares its tag,
+is also prevented by the rule that only a retry matches an executing retry.
+The run therefore takes out both. Taking out the unseen replay's mark is
+refuted only by the message model, because the pipeline model has no core
+reset.
+
+Without each fix the models find these counterexamples, in addition to those
+above. Each one is a directed case in
+``tests/cases/replay_counterexamples.rst``.
 
 ================================ ===================================================================================
 fix taken out                    counterexample
 ================================ ===================================================================================
-sequence number table            Write 0 (key 0) executes. Write 1 (key 1, same index) is lost and then sent as a
-                                 replay. The cache holds key 0, so the replay is refused although write 1 never
-                                 executed. With a reused tag and the same address it is replayed instead, and
-                                 write 1 is lost.
-Cmp only after the insert        Write 0 executes and its Cmp reaches the host before the insert. The host reuses
-                                 the tag for write 1 at another address, which is dropped as a duplicate of write
-                                 0. Its replay finds write 0's completion and is refused.
-core reset clears the tables     Writes 0 and 1 (keys 0 and 1, one index) execute. Write 0's completion is cached,
-                                 then a core reset discards write 1's insert and command. Write 1's replay finds
-                                 its number received and key 0 cached, and is refused. With four threads the
-                                 model also finds the lost-write form, in which the replay matches a cached entry
-                                 whose command the reset discarded.
-pending search in cycle 2        Write 0 arrives in cycle 0 and inserts in cycle 5. A replay of it that arrives in
-                                 cycle 3 looks up the same macro in cycle 5, so write 0 enters the pending buffer
-                                 and its entry is freed. A second replay that arrives in cycle 4 reads the invalid
-                                 array word in cycle 6, write 0 drains in cycle 7, and in cycle 8 the second replay
-                                 finds it in neither place and executes write 0 again.
-match targets only               Write 0 completes. A replay of it, sent as its Cmp arrives, takes an entry in
-                                 cycle 2. Write 1 reuses the tag in the next cycle, matches that entry and is
-                                 dropped with no completion. Its own replay would find write 0's completion.
-replay dequeue rule              Three new writes and then five replays leave the queue in consecutive cycles,
-                                 all on macro 0, and the first two replays execute as new writes (their first
-                                 copies were lost). Each insert loses to the lookup three headers behind it. The
-                                 fifth replay leaves the queue while three entries are pending, and the fifth
-                                 insert finds the buffer full.
+old rule, one key and one        Write 0 executes and its Cmp is taken. Write 1 reuses the tag for the same address
+address                          and fails the poison check. Its clean retry finds its number received and the
+                                 cache holding the key and the address, and gets a replayed Cmp, so write 1 never
+                                 reaches the media.
+old rule                         Write 0 (key 0) executes. Write 1 (key 1, same index) fails the poison check,
+                                 and its clean retry is refused because key 0 holds the index, although write 1's
+                                 completion never entered the cache. The mended rule refuses it too, by row 6.
+first copy mark                  Write 0 fails the poison check, and its clean retry finds the index invalid and
+                                 is refused as a replay of an erased completion.
+erase of a failed write          Write 0 executes and its Cmp is taken. Write 1 reuses the tag and fails the poison
+                                 check, and its clean retry three cycles behind finds write 0's completion and is
+                                 refused, although write 1 could execute.
+retry's compare with erases      The same sequence, in which the retry reads the index before write 1's erase in
+ahead                            cycle 5 and is refused on write 0's completion.
+erase compares the writes since  Write 0 executes and its Cmp is taken. Write 1 (key 1, same index) is sent, and
+its lookup                       one cycle later write 2 reuses write 0's tag and fails. Write 2's lookup reads
+                                 write 0's completion before write 1 inserts, and its erase removes write 1's
+                                 completion.
+pending search in cycle 2        As above, with write 1's completion in the pending buffer while write 2 looks
+                                 up, held there by the lookups of two replays of write 0.
+retry matched by retries only    Write 0 fails the poison check, and its clean retry follows three cycles later.
+                                 The host takes the error completion and reuses the tag for write 1, whose cycle 2
+                                 is the retry's cycle 5. Write 1 matches the retry's entry and is dropped with no
+                                 completion.
+invalid word refuses             Write 0 fails, and its clean retry executes. Write 1 reuses the tag after write
+                                 0's error completion and fails, and its erase removes the retry's completion. A
+                                 second retry of write 0, sent before its Cmp, finds the index invalid and writes
+                                 write 0 to the media a second time.
+unseen replay sets the mark      Write 0 fails and its error completion is taken. A core reset clears the tables,
+                                 and write 1 reuses the tag. A retry of write 0 arrives unseen and is dropped as
+                                 write 1's duplicate, and the next retry finds its number received with the mark
+                                 clear and is answered from write 1's completion.
+compare with writes made new     Write 0 fails the poison check, and two clean retries follow in consecutive
+ahead                            cycles. The first executes by row 6, and the second matches nothing, reads the
+                                 invalid index and executes again.
+replay dequeue rule              Three new writes and then eight replays leave the queue in consecutive cycles,
+                                 all on one macro, and the first five replays execute as new writes (their first
+                                 copies were lost). Each insert loses to the lookup three headers behind it, and
+                                 the eighth insert finds all seven pending entries taken.
 ================================ ===================================================================================
-
-A broken drain (pending entries never written to the array) is refuted by the
-deadlock property, which shows that check can fail.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1014,24 +1139,32 @@ What the models leave out
 The message model has three writes, two keys on one cache index, two
 addresses, two retries in all, one core reset and two tracker entries, and
 channels of four messages. Each write has its own sequence number, so the
-table's window of 1,024 numbers and its wrap at 4,096 are not modelled. It
-leaves out reads, the request checks, credits and queue depths, line buffer
-and release, acknowledges, uncorrectable words and the control domain. It
-applies inserts and lookups in the order that the tracker sends them, which
-the pipeline model then checks against the pending buffer.
+table's window of 1,024 numbers, its wrap at 4,096 and a newer number that
+overwrites the mark of an older one are not modelled. The failed check is
+one nondeterministic choice for each copy. The LD-ID and range checks, whose
+outcome depends on registers, are covered only through it. The model leaves
+out reads, credits and queue depths, the line buffer and its release,
+acknowledges, uncorrectable words, INJECT and the control domain. It applies
+inserts, erases and lookups in the order that the tracker sends them, so an
+erase there always sees the word that it replaces. The pipeline model then
+checks the real order.
 
 The pipeline model with data has three writes, two keys on one cache index,
 two addresses, two retries in all, four tracker entries, a two-entry ingress
-queue and four completion queue slots. Every index is on macro 0, so the
-other three macros and draining in parallel are not checked. It leaves out
-reads, the checks, the line buffer, the media command queues (always ready),
-single-bit correction and uncorrectable words, the core reset and the cache
-clear. The host may see a completion in cycle 5, one cycle before the pins,
-which only makes it faster. The overflow case needs five keys on one macro and
-eight headers. That size did not finish in 15 minutes with data, so the
-overflow is checked in the stream run, which allows every classification and
-so covers every mix of keys at once, with eight tracker entries, a four-entry
-ingress queue and eight completion queue slots.
+queue, four completion queue slots and seven pending entries. Every key
+folds to one index on one macro, so the other macros and draining in
+parallel are not checked. It leaves out reads, the line buffer, the media
+command queues (always ready), single-bit correction and uncorrectable
+words, INJECT, the core reset and the cache clear. Without the reset the
+unseen replay's mark is checked in the message model only. Every failed
+write looks up the cache in cycle 2, also when its number was received, and
+the mark is cleared in cycle 5, the latest cycle in which a copy four
+cycles behind still reads it clear. The host may see a completion in cycle 5, one
+cycle before the pins, which only makes it faster.
+
+The stream run has eight tracker entries, a four-entry ingress queue, eight
+completion queue slots and seven pending entries. The overflow case needs
+eight keys on one macro and eleven headers, so it is checked only there.
 
 Decisions
 ~~~~~~~~~
@@ -1052,3 +1185,24 @@ architecture left open.
 - Across a core reset a write may be executed twice, as stated above.
 - Per-macro draining is at most one entry per macro per cycle, which the
   models, having one macro, do not check.
+
+The extended models added these decisions.
+
+- The host may retry a failed write at any time, clean or failing again,
+  also after it has reused the tag. The second sequence of review row F1
+  needs this.
+- A failed header's error completion leaves in queue order. In the message
+  model it passes the cache with its erase, so it cannot overtake the Cmp of
+  an earlier write.
+- A failed header takes a tracker entry that is never a match target and is
+  freed in cycle 4. Its erase holds no entry.
+- The mark is read in cycle 2. It is set or cleared when a number arrives
+  that was not received, and cleared in cycle 5 by the write that it lets
+  execute (row 5 or row 6).
+- The refusal check for row 6 marks the word that a failed first copy finds,
+  as described under "Properties checked".
+- Ownership allows two target entries with one key when the host took an
+  error completion for one of them.
+- The erase compares with the youngest cache write of its index in its
+  cycles 2 to 4, which the RTL can take from the registers of those writes,
+  as it already keeps their keys for the retry's compare.
