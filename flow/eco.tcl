@@ -48,6 +48,7 @@ proc clock_arrival_of {arrival pin} {
 
 proc delay_early_captures {round} {
   set pins [dict get [::clock_arrival::sinks clk] slow]
+  set port_launch [list [::clock_arrival::mean $pins] ""]
   set arrival {}
   dict for {pin time} $pins {
     dict set arrival [get_full_name $pin] $time
@@ -62,6 +63,11 @@ proc delay_early_captures {round} {
         set launch [clock_arrival_of $arrival $pin]
         break
       }
+    }
+    # A path from an input port launches at the mean arrival that its budget counts from.
+    set start_pin [lindex [[$path_end path] pins] end]
+    if {$launch eq "" && [llength [get_ports -quiet [get_full_name $start_pin]]] > 0} {
+      set launch $port_launch
     }
     if {$capture eq "" || $launch eq ""} continue
     set gap [expr {[lindex $launch 0] - [lindex $capture 0]}]
@@ -97,12 +103,16 @@ proc delay_early_captures {round} {
   puts "capture round $round: [dict size $capture_nets] groups, $::capture_delays delay buffers in all"
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read, and the delay buffers of each round move that mean, so each round
+# reads them again.
 # The router's extraction here reads long nets into the macros' data pins some 25 ps faster at
 # SS than sign-off's extraction of the same wires, so the setup repair keeps 30 ps in hand.
 set eco_setup_margin 30
 repair_design
 for {set round 0} {$round < $capture_rounds} {incr round} {
   delay_early_captures $round
+  read_tree_constraints
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 }
