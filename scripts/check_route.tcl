@@ -45,6 +45,18 @@ set extracted [expr {![catch {
 } extraction_error]}]
 file delete $spef_file
 
+# port budgets
+# The budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Read before the parasitics, they picked it on unextracted wires and
+# left scan inputs up to 15 ps short that sign-off met, so both modes read them again here.
+if {$extracted} {
+  read_tree_constraints
+  set_mode shift
+  read_sdc $shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # open items
 set pending_keys {}
 if {[file exists $pending_file]} {
