@@ -225,3 +225,43 @@ fails as it must:
 
   FAIL pins: netlist differs from lef: missing [], extra ['mp2_ack_id[3]'], direction []
   handoff-read-bad: the check failed on its bad input
+
+Views of the layout of aa656a6
+------------------------------
+
+The views of the routed layout of aa656a6, which holds the failure marks
+and the four rules of the replay models (runs/port_faults.rst), were built
+by ``make handoff`` (40 s, 23:38 UTC) and read back by ``make
+handoff-read`` (23:39 to 23:50 UTC) in a checkout of main with the same
+layout files, beside the sign-off command's parts. The summary ended with::
+
+  HANDOFF READ PASS: 9 sessions, 9 pin lists, 0 failures
+
+Every session ended with exit 0 and no error, with the same warnings as
+above, and all nine pin lists name the same 2,610 signal pins with the same
+directions. The GDS has 185 cells, the 44 SRAM cells empty; the netlist
+136,260 cells, 44 macros, 1,350,139 fill and tap cells and 142,898 nets; the
+shift-mode sessions left 52,077 endpoints without a clock check, for the
+cause given above.
+
+=============================== ========== ========== ========== ==========
+path                            netlist SS model SS   netlist FF model FF
+=============================== ========== ========== ========== ==========
+setup, func, all                +2.3       --         +152.5     --
+hold, func, all                 +27.9      --         +10.5      --
+setup, shift, all               +5,584.6   --         +5,748.0   --
+hold, shift, all                +39.4      --         +14.7      --
+setup from inputs, func         +9.4       +88.1      +152.5     +201.9
+setup to outputs, func          +103.6     +227.8     +215.8     +308.7
+hold from inputs, func          +32.7      +86.2      +12.8      +41.3
+hold to outputs, func           +87.9      +61.8      +42.4      +28.9
+=============================== ========== ========== ========== ==========
+
+The models are optimistic at the inputs by 79 ps at SS and 49 ps at FF in
+setup, and by 54 ps and 29 ps in hold, and at the outputs by 124 ps and
+93 ps in setup. In hold to the outputs they are pessimistic by 26 ps at SS
+and 14 ps at FF. The advice above stands: a chip timer should take the
+block's port paths from the netlist with its SPEF. The netlist's worst func
+setup at SS, +2.3 ps in OpenSTA on the router's SPEF, is the route check's
+figure, against +7.5 ps in the sign-off command's ``slack`` check on its own
+extraction of the same layout.
