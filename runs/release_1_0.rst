@@ -648,8 +648,8 @@ in runs/clock_balance.rst. Then the three steps ran side by side:
   an hour in, after ``lock``, ``rebuilt``, ``size``, ``design`` and
   ``structure`` had passed. Beside it the machine ran the project's own
   checks, a CI test of the head, a run of the sign-off slack check on the
-  same layout and the hand-off read-back, against the advice of the issue to
-  keep other work off the machine. The sign-off command was therefore run
+  same layout and the hand-off read-back, although a whole run needs the
+  machine to itself. The sign-off command was therefore run
   again alone on the same build (below).
 - ``own-checks`` failed on the clock check: its SS session stopped on a
   garbled parasitics file (``STA-1670 ... clock_report_slow.spef line
