@@ -149,12 +149,15 @@ package mrx_ref_pkg;
     request_queue_t inserts[1024];
 
     // received sequence numbers, {valid, seq} by seq[9:0], and whether the
-    // first copy of that number failed a check
+    // first copy of that number failed a check or never arrived
     logic [12:0] seen[1024];
     bit first_failed[1024];
 
-    // the last new write of each key, the only kind that a duplicate can meet in flight
+    // The last new write of each key, the only kind that a duplicate can
+    // meet in flight. A header with replay clear meets only a write that
+    // executed with replay clear.
     mrx_request last_write[int];
+    mrx_request last_clean[int];
     mrx_request pending[$];
     expected_cpl_t expected_cpl[$];
     observed_cpl_t observed_cpl[$];
@@ -201,6 +204,7 @@ package mrx_ref_pkg;
         first_failed[slot] = 0;
       end
       last_write.delete();
+      last_clean.delete();
       pending.delete();
       expected_cpl.delete();
       observed_cpl.delete();
@@ -407,15 +411,17 @@ package mrx_ref_pkg;
         add_candidate(list, OUTCOME_READ, 0, 0, 0);
         return;
       end
-      if (last_write.exists(request.key) && !settled(last_write[request.key], request))
-        add_candidate(list, OUTCOME_DROP, 0, 0, 0);
       if (!request.replay) begin
+        if (last_clean.exists(request.key) && !settled(last_clean[request.key], request))
+          add_candidate(list, OUTCOME_DROP, 0, 0, 0);
         add_candidate(list, OUTCOME_NEW_WRITE, 0, 0, 0);
         return;
       end
+      if (last_write.exists(request.key) && !settled(last_write[request.key], request))
+        add_candidate(list, OUTCOME_DROP, 0, 0, 0);
       begin
         bit received = seen[request.seq[9:0]] == {1'b1, request.seq};
-        bit failed_before = received && first_failed[request.seq[9:0]];
+        bit marked = received && first_failed[request.seq[9:0]];
         int index = cache_index(request.key);
         int first;
         if (!received)
@@ -434,16 +440,18 @@ package mrx_ref_pkg;
               may_correct = 1;
           if (!received || hidden_twin)
             continue;
+
+          // an invalid index makes a new write only after a marked first copy
           if (empty)
-            add_candidate(list, OUTCOME_NEW_WRITE, 0, 0, 0);
+            add_candidate(list, marked ? OUTCOME_NEW_WRITE : OUTCOME_REFUSED, marked ? 4'h0 : 4'h5, 0, 0);
           foreach (found[slot]) begin
             mrx_request entry = found[slot];
             bit corrected = entry.cache_errors == 1;
             if (entry.cache_errors >= 2)
               add_candidate(list, OUTCOME_REFUSED, 4'h5, 0, 0);
             else if (entry.erase)
-              add_candidate(list, OUTCOME_NEW_WRITE, 0, 0, corrected);
-            else if (!failed_before && entry.key == request.key && entry.addr[35:0] == request.addr[35:0])
+              add_candidate(list, marked ? OUTCOME_NEW_WRITE : OUTCOME_REFUSED, marked ? 4'h0 : 4'h5, 0, corrected);
+            else if (!marked && entry.key == request.key && entry.addr[35:0] == request.addr[35:0])
               add_candidate(list, OUTCOME_REPLAYED, 0, 0, corrected);
             else
               add_candidate(list, OUTCOME_REFUSED, 4'h5, 0, corrected);
@@ -490,22 +498,26 @@ package mrx_ref_pkg;
     endfunction
 
     // A write whose number was new and that failed a check erases the
-    // entry of its index when that holds its key. Where the states that its
-    // lookup may find disagree, the erase may or may not have happened.
+    // entry of its index when the youngest cache write into that index, by
+    // any header ahead of it, holds its key. The erase compares the writes
+    // of the three headers just ahead by their keys, and older ones by the
+    // word that its lookup reads, so an erase or an uncorrectable word of
+    // its key may or may not be written over.
     function void erase_own(mrx_request request);
       int index = cache_index(request.key);
       bit holds = 0;
       bit other = 0;
-      for (int visible = first_visible(index, request); visible <= inserts[index].size(); visible++) begin
-        bit empty;
-        mrx_request found[$];
-        words_at(index, visible, found, empty);
-        if (empty)
+      bit empty;
+      mrx_request found[$];
+      words_at(index, inserts[index].size(), found, empty);
+      if (empty)
+        other = 1;
+      foreach (found[slot]) begin
+        if (found[slot].key != request.key)
           other = 1;
-        foreach (found[slot]) begin
-          if (!found[slot].erase && found[slot].cache_errors < 2 && found[slot].key == request.key)
-            holds = 1;
-          else
+        else begin
+          holds = 1;
+          if (found[slot].erase || found[slot].cache_errors >= 2)
             other = 1;
         end
       end
@@ -522,6 +534,10 @@ package mrx_ref_pkg;
 
     function void apply(mrx_request request, candidate_t candidate, bit may_correct, bit alone);
       bit received = seen[request.seq[9:0]] == {1'b1, request.seq};
+
+      // the mark is written on arrival, before a replay's new write clears it
+      if (!received)
+        first_failed[request.seq[9:0]] = request.is_write && (request.check_code != 0 || request.replay);
       tally[candidate.outcome]++;
       last_resolved = request;
       request.resolved = 1;
@@ -544,9 +560,11 @@ package mrx_ref_pkg;
           while (inserts[index].size() > 1 && inserts[index][1].cpl_seen && !inserts[index][1].erase_optional
                  && inserts[index][1].cpl_cycle <= request.arrival)
             void'(inserts[index].pop_front());
-          if (request.replay && received)
+          if (request.replay)
             first_failed[request.seq[9:0]] = 0;
           last_write[request.key] = request;
+          if (!request.replay)
+            last_clean[request.key] = request;
           if (candidate.unseen) begin
             count_low[COUNT_UNSEEN]++;
             count_high[COUNT_UNSEEN]++;
@@ -569,8 +587,6 @@ package mrx_ref_pkg;
           count_high[COUNT_CORRECTED]++;
       end else if (request.is_write && request.replay && may_correct)
         count_high[COUNT_CORRECTED]++;
-      if (!received)
-        first_failed[request.seq[9:0]] = request.is_write && request.check_code != 0;
       seen[request.seq[9:0]] = {1'b1, request.seq};
       if (has_cpl(candidate.outcome))
         expected_cpl.push_back('{request, candidate_word(request, candidate)});
@@ -637,11 +653,15 @@ package mrx_ref_pkg;
           if (chosen >= 0 && without >= 0) begin
             int twins = identical_behind(request);
             int matching = 0;
+            int related = 0;
             while (matching < observed_cpl.size() && observed_cpl[matching].word === observed_cpl[0].word)
               matching++;
-            if (twins > 0 && matching == observed_cpl.size() && !drain)
+            foreach (observed_cpl[slot])
+              if (copy_word(request, observed_cpl[slot].word))
+                related++;
+            if (twins > 0 && related == observed_cpl.size() && related <= twins && !drain)
               break;
-            if (twins >= matching)
+            if (twins >= matching && related <= twins)
               chosen = -1;
           end
           if (chosen < 0)
@@ -670,9 +690,19 @@ package mrx_ref_pkg;
       end
     endfunction
 
-    // Copies of one retry give the same completion word. A copy that is
-    // dropped comes before one that is not, so when fewer of these words
-    // follow than there are copies, the first copies were dropped.
+    // A copy that is dropped comes before one that is not, so when fewer
+    // completions of a retry's copies follow than there are copies, the
+    // first copies were dropped. Copies mostly give one completion word, but
+    // a later copy can find the index overwritten and be refused.
+    function bit copy_word(mrx_request request, logic [127:0] word);
+      logic [127:0] fields = '1;
+      fields[3:0] = '0;
+      fields[27:24] = '0;
+      if (!(word[3:0] == 4'h1 || word[3:0] == 4'h2 || (word[3:0] == 4'h3 && word[27:24] == 4'h5)))
+        return 0;
+      return ((word ^ cpl_word(request, 4'h2, 4'h0)) & fields) == '0;
+    endfunction
+
     function int identical_behind(mrx_request request);
       int twins = 0;
       for (int slot = 1; slot < pending.size(); slot++) begin
