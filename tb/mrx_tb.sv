@@ -1235,12 +1235,50 @@ module mrx_tb;
     base = cycle + 4;
   endtask
 
-  function automatic mrx_request case_write(logic [15:0] tag, logic [39:0] addr, bit replay, logic [11:0] seq, longint at);
+  function automatic mrx_request case_write(logic [15:0] tag, logic [39:0] addr, bit replay, logic [11:0] seq, longint at,
+                                            bit poison = 0);
     mrx_request request = with_seq(make_write(4'h0, tag, addr), seq);
     request.sb[0] = replay;
     request.replay = replay;
+    request.sb[1] = poison;
+    request.poison = poison;
     request.send_at = at;
     return request;
+  endfunction
+
+  // the same header and line again with replay set and poison clear, sent at the cycle given
+  function automatic mrx_request case_retry(mrx_request original, longint at);
+    mrx_request again = original.copy();
+    again.sb[0] = 1;
+    again.replay = 1;
+    again.sb[1] = 0;
+    again.poison = 0;
+    again.send_at = at;
+    return again;
+  endfunction
+
+  function automatic void expect_dropped(string label, mrx_request request);
+    if (!request.resolved || request.outcome != OUTCOME_DROP || request.commanded)
+      fail($sformatf("%s: %s was %s%s, expected dropped with no completion and no media write", label, request.describe(),
+                     request.resolved ? outcome_name(request.outcome) : "never resolved",
+                     request.commanded ? " with a write command" : ""));
+  endfunction
+
+  // write commands of one sequence number among the headers of a case
+  function automatic void expect_media_writes(string label, mrx_request sent[$], logic [11:0] seq, int count);
+    int found = 0;
+    foreach (sent[slot])
+      if (sent[slot].seq == seq && sent[slot].commanded)
+        found++;
+    if (found != count)
+      fail($sformatf("%s: seq %0d written to the media %0d times, expected %0d", label, seq, found, count));
+  endfunction
+
+  // the host may reuse a tag only once the completion of its last write is taken
+  function automatic void expect_taken_before(string label, mrx_request request, longint at);
+    if (!request.cpl_seen || request.cpl_cycle >= at)
+      fail($sformatf("%s: completion of %s %s, the case reuses its tag in cycle %0d", label, request.describe(),
+                     request.cpl_seen ? $sformatf("taken in cycle %0d", request.cpl_cycle) : "never taken", at));
   endfunction
 
   task automatic expect_counter(int counter, int unsigned low, int unsigned high = 0);
@@ -1320,6 +1358,44 @@ module mrx_tb;
     expect_counter(COUNT_DUP_DROP, 1);
     expect_counter(COUNT_REPLAYED, 1);
     check_counters();
+    counterexample_pending_erase();
+  endtask
+
+  // The insert of tag 0400 waits in the pending buffer behind two lookups
+  // while the failed write of tag 0001 looks up the same index, so its erase
+  // must follow the pending word, not the array word of its own key. The
+  // replay from cycle 6 searches the pending buffer in cycle 8 and finds the
+  // word of tag 0400 there too, so it is refused.
+  task automatic counterexample_pending_erase();
+    string label = "pending buffer search for an erase";
+    longint base;
+    mrx_request sent[$];
+    mrx_request again;
+    counterexample_start(base);
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 0, base));
+    sent.push_back(case_write(16'h0400, 40'h100, 0, 1, base + 2));
+    sent.push_back(case_retry(sent[0], base + 5));
+    sent.push_back(case_retry(sent[0], base + 6));
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 2, base + 7, 1));
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    expect_cpl_cycle(sent[0], base + 6);
+    expect_ports(label, sent[0], 4'h1, 4'h0, 1);
+    expect_ports(label, sent[1], 4'h1, 4'h0, 1);
+    expect_ports(label, sent[2], 4'h2, 4'h0, 0);
+    expect_ports(label, sent[3], 4'h3, 4'h5, 0);
+    expect_ports(label, sent[4], 4'h3, 4'h3, 0);
+    again = make_retry(sent[1]);
+    sent.push_back(again);
+    send(again);
+    wait_quiet();
+    expect_ports(label, again, 4'h2, 4'h0, 0);
+    expect_media_writes(label, sent, 0, 1);
+    expect_media_writes(label, sent, 1, 1);
+    expect_counter(COUNT_REPLAYED, 2);
+    expect_counter(COUNT_ERR_REPLAY, 1);
+    check_counters();
   endtask
 
   task automatic counterexample_match_targets();
@@ -1377,36 +1453,33 @@ module mrx_tb;
     check_counters();
   endtask
 
+  // Three new writes, five replays whose first copies were lost and three
+  // replays of the new writes, one per cycle, every key on macro 0.
   task automatic counterexample_dequeue_rule();
     longint base;
     mrx_request sent[$];
-    logic [15:0] tags[5] = '{16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014};
-    int executed[5];
+    int executed[8];
     counterexample_start(base);
-    for (int seq = 0; seq < 5; seq++)
-      sent.push_back(case_write(tags[seq], 40'h100 + 40'(seq), seq >= 3, 12'(seq), base + seq));
-    sent.push_back(case_write(tags[3], 40'h103, 1, 3, base + 5));
-    sent.push_back(case_write(tags[4], 40'h104, 1, 4, base + 6));
-    sent.push_back(case_write(tags[0], 40'h100, 1, 0, base + 7));
+    for (int seq = 0; seq < 8; seq++)
+      sent.push_back(case_write(16'(4 * (seq + 1)), 40'h100 + 40'(seq), seq >= 3, 12'(seq), base + seq));
+    for (int seq = 0; seq < 3; seq++)
+      sent.push_back(case_retry(sent[seq], base + 8 + seq));
     foreach (sent[slot])
       send(sent[slot]);
     wait_quiet();
-    for (int seq = 0; seq < 3; seq++)
+    for (int seq = 0; seq < 8; seq++)
       expect_outcome(sent[seq], OUTCOME_NEW_WRITE);
-    expect_outcome(sent[3], OUTCOME_NEW_WRITE);
-    expect_outcome(sent[4], OUTCOME_NEW_WRITE);
-    expect_outcome(sent[5], OUTCOME_DROP, OUTCOME_REPLAYED, 1);
-    expect_outcome(sent[6], OUTCOME_DROP, OUTCOME_REPLAYED, 1);
-    expect_outcome(sent[7], OUTCOME_REPLAYED);
-    for (int seq = 0; seq < 5; seq++) begin
-      mrx_request again = case_write(tags[seq], 40'h100 + 40'(seq), 1, 12'(seq), 0);
+    for (int slot = 8; slot < 11; slot++)
+      expect_outcome(sent[slot], OUTCOME_REPLAYED);
+    for (int seq = 0; seq < 8; seq++) begin
+      mrx_request again = case_retry(sent[seq], 0);
       sent.push_back(again);
       send(again, 1);
     end
     wait_quiet();
-    for (int slot = 8; slot < 13; slot++)
+    for (int slot = 11; slot < 19; slot++)
       expect_outcome(sent[slot], OUTCOME_REPLAYED);
-    for (int seq = 0; seq < 5; seq++)
+    for (int seq = 0; seq < 8; seq++)
       executed[seq] = 0;
     foreach (sent[slot])
       if (sent[slot].outcome == OUTCOME_NEW_WRITE)
@@ -1414,8 +1487,8 @@ module mrx_tb;
     foreach (executed[seq])
       if (executed[seq] != 1)
         fail($sformatf("seq %0d written to the media %0d times", seq, executed[seq]));
-    expect_counter(COUNT_UNSEEN, 2);
-    expect_counter(COUNT_REPLAYED, 6, 16'hFFFF);
+    expect_counter(COUNT_UNSEEN, 5);
+    expect_counter(COUNT_REPLAYED, 11, 16'hFFFF);
     check_counters();
   endtask
 
@@ -2079,6 +2152,180 @@ module mrx_tb;
     check_counters();
   endtask
 
+  // replay counterexamples of failed first copies, tag 0001 and line 100 unless given
+  task automatic counterexample_retry_next();
+    string label = "clean retry in the next cycle";
+    longint base;
+    mrx_request failed;
+    mrx_request again;
+    counterexample_start(base);
+    failed = case_write(16'h0001, 40'h100, 0, 0, base, 1);
+    again = case_retry(failed, base + 1);
+    send(failed);
+    send(again);
+    wait_quiet();
+    expect_ports(label, failed, 4'h3, 4'h3, 0);
+    expect_ports(label, again, 4'h1, 4'h0, 1);
+    expect_counter(COUNT_ERR_REPLAY, 0);
+    check_counters();
+  endtask
+
+  task automatic counterexample_retry_copies();
+    string label = "two copies of a failed write's retry";
+    longint base;
+    mrx_request sent[$];
+    counterexample_start(base);
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 0, base, 1));
+    sent.push_back(case_retry(sent[0], base + 1));
+    sent.push_back(case_retry(sent[0], base + 2));
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    expect_ports(label, sent[0], 4'h3, 4'h3, 0);
+    expect_ports(label, sent[1], 4'h1, 4'h0, 1);
+    expect_dropped(label, sent[2]);
+    expect_media_writes(label, sent, 0, 1);
+    expect_counter(COUNT_DUP_DROP, 1);
+    check_counters();
+  endtask
+
+  // seq 0 fails, its clean retry executes, and seq 1 reuses the tag in cycle 7
+  task automatic counterexample_reuse_beside_retry(int retry_at);
+    string label = $sformatf("tag reused beside a failed write's retry in cycle %0d", retry_at);
+    longint base;
+    mrx_request sent[$];
+    mrx_request again;
+    counterexample_start(base);
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 0, base, 1));
+    sent.push_back(case_retry(sent[0], base + retry_at));
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 1, base + 7));
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    expect_taken_before(label, sent[0], base + 7);
+    expect_ports(label, sent[0], 4'h3, 4'h3, 0);
+    expect_ports(label, sent[1], 4'h1, 4'h0, 1);
+    expect_ports(label, sent[2], 4'h1, 4'h0, 1);
+    expect_counter(COUNT_DUP_DROP, 0);
+    again = make_retry(sent[2]);
+    sent.push_back(again);
+    send(again);
+    wait_quiet();
+    expect_ports(label, again, 4'h2, 4'h0, 0);
+    expect_media_writes(label, sent, 0, 1);
+    expect_media_writes(label, sent, 1, 1);
+    check_counters();
+  endtask
+
+  // seq 1 reuses the tag and fails, and erases the completion of seq 0's retry
+  task automatic counterexample_retry_erased();
+    string label = "erase of a retry's completion";
+    longint base;
+    mrx_request sent[$];
+    counterexample_start(base);
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 0, base, 1));
+    sent.push_back(case_retry(sent[0], base + 4));
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 1, base + 7, 1));
+    sent.push_back(case_retry(sent[0], base + 8));
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    expect_taken_before(label, sent[0], base + 7);
+    expect_ports(label, sent[0], 4'h3, 4'h3, 0);
+    expect_ports(label, sent[1], 4'h1, 4'h0, 1);
+    expect_ports(label, sent[2], 4'h3, 4'h3, 0);
+    expect_ports(label, sent[3], 4'h3, 4'h5, 0);
+    expect_media_writes(label, sent, 0, 1);
+    expect_media_writes(label, sent, 1, 0);
+    expect_counter(COUNT_ERR_REPLAY, 1);
+    check_counters();
+  endtask
+
+  // tag 0400 inserts into index 1 two to four cycles before seq 2 of tag 0001 fails there
+  task automatic counterexample_erase_after_insert(int other_at);
+    string label = $sformatf("erase after another key's insert in cycle %0d", other_at);
+    longint base;
+    mrx_request sent[$];
+    mrx_request again;
+    counterexample_start(base);
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 0, base));
+    sent.push_back(case_write(16'h0400, 40'h100, 0, 1, base + other_at));
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 2, base + 7, 1));
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    expect_cpl_cycle(sent[0], base + 6);
+    expect_ports(label, sent[0], 4'h1, 4'h0, 1);
+    expect_ports(label, sent[1], 4'h1, 4'h0, 1);
+    expect_ports(label, sent[2], 4'h3, 4'h3, 0);
+    again = make_retry(sent[1]);
+    sent.push_back(again);
+    send(again);
+    wait_quiet();
+    expect_ports(label, again, 4'h2, 4'h0, 0);
+    expect_media_writes(label, sent, 1, 1);
+    check_counters();
+  endtask
+
+  // a core reset between a failed write and the reuse of its tag
+  task automatic counterexample_failed_reset();
+    string label = "failed write after a core reset";
+    longint base;
+    mrx_request failed;
+    mrx_request second;
+    mrx_request again;
+    mrx_request later;
+    counterexample_start(base);
+    failed = case_write(16'h0001, 40'h100, 0, 0, base, 1);
+    send(failed);
+    while (cycle < base + 7)
+      cycles(1);
+    expect_taken_before(label, failed, base + 7);
+    expect_ports(label, failed, 4'h3, 4'h3, 0);
+    core_reset_begin();
+    cycles(3);
+    core_reset_end();
+    second = case_write(16'h0001, 40'h100, 0, 1, 0);
+    again = case_retry(failed, 0);
+    send(second);
+    send(again, 1);
+    csr_write(12'h008, 32'h1);
+    set_range(0, 40'h100, 40'h1FF, 1);
+    wait_pool();
+    wait_quiet();
+    if (again.arrival != second.arrival + 1)
+      fail($sformatf("%s: the retry arrived in cycle %0d, not in the cycle after seq 1 (%0d)", label, again.arrival,
+                     second.arrival));
+    expect_ports(label, second, 4'h1, 4'h0, 1);
+    expect_dropped(label, again);
+    expect_counter(COUNT_DUP_DROP, 1);
+    later = case_retry(failed, 0);
+    send(later);
+    wait_quiet();
+    expect_ports(label, later, 4'h3, 4'h5, 0);
+    expect_counter(COUNT_ERR_REPLAY, 1);
+    expect_counter(COUNT_REPLAYED, 0);
+    check_counters();
+  endtask
+
+  task automatic counterexample_failed_beside_other();
+    string label = "failed write beside another key";
+    longint base;
+    mrx_request sent[$];
+    counterexample_start(base);
+    sent.push_back(case_write(16'h0001, 40'h100, 0, 0, base));
+    sent.push_back(case_write(16'h0400, 40'h100, 0, 1, base + 3, 1));
+    sent.push_back(case_retry(sent[1], base + 4));
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    expect_ports(label, sent[0], 4'h1, 4'h0, 1);
+    expect_ports(label, sent[1], 4'h3, 4'h3, 0);
+    expect_ports(label, sent[2], 4'h3, 4'h5, 0);
+    expect_counter(COUNT_ERR_REPLAY, 1);
+    check_counters();
+  endtask
+
   task automatic test_failed_copy();
     start(16'h0008);
     for (int failure = FAIL_POISON; failure <= FAIL_RANGE; failure++)
@@ -2087,6 +2334,17 @@ module mrx_tb;
       failed_then_retried(FAIL_POISON, behind);
     for (int failure = FAIL_POISON; failure <= FAIL_RANGE; failure++)
       failed_then_reused(failure);
+    counterexample_retry_next();
+    counterexample_retry_copies();
+    counterexample_reuse_beside_retry(4);
+    counterexample_reuse_beside_retry(6);
+    counterexample_reuse_beside_retry(5);
+    counterexample_retry_erased();
+    counterexample_erase_after_insert(6);
+    counterexample_erase_after_insert(5);
+    counterexample_erase_after_insert(4);
+    counterexample_failed_reset();
+    counterexample_failed_beside_other();
   endtask
 
   task automatic test_checks();
