@@ -1490,6 +1490,45 @@ module mrx_tb;
     expect_counter(COUNT_UNSEEN, 5);
     expect_counter(COUNT_REPLAYED, 11, 16'hFFFF);
     check_counters();
+    dequeue_failed_retries();
+  endtask
+
+  // Replays whose number was received look up the cache and those above do
+  // not, so this stream takes both from every header: eleven failed first
+  // copies on macro 0, then their clean retries in consecutive cycles, each
+  // of which looks up in its cycle 2 and inserts in its cycle 5, so that
+  // every insert meets the lookup of the retry three behind it.
+  task automatic dequeue_failed_retries();
+    string label = "dequeue rule, retries of failed first copies";
+    longint base;
+    mrx_request failed[$];
+    mrx_request sent[$];
+    counterexample_start(base);
+    for (int seq = 0; seq < 11; seq++) begin
+      failed.push_back(case_write(16'(4 * (seq + 1)), 40'h100 + 40'(seq), 0, 12'(seq), base + seq, 1));
+      send(failed[seq]);
+    end
+    foreach (failed[seq]) begin
+      mrx_request again = case_retry(failed[seq], 0);
+      sent.push_back(again);
+      send(again);
+    end
+    wait_quiet();
+    foreach (failed[seq]) begin
+      expect_ports(label, failed[seq], 4'h3, 4'h3, 0);
+      expect_ports(label, sent[seq], 4'h1, 4'h0, 1);
+    end
+    foreach (failed[seq]) begin
+      mrx_request again = case_retry(failed[seq], 0);
+      sent.push_back(again);
+      send(again, 1);
+    end
+    wait_quiet();
+    for (int slot = 11; slot < 22; slot++)
+      expect_ports(label, sent[slot], 4'h2, 4'h0, 0);
+    foreach (failed[seq])
+      expect_media_writes(label, sent, 12'(seq), 1);
+    check_counters();
   endtask
 
   // runs
