@@ -257,18 +257,20 @@ bits has arrived since.
 
 The table also marks a number whose first copy failed a check or never
 arrived. A header whose number was not received when it arrived sets the
-mark if it is a write that fails a check or has ``replay`` set, and clears
+mark if it is a write and fails a check or has ``replay`` set, and clears
 it otherwise. A header whose number was received leaves the mark as it is.
 A copy with ``replay`` set that executes as a new write clears the mark of
 its number.
 
 A write whose number was not received when it arrived and that fails a
-check also erases the completion cache entry of its index if that entry
-holds its key, with any address, counting the completions and erases of the
-headers that left the ingress queue one to three cycles before it. The
-entry is written invalid as a cache insert in the header's fifth cycle after
-it left the queue, so an armed INJECT applies to it. A replay classified one
-to three cycles after the erase finds the index as the erase leaves it.
+check also erases the completion cache entry of its index. It does so when
+the youngest completion or erase written into that index by the headers
+that left the ingress queue one to three cycles before it is of its key, or,
+when there is none, when the entry holds its key, with any address. The
+entry is written invalid as a cache insert in the header's fourth cycle
+after it left the queue, so an armed INJECT applies to it. A replay
+classified one to three cycles after the erase finds the index as the erase
+leaves it.
 
 ====== ================================================ =============================================
 req    state found                                      outcome
@@ -296,7 +298,7 @@ a new write counts as in flight only for a later header with ``replay`` set,
 because the host may reuse the tag of a failed write while its retry still
 executes. A replay whose number was not received is in flight for such a
 header from its allocation. A marked replay that finds its index invalid is
-in flight for it only in the third cycle after it left the ingress queue,
+in flight for it only in the fourth cycle after it left the ingress queue,
 the last before its completion is in the cache. Any other replay whose
 sequence number was received never counts as in flight, so a tag reused
 right after its Cmp is never dropped as its duplicate. A Cmp reaches

@@ -855,9 +855,10 @@ target entry is freed at the end of the cycle in which its completion is
 written into the array or enters the pending buffer (cycle 5), and every
 other entry is freed at the end of cycle 4.
 
-A replay write issues its cache lookup in cycle 2, whether or not it matches
-a tracker entry, because the match and the macro enable are in the same
-cycle. In the same cycle the pending buffer is searched for the youngest
+A replay write whose number was received issues its cache lookup in cycle
+2, whether or not it matches a tracker entry, because the match and the
+macro enable are in the same cycle. A replay whose number was not received
+issues none, since row 5 does not read the cache. In the same cycle the pending buffer is searched for the youngest
 entry of the header's index, and the result (a hit bit and the 64-bit
 encoded word) is carried to cycle 4. Cycle 4 decodes, corrects and compares
 the carried pending word if there is one, and otherwise the array word read
@@ -1178,7 +1179,9 @@ architecture left open.
 - The match uses target entries only. Read literally, the interface's rule
   that a write is in flight from its tracker allocation drops a legal write,
   as the match-targets counterexample shows.
-- A lookup is issued for every replay, matched or not.
+- A lookup is issued for every replay, matched or not. The RTL issues none
+  for a replay whose number was not received, so the models' macros see
+  every lookup that the RTL's see and some more.
 - The macro priority is lookup, then drain, then insert.
 - The pending buffer search returns the youngest entry of the index.
 - The dequeue rule for replay headers counts every header in cycles 2 to 5.
