@@ -344,11 +344,13 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        code 5 otherwise (plan, Rules for the RTL, step 6). The protocol
        models take failed first copies and the new step, and found four
        more rules, which the RTL follows (plan, Rules the models add).
-     - ``test=failed_copy`` (run ``checks``), the random run, and
+     - ``test=failed_copy`` (run ``checks``) with the models'
+       counterexamples as directed cases, the random run, and
        ``make model``
      - passed at tracker depths 72 and 224 in both simulators on the RTL of
-       4c056bb; each case failed on the RTL of 734fd8a
-       (tests/cases/bench_runs.rst)
+       680a903; each first case failed on the RTL of 734fd8a, and each case
+       of the four added rules on the RTL of 4c056bb or on a copy with one
+       rule broken (tests/cases/bench_runs.rst)
    * - F2
      - A read acknowledge of an entry that held no read, sampled in the
        cycle after a new read was given that entry, reached the entries two
@@ -359,7 +361,7 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        two cycles before it reaches the entries.
      - ``test=read_ack_race`` (run ``backpressure``)
      - passed at tracker depths 72 and 224 in both simulators on the RTL of
-       4c056bb; each case failed on the RTL of 734fd8a
+       680a903; each case failed on the RTL of 734fd8a
        (tests/cases/bench_runs.rst)
    * - F3
      - With one header in ten a retry, a full stream of writes took 2,786 to
@@ -371,7 +373,7 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        cannot overflow.
      - ``test=retry_rate`` (run ``fill``), 10%, 25% and 50% retries
      - passed at tracker depths 72 and 224 in both simulators on the RTL of
-       4c056bb; each case failed on the RTL of 734fd8a
+       680a903; each case failed on the RTL of 734fd8a
        (tests/cases/bench_runs.rst)
    * - F4
      - The route check timed functional mode only, so a shift-mode hold
@@ -381,8 +383,8 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        same extraction and fails on negative slack that
        ``signoff/pending`` does not list.
      - ``make route-check`` and ``make route-check-bad``
-     - passed on the layout of afb0558, and the broken input fails on
-       shift-mode hold (runs/port_faults.rst)
+     - passed on the routed layout of aa656a6, and the broken input fails
+       on shift-mode hold (runs/port_faults.rst)
 
 Weaknesses found after review
 -----------------------------
