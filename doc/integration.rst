@@ -187,8 +187,10 @@ rebuilt the same layout (the same routed DEF, by SHA-256) and ``make
 own-power`` gave the same figures to the last digit, so the rows of 96ddac2
 are also those of the third release run (runs/release_1_0.rst). The fourth
 release run, on 74ef600, laid out the RTL of 734fd8a (the counts and the
-completion cache code written as trees). Standard cells include the clock
-network, which is also given alone.
+completion cache code written as trees). The layout of aa656a6 holds the
+RTL of 680a903, with the failure marks of failed first copies and the rules
+of the replay models (runs/port_faults.rst). Standard cells include the
+clock network, which is also given alone.
 
 =========== ============== ============== ============== ============== ==============
 layout      window         standard cells clock network  macros         total
@@ -223,24 +225,31 @@ run)
 (fourth
 release
 run)
+aa656a6     full load      78.69          19.42          41.49          120.18
+aa656a6     idle           1.84           1.46           5.67           7.51
 =========== ============== ============== ============== ============== ==============
 
 The full-load window runs from 518.3 to 3,020.3 ns (3,000 cycles) and the
-idle window from 3,367.3 to 5,035.3 ns in all five runs. Idle
+idle window from 3,367.3 to 5,035.3 ns in all six runs. Idle
 standard-cell power is 16.92% (estimate) of full load on 321d9cc, over the
 limit of 15%, because the clock tree from the ports down to its 3,124 leaf
 gates runs in every idle cycle; it is 1.64% (estimate) on c2c3808
 (runs/idle_power.rst), 1.87% (estimate) on the first release layout, whose
 idle standard-cell power is 0.11 mW above that of c2c3808, with 0.13 mW
 more in the clock network, and 2.01% (estimate) on the second, 0.17 mW
-above the first, 0.16 mW of it in the clock network, and 1.92% (estimate)
-on the fourth; those differences were not traced further. The
+above the first, 0.16 mW of it in the clock network, 1.92% (estimate)
+on the fourth, and 2.34% (estimate) on aa656a6, whose idle clock network
+takes 0.30 mW more than the fourth's, with 26,199 flops and 3,309 clock
+gates against 24,800 and 3,142; those differences were not traced
+further. The
 macros' idle power is their leakage.
 
 The sign-off command's own power check gave 172.69 mW (estimate) in total
 for the full-load window of the layout of 321d9cc at TT, because it adds a
 charge of its own for each macro to the macros' Liberty power (Third whole
-sign-off run, from a run of the power checks alone on that layout).
+sign-off run, from a run of the power checks alone on that layout), and
+177.45 mW (estimate) for the layout of aa656a6, 89.97 mW of it in the
+macros.
 
 Scan
 ----
@@ -337,10 +346,12 @@ setup but gave up to 62 ps more slack at the block's inputs. On the
 views of the first release run it passed again, and the models gave 100 ps
 more slack at the inputs and 97 ps more at the outputs at SS; on those of
 the second, 89 ps and 116 ps; on those of the fourth (74ef600), 95 ps and
-82 ps. Until that is explained, the block's port
+82 ps; on those of aa656a6, 79 ps and 124 ps. Until that is explained, the
+block's port
 paths should be timed on the netlist with its SPEF. In shift mode the timer
 left 38,600 endpoints of the netlist without a clock check (50,464 on the
-views of the second and fourth release runs), among them the scan inputs of 18,172 flops,
+views of the second and fourth release runs, 52,077 on those of aa656a6),
+among them the scan inputs of 18,172 flops,
 because the open timer passes no edge through a clock gate whose test
 enable is held at 1 (runs/handoff_views.rst, Unconstrained endpoints in
 shift mode); a chip team that times shift mode in that timer should leave
