@@ -83,6 +83,15 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            exceptions, clocks):
                            clocks failed at SS,
                            15 port registers
+`port_faults`_             routed, ECO round,    +2.3       0.000      +10.5  0        0     22,153       aa656a6
+                           failure marks and
+                           the replay models'
+                           four rules
+`port_faults`_             sign-off in parts,    +7.5       0.000      +10.1  --       0     22,153       aa656a6
+                           both modes: every
+                           check judged passed
+                           but clocks at SS, 5
+                           port registers
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -104,3 +113,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _idle_power: idle_power.rst
 .. _clock_balance: clock_balance.rst
 .. _release_1_0: release_1_0.rst
+.. _port_faults: port_faults.rst
