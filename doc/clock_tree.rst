@@ -82,6 +82,21 @@ later or its edges slower than the aim is undone. On d2f06ed this took
 1,607 delay buffers, 24 of them made larger, and kept 10 of 11 moves
 (runs/clock_balance.rst).
 
+Sign-off bounds each register on a port path, a scan chain's head and tail
+among them, to 41.7 ps (5% of the period) from the mean ``clk`` arrival at
+every corner. The balancing aims at each group's mean, so a few registers
+of a group can stay outside. The tree step therefore finds the port
+registers by their fan-in and fan-out at the ports (all inputs but the
+clocks, the held scan enable and the two resets, which are timed by a
+maximum delay alone), and mends every one estimated more than 28 ps from
+the mean at SS. An early one gets a delay buffer for its net's early port
+registers, one a round. Late ones try each net above their own, one buffer
+at a time up to their gate, and stay where they arrive earliest with clock
+edges within the aim, and buffers left with no load are removed. The
+window leaves 13 ps for the estimate, the largest gap between it and the
+routed arrival of a port register that the later steps did not move on
+aa656a6.
+
 After the tree
 --------------
 
@@ -98,7 +113,9 @@ extracted wires. Before each, the register clock nets that capture paths
 with less than 6 ps of setup slack at SS, and are clocked no later than
 those paths' launch, get one to three delay buffers (in the later rounds,
 one more where the capture is up to 50 ps after the launch). On d2f06ed
-this took 14 buffers at 14 nets of the ingress queue.
+this took 14 buffers at 14 nets of the ingress queue. A net that holds port
+registers gets no more of them than keep its port registers within 35 ps of
+the ``clk`` mean, counted at 40 ps a buffer.
 
 Scan chains are stitched with the flops of one clock gate next to each other,
 so that most links join flops of one leaf of the tree and need no hold

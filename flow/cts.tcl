@@ -352,6 +352,142 @@ for {set round 0} {$round < [llength $delay_sizes]} {incr round} {
 }
 puts [format "delay buffers made larger: %d, clk %.1f ps" $resized [mean_clock_arrival clk slow]]
 
+# port registers
+# The group balancing above aims at each group's mean, so a few registers of a group can stay
+# far from the clk mean. In the layout of aa656a6 five stash registers of bank 4, ends of scan
+# chains and so on port paths, came 44.5 ps after the mean at SS once routed, over sign-off's
+# bound of 41.7 ps; the estimate here had them 43.0 ps late. Their gate drives seven registers
+# over 70 um through three levels of buffers. Routed arrivals came within 13 ps of this estimate
+# for every other port register, so each port register estimated more than a window of 28 ps
+# from the mean is mended: an early one gets a delay buffer, and late ones try each net above
+# their own, one buffer at a time up to their gate, and stay where they come earliest with
+# clock edges within the tree's aim.
+set port_window_ps 28
+set port_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    dict set port_clock_pins [string map {\\ ""} "[$inst getName]/CLK"] [$inst findITerm CLK]
+  }
+}
+set port_registers [port_registers]
+
+# the port registers more than the window from the clk mean, by clock net
+proc port_outliers {} {
+  set pins [dict get [::clock_arrival::sinks clk] slow]
+  set arrival {}
+  dict for {pin time} $pins {
+    dict set arrival [get_full_name $pin] $time
+  }
+  set mean [::clock_arrival::mean $pins]
+  set early {}
+  set late {}
+  set worst 0.0
+  dict for {name unused} $::port_registers {
+    if {![dict exists $arrival $name] || ![dict exists $::port_clock_pins $name]} continue
+    set offset [expr {[dict get $arrival $name] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {abs($offset) <= $::port_window_ps} continue
+    set iterm [dict get $::port_clock_pins $name]
+    if {$offset > 0} {
+      dict lappend late [[$iterm getNet] getName] $iterm
+    } else {
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  list $mean $worst $early $late
+}
+
+# latest clock arrival and edge among some registers
+proc registers_edge {iterms} {
+  set pins [dict get [::clock_arrival::sinks clk] slow]
+  set arrival {}
+  dict for {pin time} $pins {
+    dict set arrival [get_full_name $pin] $time
+  }
+  set latest 0.0
+  set slew 0.0
+  foreach iterm $iterms {
+    set name "[[$iterm getInst] getName]/CLK"
+    set latest [expr {max($latest, [dict get $arrival [string map {\\ ""} $name]])}]
+    set pin [get_pins $name]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  list $latest $slew
+}
+
+proc move_registers {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+}
+
+set port_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [port_outliers] mean worst early late
+  puts [format "port registers, round %d: clk %.1f ps, worst %+.1f ps, %d nets early, %d late" $round \
+    $mean $worst [dict size $early] [dict size $late]]
+  if {[dict size $early] == 0} break
+  dict for {net found} $early {
+    set names [lmap iterm $found { string cat [[$iterm getInst] getName] /CLK }]
+    insert_buffer -net $net -load_pins $names -buffer_cell [delay_buffer [llength $names]] \
+      -buffer_name port_delay_$port_delays -net_name port_delay_$port_delays
+    incr port_delays
+  }
+  estimate_parasitics -placement
+}
+set port_moves 0
+set port_left {}
+dict for {net found} $late {
+  set original [$block findNet $net]
+  lassign [registers_edge $found] best_arrival slew
+  set best $original
+  set level $original
+  for {set step 0} {$step < 6} {incr step} {
+    set driver [group_driver [$level getName]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set level [[[$driver getInst] findITerm A] getNet]
+    move_registers $found $level
+    lassign [registers_edge $found] arrival slew
+    puts [format "port registers of %s, %d buffers up: %.1f ps, edge %.1f ps" $net [expr {$step + 1}] \
+      [expr {$arrival - $mean}] $slew]
+    if {$slew <= $clock_max_slew && $arrival < $best_arrival} {
+      set best_arrival $arrival
+      set best $level
+    }
+  }
+  move_registers $found $best
+  if {$best eq $original} {
+    lappend port_left $net
+  } else {
+    incr port_moves
+  }
+}
+# buffers left with no load go
+foreach supply $supplies { $supply setDoNotTouch 0 }
+set port_removed 0
+foreach net [dict keys $late] {
+  if {$net in $port_left} continue
+  set net [$block findNet $net]
+  while {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set upper [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr port_removed
+    set net $upper
+  }
+}
+foreach supply $supplies held $supplies_held { $supply setDoNotTouch $held }
+estimate_parasitics -placement
+lassign [port_outliers] mean worst early late
+puts [format "port registers: %d, %d delay buffers, %d nets moved up, %d left, %d buffers removed, worst %+.1f ps" \
+  [dict size $port_registers] $port_delays $port_moves [llength $port_left] $port_removed $worst]
+
 # ctl_clk delayed to the clk tree
 # The ctl_clk tree has 85 flops and ends about 380 ps before the clk tree at SS, which the
 # crossings would pay for in setup one way and in hold the other. The tree builder does not

@@ -38,12 +38,56 @@ set capture_delays 0
 set capture_slack_aim 6
 set capture_rounds 3
 set capture_late_ps 50
+# A capture net that holds port registers keeps a delay buffer only while they stay within
+# 35 ps of the mean clk arrival at SS, under sign-off's bound of 41.7 ps. In the layout of
+# aa656a6 three of them took the completion queue's count registers from 8 ps before the mean
+# to 40.2 ps after it, and one BUFx2 on ten registers added 39 ps.
+set port_late_ps 35
+set port_registers [port_registers]
+proc port_lateness {names} {
+  set pins [dict get [::clock_arrival::sinks clk] slow]
+  set mean [::clock_arrival::mean $pins]
+  set arrival {}
+  dict for {pin time} $pins {
+    dict set arrival [get_full_name $pin] $time
+  }
+  tcl::mathfunc::max {*}[lmap name $names { expr {[dict get $arrival [string map {\\ ""} $name]] - $mean} }]
+}
 proc clock_arrival_of {arrival pin} {
   set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
   if {[llength $clock_pin] == 0 || ![dict exists $arrival [get_full_name $clock_pin]]} {
     return ""
   }
   list [dict get $arrival [get_full_name $clock_pin]] [get_full_name [get_nets -of_objects $clock_pin]]
+}
+
+# one delay buffer for some registers of a net, taken back if it takes port registers too late
+proc capture_delay {registers names ports} {
+  insert_buffer -net [[[lindex $registers 0] getNet] getName] -load_pins $names \
+    -buffer_cell [expr {[llength $names] <= 12 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}] \
+    -buffer_name capture_delay_$::capture_delays -net_name capture_delay_$::capture_delays
+  incr ::capture_delays
+  if {[llength $ports] == 0} {
+    return 1
+  }
+  set latest [port_lateness $ports]
+  if {$latest <= $::port_late_ps} {
+    return 1
+  }
+  set buffer ""
+  foreach iterm [[[lindex $registers 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  # remove_buffers with no name would take every buffer out
+  if {![string match capture_delay_* $buffer]} {
+    error "no delay buffer drives [lindex $names 0]"
+  }
+  remove_buffers $buffer
+  puts [format "capture delay %s for %d registers: port registers %.1f ps after the mean, taken back" \
+    $buffer [llength $names] $latest]
+  return 0
 }
 
 proc delay_early_captures {round} {
@@ -54,6 +98,7 @@ proc delay_early_captures {round} {
     dict set arrival [get_full_name $pin] $time
   }
   set capture_nets {}
+  set capture_ends {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $::capture_slack_aim \
       -group_path_count 1000 -endpoint_path_count 1] {
     set capture [clock_arrival_of $arrival [$path_end pin]]
@@ -76,6 +121,9 @@ proc delay_early_captures {round} {
         && (![dict exists $capture_nets $net_name] || $gap > [dict get $capture_nets $net_name])} {
       dict set capture_nets $net_name $gap
     }
+    if {$gap >= 0 || ($round > 0 && $gap > -$::capture_late_ps)} {
+      dict lappend capture_ends $net_name [get_full_name [get_cells -of_objects [$path_end pin]]]/CLK
+    }
   }
   foreach net_name [dict keys $capture_nets] {
     set net [$::block findNet [string map {\[ \\[ \] \\]} $net_name]]
@@ -91,13 +139,38 @@ proc delay_early_captures {round} {
     if {[llength $names] == 0} continue
     set gap [dict get $capture_nets $net_name]
     set count [expr {$round == 0 ? max(1, min(3, int(($gap + 5) / 20))) : 1}]
-    puts [format "capture round %d, %s: %d registers, %.1f ps before a launch, %d delay buffers" \
-      $round $net_name [llength $names] $gap $count]
+    set ports {}
+    foreach name $names {
+      if {[dict exists $::port_registers [string map {\\ ""} $name]]} {
+        lappend ports $name
+      }
+    }
+    puts [format "capture round %d, %s: %d registers, %d on port paths, %.1f ps before a launch, %d delay buffers" \
+      $round $net_name [llength $names] [llength $ports] $gap $count]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -net [[[lindex $registers 0] getNet] getName] -load_pins $names \
-        -buffer_cell [expr {[llength $names] <= 12 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}] \
-        -buffer_name capture_delay_$::capture_delays -net_name capture_delay_$::capture_delays
-      incr ::capture_delays
+      if {![capture_delay $registers $names $ports]} {
+        # A buffer for the whole net is slow with many registers far apart, so one for the
+        # registers of the paths alone is tried.
+        set ends [lsort -unique [dict get $capture_ends $net_name]]
+        set chosen {}
+        set chosen_names {}
+        foreach iterm $registers name $names {
+          if {[string map {\\ ""} $name] in $ends} {
+            lappend chosen $iterm
+            lappend chosen_names $name
+          }
+        }
+        if {[llength $chosen] > 0 && [llength $chosen] < [llength $registers]} {
+          set chosen_ports {}
+          foreach name $ports {
+            if {$name in $chosen_names} {
+              lappend chosen_ports $name
+            }
+          }
+          capture_delay $chosen $chosen_names $chosen_ports
+        }
+        break
+      }
     }
   }
   puts "capture round $round: [dict size $capture_nets] groups, $::capture_delays delay buffers in all"
@@ -116,6 +189,47 @@ for {set round 0} {$round < $capture_rounds} {incr round} {
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 }
+# hold buffers on paths short of setup
+# The hold repair of the tree step, on estimated wires, left hold buffers on paths that miss
+# setup once routed: in the first layout with the port register window, 40 to 56 ps of them
+# sat on the four worst paths into clock gate enables, whose hold slack through the same
+# buffers was 31 ps and more. A hold buffer on a path within the setup margin at SS is taken
+# out where the hold slack through it at FF is at least 25 ps above the hold margin, more than
+# one buffer's delay there.
+set hold_removed 0
+for {set round 0} {$round < 3} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[string match hold* $cell] && [get_property $pin direction] eq "output"} {
+        lappend candidates $cell
+      }
+    }
+  }
+  set removed 0
+  foreach cell [lsort -unique $candidates] {
+    set paths [find_timing_paths -path_delay min -corner fast -through [get_pins $cell/Y] -group_path_count 1]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] < $hold_margin + 25} continue
+    remove_buffers $cell
+    incr removed
+  }
+  puts "hold buffers on paths short of setup, round $round: [llength [lsort -unique $candidates]] found, $removed taken out"
+  incr hold_removed $removed
+  if {$removed == 0} break
+}
+
+# closing round with threshold swaps
+# Paths into clock gate enables, whose gates sit above their registers' trees, were left a few
+# ps short by sizing alone in the first layout with the port register window (-1.7 ps at
+# clockgate$_1284). One more round may swap a cell on such a path to SLVT; the cap of 25%
+# SLVT stands far off.
+set_opt_config -keep_sizing_vt 0
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -repair_tns 100
+set_opt_config -keep_sizing_vt 1
+repair_timing -hold -hold_margin $hold_margin
+
 # drivers into the macros
 # A few paths into the macros' data pins run through small inverters and buffers on long
 # wires, which the setup repair leaves alone once its margin stops paying for its area. Their

@@ -128,6 +128,37 @@ proc read_tree_constraints {} {
   set_false_path -setup -from [get_ports $::scan_enable_port]
 }
 
+# port registers
+# Sign-off holds every register on a port path within 5% of the period of the mean clk arrival.
+# Its port paths start at every input but the clocks, the held scan enable and the resets, which
+# are timed by a maximum delay alone. The result maps each such register's clock pin name to 1.
+set port_window_exempt {rst_n ctl_rst_n}
+proc port_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set sources {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name eq $::scan_enable_port || $name in $::port_window_exempt} continue
+    lappend sources $port
+  }
+  set registers {}
+  foreach pin [get_fanout -from $sources -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+    if {[llength $clock_pin] > 0} {
+      dict set registers [get_full_name $clock_pin] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set registers [get_full_name $pin] 1
+  }
+  return $registers
+}
+
 proc report_corners {stage} {
   foreach corner {slow fast} {
     puts "$stage setup $corner"
