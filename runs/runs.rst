@@ -92,6 +92,9 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
                            check judged passed
                            but clocks at SS, 5
                            port registers
+`port_window`_             routed, ECO round,    +13.1      0.000      +10.3  0        0     21,998       a2ffeed
+                           port registers held
+                           near the clk mean
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
@@ -114,3 +117,4 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 .. _clock_balance: clock_balance.rst
 .. _release_1_0: release_1_0.rst
 .. _port_faults: port_faults.rst
+.. _port_window: port_window.rst
