@@ -383,8 +383,9 @@ the RTL of 006b92c, is runs/signoff_second.rst.
        same extraction and fails on negative slack that
        ``signoff/pending`` does not list.
      - ``make route-check`` and ``make route-check-bad``
-     - passed on the routed layout of aa656a6, and the broken input fails
-       on shift-mode hold (runs/port_faults.rst)
+     - passed on the routed layouts of aa656a6 and a2ffeed, and the broken
+       input fails on shift-mode hold (runs/port_faults.rst,
+       runs/port_window.rst)
 
 Weaknesses found after review
 -----------------------------

@@ -113,6 +113,9 @@ shift  SS     +5,556.7  +26.7
 shift  FF     +5,722.1  +10.3
 ====== ====== ========= ========
 
+Its broken input failed as before, on a supply pin, overlapping macros,
+setup at SS (-2,008.9 ps) and shift-mode hold at FF (-1,689.5 ps).
+
 The port registers lie from 22.3 ps before to 28.5 ps after the mean
 arrival of 509.5 ps at SS in the router's extraction, the reset
 synchronizer and the port's outstanding counts the latest.
