@@ -189,7 +189,9 @@ are also those of the third release run (runs/release_1_0.rst). The fourth
 release run, on 74ef600, laid out the RTL of 734fd8a (the counts and the
 completion cache code written as trees). The layout of aa656a6 holds the
 RTL of 680a903, with the failure marks of failed first copies and the rules
-of the replay models (runs/port_faults.rst). Standard cells include the
+of the replay models (runs/port_faults.rst), and that of a2ffeed the same
+RTL with the port registers held near the clock mean (runs/port_window.rst).
+Standard cells include the
 clock network, which is also given alone.
 
 =========== ============== ============== ============== ============== ==============
@@ -227,10 +229,12 @@ release
 run)
 aa656a6     full load      78.69          19.42          41.49          120.18
 aa656a6     idle           1.84           1.46           5.67           7.51
+a2ffeed     full load      77.56          19.42          41.49          119.05
+a2ffeed     idle           1.84           1.46           5.67           7.51
 =========== ============== ============== ============== ============== ==============
 
 The full-load window runs from 518.3 to 3,020.3 ns (3,000 cycles) and the
-idle window from 3,367.3 to 5,035.3 ns in all six runs. Idle
+idle window from 3,367.3 to 5,035.3 ns in all seven runs. Idle
 standard-cell power is 16.92% (estimate) of full load on 321d9cc, over the
 limit of 15%, because the clock tree from the ports down to its 3,124 leaf
 gates runs in every idle cycle; it is 1.64% (estimate) on c2c3808
@@ -241,7 +245,8 @@ above the first, 0.16 mW of it in the clock network, 1.92% (estimate)
 on the fourth, and 2.34% (estimate) on aa656a6, whose idle clock network
 takes 0.30 mW more than the fourth's, with 26,199 flops and 3,309 clock
 gates against 24,800 and 3,142; those differences were not traced
-further. The
+further. On a2ffeed it is 2.38% (estimate), with full load 1.13 mW below
+that of aa656a6 in the standard cells outside the clock network. The
 macros' idle power is their leakage.
 
 The sign-off command's own power check gave 172.69 mW (estimate) in total
