@@ -157,3 +157,13 @@ up to 240 um apart: their leaf buffers drive long wires, and taking a
 buffer out leaves a longer one. This miss is open after three attempts
 (coarse gate delays in c2c3808, later coarse trees in b926e4c, register
 groups in d2f06ed; runs/idle_power.rst, runs/clock_balance.rst).
+
+On the layout of a2ffeed, which adds the port register window
+(runs/port_window.rst), the same run gave a ``clk`` skew of 180.1 ps at SS
+(499.9 to 680.0 ps) and 125.1 ps at FF (307.1 to 432.2 ps), both missed,
+insertion of 536.8 ps for ``clk`` and 539.0 ps for ``ctl_clk`` at SS (328.4
+and 301.5 ps at FF), ``ctl_clk`` +17.3 ps at SS and -17.9 ps at FF against
+its partners, and 3,309 clock gates reached from 207.0 to 518.3 ps at SS.
+Its 2,475 port registers, which sign-off bounds to 41.7 ps from the mean,
+lay from 22.3 ps before to 28.5 ps after it at SS in the router's
+extraction.
