@@ -351,11 +351,13 @@ setup but gave up to 62 ps more slack at the block's inputs. On the
 views of the first release run it passed again, and the models gave 100 ps
 more slack at the inputs and 97 ps more at the outputs at SS; on those of
 the second, 89 ps and 116 ps; on those of the fourth (74ef600), 95 ps and
-82 ps; on those of aa656a6, 79 ps and 124 ps. Until that is explained, the
+82 ps; on those of aa656a6, 79 ps and 124 ps; on those of a2ffeed, 78 ps and
+122 ps. Until that is explained, the
 block's port
 paths should be timed on the netlist with its SPEF. In shift mode the timer
 left 38,600 endpoints of the netlist without a clock check (50,464 on the
-views of the second and fourth release runs, 52,077 on those of aa656a6),
+views of the second and fourth release runs, 52,077 on those of aa656a6
+and a2ffeed),
 among them the scan inputs of 18,172 flops,
 because the open timer passes no edge through a clock gate whose test
 enable is held at 1 (runs/handoff_views.rst, Unconstrained endpoints in

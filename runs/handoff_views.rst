@@ -265,3 +265,39 @@ block's port paths from the netlist with its SPEF. The netlist's worst func
 setup at SS, +2.3 ps in OpenSTA on the router's SPEF, is the route check's
 figure, against +7.5 ps in the sign-off command's ``slack`` check on its own
 extraction of the same layout.
+
+Views of the layout of a2ffeed
+------------------------------
+
+The views of the routed layout of a2ffeed, which holds the port registers
+near the clock mean (runs/port_window.rst), were built by ``make handoff``
+and read back by ``make handoff-read`` in a checkout of main with the same
+layout files, beside the whole sign-off run. The summary ended with::
+
+  HANDOFF READ PASS: 9 sessions, 9 pin lists, 0 failures
+
+Every session ended with exit 0 and no error, with the same warnings as
+above, and all nine pin lists name the same 2,610 signal pins with the same
+directions. The GDS has 188 cells, the 44 SRAM cells empty; the netlist
+135,858 cells, 44 macros, 1,355,679 fill and tap cells and 142,496 nets;
+the shift-mode sessions left 52,077 endpoints without a clock check, for
+the cause given above. ``make handoff-read-bad`` failed on its broken
+netlist, as it should.
+
+=============================== ========== ========== ========== ==========
+path                            netlist SS model SS   netlist FF model FF
+=============================== ========== ========== ========== ==========
+setup, func, all                +13.4      --         +156.7     --
+hold, func, all                 +26.7      --         +10.3      --
+setup, shift, all               +5,566.2   --         +5,742.7   --
+hold, shift, all                +38.8      --         +14.4      --
+setup from inputs, func         +13.4      +91.0      +156.7     +203.8
+setup to outputs, func          +111.7     +234.0     +209.1     +301.2
+hold from inputs, func          +26.7      +88.3      +12.7      +40.8
+hold to outputs, func           +88.9      +62.9      +42.4      +28.2
+=============================== ========== ========== ========== ==========
+
+The models are optimistic at the inputs by 78 ps at SS and 47 ps at FF in
+setup, and by 62 ps and 28 ps in hold, and at the outputs by 122 ps and
+92 ps in setup. In hold to the outputs they are pessimistic by 26 ps at SS
+and 14 ps at FF, as on aa656a6. The advice above stands.
