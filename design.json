@@ -34,7 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +then=wake",
-      "+test=duplicates",
+      "+test=duplicates +then=reuse_beside_replay",
       "+test=replay_refused +then=unseen_all",
       "+test=checks +then=failed_copy",
       "+test=backpressure +then=read_ack_race",

@@ -1901,6 +1901,68 @@ module mrx_tb;
     counterexample_match_targets();
   endtask
 
+  // A replay whose number was never received and a write with replay clear
+  // that reuses its key in the next cycle must both execute, with the replay
+  // in every tracker entry in turn. Reads hold every entry but the one wanted
+  // and a neighbour, and entries are taken lowest first. For the top entry a
+  // header that fails the opcode check takes the neighbour three cycles
+  // ahead of the replay and frees it in time for the write.
+  task automatic test_reuse_beside_replay();
+    string label;
+    mrx_request replays[$];
+    mrx_request writes[$];
+    start();
+    hold_read_acks = 1;
+    for (int number = 0; number < mrx_pkg::TRACKER_DEPTH; number++)
+      send(make_read(4'h5, fresh_tag(), port_addr(number % 4)));
+    wait_sent();
+    cycles(40);
+    for (int entry = 0; entry < mrx_pkg::TRACKER_DEPTH; entry++) begin
+      int neighbour = entry < mrx_pkg::TRACKER_DEPTH - 1 ? entry + 1 : entry - 1;
+      longint base;
+      mrx_request replay;
+      mrx_request second;
+      if (!release_entry(entry) || !release_entry(neighbour))
+        fail($sformatf("no read holds tracker entry %0d or %0d", entry, neighbour));
+      cycles(12);
+      base = cycle + 4;
+      replay = with_seq(make_write(4'h5, fresh_tag(), port_addr(entry % 4)), skip_seq());
+      replay.sb[0] = 1;
+      replay.replay = 1;
+      second = make_write(4'h5, replay.tag, port_addr((entry + 1) % 4));
+      if (neighbour < entry) begin
+        mrx_request failed = make_request(4'h0, 4'h5, fresh_tag(), port_addr(0));
+        failed.send_at = base;
+        send(failed);
+        base += 3;
+      end
+      replay.send_at = base;
+      second.send_at = base + 1;
+      send(replay);
+      send(second);
+      replays.push_back(replay);
+      writes.push_back(second);
+      wait_sent();
+      cycles(30);
+      send(make_read(4'h5, fresh_tag(), port_addr(entry % 4)));
+      send(make_read(4'h5, fresh_tag(), port_addr(neighbour % 4)));
+      wait_sent();
+      cycles(12);
+      if (!entry_busy[entry] || !entry_busy[neighbour])
+        fail($sformatf("reads did not take back tracker entries %0d and %0d", entry, neighbour));
+    end
+    hold_read_acks = 0;
+    wait_quiet();
+    foreach (replays[slot]) begin
+      label = $sformatf("write with replay clear behind a replay in tracker entry %0d", slot);
+      expect_ports(label, replays[slot], 4'h1, 4'h0, 1);
+      expect_ports(label, writes[slot], 4'h1, 4'h0, 1);
+    end
+    expect_counter(COUNT_DUP_DROP, 0);
+    expect_counter(COUNT_UNSEEN, mrx_pkg::TRACKER_DEPTH);
+    check_counters();
+  endtask
+
   task automatic test_replay_refused();
     mrx_request first;
     mrx_request second;
@@ -3864,6 +3926,7 @@ module mrx_tb;
       "failed_copy": test_failed_copy();
       "read_ack_race": test_read_ack_race();
       "retry_rate": test_retry_rate();
+      "reuse_beside_replay": test_reuse_beside_replay();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_quiet();
