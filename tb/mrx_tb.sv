@@ -1398,6 +1398,53 @@ module mrx_tb;
     check_counters();
   endtask
 
+  // Tags 0001 and 0400 share index 1 on macro 1, and poisoned first copies
+  // of tags on that macro look up in the cycles of their inserts, so both
+  // completions wait in the pending buffer when the replay of 0400 searches
+  // it. The replay must find the younger word, 0400's. With a completion of
+  // tag 0005 ahead of them, which leaves the buffer in the cycle of 0400's
+  // insert, 0400 takes the lower slot, below the older word of 0001.
+  task automatic pending_youngest(bit below);
+    string label = $sformatf("two completions of one index pending, the younger in the %s slot", below ? "lower" : "upper");
+    longint base;
+    mrx_request sent[$];
+    mrx_request first;
+    mrx_request second;
+    mrx_request again;
+    int shift = below;
+    counterexample_start(base);
+    if (below)
+      sent.push_back(case_write(16'h0005, 40'h104, 0, 0, base));
+    first = case_write(16'h0001, 40'h100, 0, 12'(shift), base + shift);
+    second = case_write(16'h0400, 40'h101, 0, 12'(shift + 1), base + shift + 1);
+    sent.push_back(first);
+    sent.push_back(second);
+    sent.push_back(case_write(16'h0009, 40'h102, 0, 12'(shift + 2), base + 3, 1));
+    sent.push_back(case_write(16'h000D, 40'h103, 0, 12'(shift + 3), base + 4, 1));
+    again = case_retry(second, base + shift + 5);
+    sent.push_back(again);
+    foreach (sent[slot])
+      send(sent[slot]);
+    wait_quiet();
+    expect_ports(label, first, 4'h1, 4'h0, 1);
+    expect_ports(label, second, 4'h1, 4'h0, 1);
+    expect_ports(label, again, 4'h2, 4'h0, 0);
+    again = make_retry(first);
+    sent.push_back(again);
+    send(again);
+    wait_quiet();
+    expect_ports(label, again, 4'h3, 4'h5, 0);
+    again = make_retry(second);
+    sent.push_back(again);
+    send(again);
+    wait_quiet();
+    expect_ports(label, again, 4'h2, 4'h0, 0);
+    expect_media_writes(label, sent, 12'(shift + 1), 1);
+    expect_counter(COUNT_REPLAYED, 2);
+    expect_counter(COUNT_ERR_REPLAY, 1);
+    check_counters();
+  endtask
+
   task automatic counterexample_match_targets();
     longint base;
     mrx_request first;
@@ -1899,6 +1946,8 @@ module mrx_tb;
     counterexample_tag_reuse();
     counterexample_pending_search();
     counterexample_match_targets();
+    pending_youngest(0);
+    pending_youngest(1);
   endtask
 
   // A replay whose number was never received and a write with replay clear
