@@ -3056,6 +3056,86 @@ module mrx_tb;
       fail($sformatf("%s: STATUS %08h, expected no header queued and no tracker entry in use", label, status));
   endtask
 
+  // moves the withheld write acknowledge of a line to the port given, due in the cycle given
+  function automatic bit move_ack(logic [10:0] line, int port, longint due);
+    for (int from = 0; from < 4; from++)
+      for (int slot = 0; slot < acks[from].size(); slot++)
+        if (!acks[from][slot].read && !acks[from][slot].forced && acks[from][slot].id == line) begin
+          acks[from].delete(slot);
+          acks[port].push_back('{due, 0, line, 1});
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  // With the phase full, line 0 of a row is freed and a poisoned write takes
+  // it, and lines 1 to 4 of the row are acknowledged on ports 0 to 3 in
+  // cycle delay after that write's header, while it releases its line. All
+  // five lines must come back and take the next five writes.
+  task automatic release_beside_failed(int parity, int bank, int row, int delay);
+    string label = $sformatf("poisoned write in bank %0d row %0d, four acknowledges of the row %0d cycles after it", bank, row,
+                             delay);
+    logic [10:0] lines[$];
+    logic [10:0] expected[$];
+    mrx_request failed;
+    int sent_before;
+    int waited = 0;
+    for (int line = 0; line < 5; line++)
+      add_line(lines, bank, 16 * row + line);
+    while (link_queue.size() < 5 + 8)
+      queue_phase_writes(parity, 1);
+    if (link_credits != 0)
+      fail($sformatf("%s: link layer holds %0d credits before any line is freed", label, link_credits));
+    failed = make_request(4'h2, 4'h0, fresh_tag(), port_addr(random_range(0, 3)), '1, 1);
+    failed.send_parity = parity;
+    link_queue.push_front(failed);
+    sent_before = link_sent;
+    commanded_lines.delete();
+    if (!move_ack(lines[0], 0, cycle))
+      fail($sformatf("%s: no withheld acknowledge for line %03h", label, lines[0]));
+    while (failed.arrival == 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (failed.arrival == 0)
+      fail($sformatf("%s: no credit for the poisoned write once line %03h was freed", label, lines[0]));
+    for (int port = 0; port < 4; port++)
+      if (!move_ack(lines[port + 1], port, failed.arrival + delay))
+        fail($sformatf("%s: no withheld acknowledge for line %03h", label, lines[port + 1]));
+
+    // its line counts for the bench once its error completion is out
+    while (!failed.cpl_seen && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    phase_free++;
+
+    waited = 0;
+    while (cycle - (last_credit_cycle > failed.arrival + delay ? last_credit_cycle : failed.arrival + delay) < 64 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("%s: %0d writes taken", label, link_sent - sent_before - 1);
+    expect_ports(label, failed, 4'h3, 4'h3, 0);
+    if (link_sent - sent_before != 6)
+      fail($sformatf("%s: %0d writes taken after the poisoned write, expected 5", label, link_sent - sent_before - 1));
+    if (link_credits != 0)
+      fail($sformatf("%s: link layer still holds %0d credits", label, link_credits));
+    expected = lines;
+    expected.sort();
+    commanded_lines.sort();
+    if (commanded_lines.size() != 5)
+      fail($sformatf("%s: %0d write commands for 5 freed lines", label, commanded_lines.size()));
+    else
+      foreach (expected[slot])
+        if (commanded_lines[slot] !== expected[slot]) begin
+          fail($sformatf("%s: a write command names line %03h, not one of the lines freed", label, commanded_lines[slot]));
+          break;
+        end
+    if (!model.idle())
+      fail($sformatf("%s: a command or completion is missing or unmatched", label));
+  endtask
+
   // lines of a bank, as handles
   function automatic void add_line(ref logic [10:0] lines[$], input int bank, input int index);
     lines.push_back({3'(bank), 8'(index)});
@@ -3111,6 +3191,10 @@ module mrx_tb;
         add_line(lines, full + 4, 16 + line);
       end
       refill(lines, parity, "row 1 of two banks");
+
+      // a released line and acknowledges on every port in one row
+      for (int delay = 1; delay <= 9; delay++)
+        release_beside_failed(parity, full + 2 * (delay % 4), 2 + delay, delay);
 
       phase_tracked = -1;
       hold_write_acks = 0;
