@@ -4,7 +4,8 @@ Port registers at the clock tree and the layout of a2ffeed
 The routed layout of aa656a6 failed sign-off's ``clocks`` check at SS on
 five port registers (runs/port_faults.rst). This record gives the cause, the
 changes to the clock tree step and the ECO round in a2ffeed, the trial runs
-on the way, and the layout of a2ffeed with its sign-off run. The RTL is that
+on the way, and the layout of a2ffeed with its whole sign-off run, which
+ends in ``SIGNOFF PASS``. The RTL is that
 of 680a903 throughout, so synthesis and placement are those of aa656a6.
 
 Cause
@@ -119,3 +120,91 @@ setup at SS (-2,008.9 ps) and shift-mode hold at FF (-1,689.5 ps).
 The port registers lie from 22.3 ps before to 28.5 ps after the mean
 arrival of 509.5 ps at SS in the router's extraction, the reset
 synchronizer and the port's outstanding counts the latest.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/mrx_rx.toml --out build/signoff_full --record -j 14``
+ran on that build in the checkout of 5e1966a from 03:43:47 UTC, and ended
+at 08:40 UTC after 4 hours 56 minutes (17,788 s).
+For part of that time the machine also ran the project's own checks, the
+hand-off views, a separate run of the timing checks, a local CI run and a
+testbench build. The kernel's out-of-memory killer stopped the separate
+timing run's audit session and two of the CI run's compile jobs at about
+05:50; both runs were then stopped by hand, and the whole run, which
+alone kept its processes' default priority for that killer, went on. The
+lines below are the run's own, with the notes left out::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 61 s
+  PASS  structure    7 of 7 items passed, 94 s
+  PASS  design       14 of 14 items passed, 105 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 232 s
+  PASS  equiv        6 of 6 items passed, 469 s
+  PASS  crossings    3 of 3 items passed, 2770 s
+  PASS  lvs          7 of 7 items passed, 2864 s
+  PASS  bench        16 of 16 items passed, 3077 s
+  PASS  rtl          6 of 6 items passed, 3129 s
+  PASS  coverage     3 of 3 items passed, 3166 s
+  PASS  grid         7 of 7 items passed, 3527 s
+  PASS  drc          3 of 3 items passed, 4691 s
+  PASS  mutants      2 of 2 items passed, 4852 s
+  PASS  gatesim      24 of 24 items passed, 5113 s
+  PASS  macros       11 of 11 items passed, 6815 s
+  PASS  power        4 of 4 items passed, 7341 s
+  PASS  electrical   13 of 13 items passed, 8558 s
+  PASS  parasitics   3 of 3 items passed, 8564 s
+  PASS  slack        36 of 36 items passed, 8567 s
+  PASS  corners      11 of 11 items passed, 8567 s
+  PASS  ir           2 of 2 items passed, 13654 s
+  PASS  exceptions   3 of 3 items passed, 17328 s
+  PASS  constrained  19 of 19 items passed, 17329 s
+  PASS  clocks       16 of 16 items passed, 17329 s
+  PASS  sdc          21 of 21 items passed, 17330 s
+  PASS  routing      6 of 6 items passed, 17788 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mrx_rx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every check passed or had nothing to judge, and the run ends in
+``SIGNOFF PASS``. Its func audit at SS took 76 minutes (06:11 to 07:27 UTC)
+and its shift audit at SS 60 minutes, both on one thread. The run wrote its
+figures to runs/signoff.csv, committed with this record.
+
+In the run's extraction the worst setup path at SS runs from
+``u_xbar.write_data[344]`` into a data pin of a macro of bank 3, +4.3 ps,
+against +13.1 ps in the route check on the router's extraction: the known
+gap on long wires into the macros. The port registers lay from 22.1 ps
+before to 27.4 ps after the mean of 512.5 ps at SS, against 44.5 ps after it
+on aa656a6.
+
+=========================================== ==================== ====================
+item                                        aa656a6, in parts    a2ffeed, whole run
+=========================================== ==================== ====================
+setup, func, SS                             +7.5 ps              +4.3 ps
+hold, FF                                    +10.1 ps             +9.5 ps
+setup, shift, SS                            +5,559.7 ps          +5,557.4 ps
+port registers from the clk mean, SS        +44.5 ps, failed     +27.4 ps
+static IR drop, VDD and VSS                 1.61%, 2.23%         1.63%, 2.58%
+total power, TT (sign-off estimate)         177.45 mW            175.41 mW
+mutants caught, all and control             27/30, 17/20         27/30, 17/20
+=========================================== ==================== ====================
+
+The mutant survivors of this run and the cases that catch two of them are
+in tests/cases/bench_runs.rst (Survivors of the draw at 5e1966a).
+
+Not done
+--------
+
+- The check's copies of mutant survivors 4 and 97 survive the new cases,
+  and which slot pair, source and row they change has not been traced.
+- The ``clk`` skew still misses the project's own bound of 83.3 ps (180.1
+  ps at SS); the port register window moves only port registers.
+- The flow repairs no shift-mode hold, and its router's extraction reads
+  long wires into the macros faster than sign-off's (13.1 ps against 4.3 ps
+  here).

@@ -95,6 +95,8 @@ run                        stage reached         WNS (ps)   TNS (ns)   hold   ov
 `port_window`_             routed, ECO round,    +13.1      0.000      +10.3  0        0     21,998       a2ffeed
                            port registers held
                            near the clk mean
+`port_window`_             whole sign-off, both  +4.3       0.000      +9.5   --       0     21,998       a2ffeed
+                           modes: SIGNOFF PASS
 ========================== ===================== ========== ========== ====== ======== ===== ============ ========
 
 .. _synth_partial: synth_partial.rst
