@@ -225,7 +225,7 @@ offset          name        access reset          fields
 0x014           ERR_LDID    RC     0              requests failing the LD-ID check
 0x018           ERR_POISON  RC     0              writes failing the poison check
 0x01C           ERR_RANGE   RC     0              requests failing the range check
-0x020           ERR_REPLAY  RC     0              replays refused (index held by another key or address, by any word after a failed first copy, or uncorrectable)
+0x020           ERR_REPLAY  RC     0              replays refused with error code 5 (Classification)
 0x024           DUP_DROP    RC     0              duplicates of in-flight writes dropped
 0x028           REPLAYED    RC     0              cached completions replayed
 0x02C           CORRECTED   RC     0              single-bit errors corrected in completion cache words read by replays
@@ -268,9 +268,9 @@ the youngest completion or erase written into that index by the headers
 that left the ingress queue one to three cycles before it is of its key, or,
 when there is none, when the entry holds its key, with any address. The
 entry is written invalid as a cache insert in the header's fourth cycle
-after it left the queue, so an armed INJECT applies to it. A replay
-classified one to three cycles after the erase finds the index as the erase
-leaves it.
+after it left the queue, so an armed INJECT applies to it. A replay of the
+erase's key classified one to three cycles after the erase finds the index
+invalid. A replay of another key in those cycles does not see the erase.
 
 ====== ================================================ =============================================
 req    state found                                      outcome
